@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. A second reading of the plan later added the cases S1 to S6. Every finding below was
+taken into the specification. The last column names the testbench run (``+test=NAME`` of the top-level bench) or
+the flow run that covers it, and the run records give the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the transport and port registers in one cycle, an uncontended descriptor took 11 cycles, or 12 if
+       descriptors issued on a fixed phase.
+     - serious
+     - The crossbar register drives the slice port register, the slice color register drives the west output
+       register, the port register is the FIFO bypass, and a lone descriptor issues in the next cycle: 9 cycles.
+     - ``latency``; placed timing of the two spine paths
+   * - R2
+     - Eight macros in one row with 5 um channels do not fit a 104 um slice, and the calendar pair's 352 nets need
+       145% of one channel's tracks.
+     - serious
+     - Parameter macros in a west column, 1R1W macros in back-to-back pairs with channels sized from pin counts,
+       slice about 100 x 100 um, die about 446 x 248 um.
+     - slice placement and global route with the congestion map in the run records
+   * - R3
+     - A 100 ps nominal skew budget meets about 145 ps between opposite spine branches once 5% OCV acts on the
+       unshared paths.
+     - serious
+     - 55 ps nominal budget, 45 ps kept for OCV.
+     - insertion and skew script on the flat routed design at SS with derates
+   * - R4
+     - A 12-bit backlog wraps under three 1,500-byte packets, and token fields truncate a slow service's refill.
+     - serious
+     - 20-bit saturating backlog with red on overflow; token unit from the burst exponent; refill by a difference of
+       floors, which keeps every fraction.
+     - ``policer``
+   * - R5
+     - A whole-slot interval with 6 round bits reaches only 3.05 Mb/s and steps coarsely near 200 Gb/s.
+     - serious
+     - Service range stated as about 3.1 Mb/s to 200 Gb/s; interval with 8 fraction bits and dither.
+     - ``calendar_rates``
+   * - R6
+     - Rescheduling from the served slot lets a collision delay every later grant, and parked entries of slow
+       services waste slots.
+     - serious
+     - Reschedule from the nominal slot with the displacement in the entry; a slot with nothing due serves the next
+       due entry of its window.
+     - ``calendar_rates``
+   * - R7
+     - The debit's result returns after the next slot pulse, so an interval-one service is written behind the
+       pointer.
+     - serious
+     - Reschedule in the visit, before the debit; service states stop a second entry; an empty debit sends no grant.
+     - ``calendar_hazards``
+   * - R8
+     - A reset of one domain alone can leave the other side of a crossing FIFO reading a torn Gray pointer, and a
+       ring write during the core's clear is lost.
+     - serious
+     - Either reset clears both sides of every crossing; requests are answered as not accepted until the core is
+       ready; minimum reset lengths specified.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R9
+     - With six slices, a descriptor for slice 6 or 7 blocks its input port until reset.
+     - serious
+     - Absent slices are allocated like others and colored red at once, and counted.
+     - ``malformed`` in both builds
+   * - R10
+     - Reset synchronizers cannot be scan flops on ASAP7.
+     - minor
+     - They are the only flops outside the chains, and ``test_mode`` takes the resets from the pins.
+     - scan shift simulation; crossings in ``shift``
+   * - R11
+     - A clock gate that opens only on valid lets a stale valid survive reset.
+     - minor
+     - The synchronized reset is part of every gate enable.
+     - four-state reset simulation
+   * - R12
+     - A register write to an idle service's backlog makes it nonzero without scheduling it.
+     - minor
+     - Register writes of bucket state set tokens and last update only.
+     - ``registers``
+   * - R13
+     - Output budgets counted from an ideal clock fail at 550 ps insertion.
+     - minor
+     - Port delays count from the mean clock arrival, and top port registers stay near it.
+     - sign-off timing on the routed top
+   * - S1
+     - A descriptor in the cycle after an empty debit finds the scheduled flag still set, and its service then loses
+       its entry with backlog left.
+     - serious
+     - Four service states; an empty debit leaves the entry and marks the service IDLE, a descriptor makes it ACTIVE
+       again, and only a visit drops an IDLE service.
+     - ``calendar_hazards``
+   * - S2
+     - A target counted from the nominal slot can lie behind the pointer, or a revolution early.
+     - serious
+     - Distances are counted from the visited slot; a late target starts at the next slot with its lateness kept as
+       displacement; parked entries carry an absolute revolution.
+     - ``calendar_rates``
+   * - S3
+     - One tick cannot refill a 3.1 Mb/s and a 100 Gb/s bucket of one service without truncation.
+     - serious
+     - Refill by the difference of floors at one 32-cycle tick, so no fraction is lost at any rate.
+     - ``policer``
+   * - S4
+     - Intervals rounded down overbook the wheel: 130 and 70 Gb/s sharing 200 Gb/s get 100 each.
+     - serious
+     - Interval with 8 fraction bits and a golden-ratio dither, so each average matches its rate.
+     - ``calendar_rates``
+   * - S5
+     - A word-by-word free-slot search needs about 23,000 reads when 512 services wake together.
+     - serious
+     - Occupancy flags in flops and a two-cycle priority search: one write per placement and no reads.
+     - ``calendar_hazards``
+   * - S6
+     - Six bits cannot tell displacement from rounds, nor hold a displacement above 63.
+     - serious
+     - A parked bit; displacement exact to 31 and in steps of 16, rounded up, to 528.
+     - ``calendar_rates``

@@ -1,0 +1,674 @@
+Dalton-POL specification
+========================
+
+Dalton-POL polices and shapes the packet services of a 1.6 Tb/s OTN edge chip. Descriptors from the packet switch
+enter on the west edge, cross an 8x8 crossbar on a central spine, and reach the slice that owns their service. Each
+slice colors the descriptor against the service's two token buckets, returns the color to the switch, and adds the
+accepted bytes to the service's backlog. A calendar wheel in each slice then grants one OSU payload block per mapper
+slot to the services with backlog, and the grants leave on the east edge.
+
+The block is built on ASAP7 at 900 MHz in two levels. The slice partition ``pol_slice`` is hardened once and placed
+eight times. The top level ``dalton_pol`` holds the spine: input stage, crossbar, color return, grant path, slot
+pulse pipeline, register-ring controller, time base and reset. What the ports and registers do is in the Dalton-POL
+interface document, which this specification does not repeat.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - value
+   * - top level
+     - ``dalton_pol``, slices ``u_slice0`` to ``u_slice7``
+   * - partition
+     - ``pol_slice``, the south row mirrored about the x axis
+   * - ``NUM_SLICES``
+     - 8 in the delivered build; 6 is supported
+   * - ``core_clk``
+     - 900 MHz (1.111 ns), both levels
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk``, top level only
+   * - resets
+     - ``core_rst_n`` and ``ring_rst_n``, active low, asserted asynchronously, released through a synchronizer
+   * - modes
+     - ``func``, and ``shift`` with every clock at 100 MHz and ``scan_en`` and ``test_mode`` high
+   * - corners
+     - setup and hold at SS (0.63 V, 100 C), hold also at FF, 5% OCV
+   * - tick
+     - 32 ``core_clk`` cycles (35.6 ns)
+
+Registers use a synchronous reset taken from the synchronized reset, because ASAP7 has no scan flop with an
+asynchronous reset. The reset synchronizers are the only flops with an asynchronous reset and the only flops outside
+the scan chains. In ``test_mode`` the resets come straight from the pins. Every clock gate's enable includes the
+synchronized reset, so a gated register still sees its reset.
+
+Clock gates, synchronizers and memories are used only through the wrappers ``clock_gate`` (ICG cell, test enable
+from ``test_mode``), ``sync_2ff`` (two-flop synchronizer for one bit), ``reset_sync`` (asynchronous assertion,
+synchronous release, pin bypass in ``test_mode``), ``sram_1r1w_128x64`` (``fakeregfile_128x64`` with gated read
+and write clocks) and ``sram_sp_256x64`` (``fakeram_256x64`` with a gated clock).
+
+Memories
+~~~~~~~~
+
+A 1R1W macro reads the word addressed at a rising edge and shows it after that edge. A write takes effect at its
+rising edge under the bit mask. A read at the same edge as a write to the same word returns the old word, so the
+write-to-read turnaround is one cycle. The single-port macro either reads or writes at an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory, per slice
+     - macro
+     - word
+     - bank select
+   * - bucket state, 4 banks
+     - ``fakeregfile_128x64``
+     - one service
+     - service [8:7]
+   * - parameters, 2 banks
+     - ``fakeram_256x64``
+     - one service
+     - service [8]
+   * - calendar wheel, 2 banks
+     - ``fakeregfile_128x64``
+     - four 16-bit slots
+     - word [0] (even and odd words)
+
+Word allocations
+----------------
+
+Bucket state
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - width
+     - derivation
+   * - committed tokens
+     - [15:0]
+     - 16
+     - holds a burst of (16 + n) x 2^11 tokens, at most 63,488
+   * - excess tokens
+     - [31:16]
+     - 16
+     - as above
+   * - last update
+     - [43:32]
+     - 12
+     - 4,096 ticks (146 us) before a wrap; every service is refreshed within 1,100 ticks
+   * - backlog
+     - [63:44]
+     - 20
+     - 1,048,575 bytes, 64 descriptors of the largest length; saturating, a descriptor that would overflow it is red
+
+The token unit of a bucket is 2^(b-11) bytes, where b is the burst exponent. A burst then always lies between 2^15
+and 63,488 tokens, so every burst from 16 bytes to about 1 MB keeps 15 or 16 bits of resolution in the same field.
+A length is converted into the same unit. Up to b = 11 the conversion is exact. Above it the length is rounded up to
+a whole token of at most 16 bytes (b = 15), which charges a packet at most 15 bytes too much.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - width
+     - format
+   * - committed rate
+     - [15:0]
+     - 16
+     - mantissa m [11:0], exponent e [15:12], R = m x 2^e tokens per 4,096 ticks
+   * - excess rate
+     - [31:16]
+     - 16
+     - as above
+   * - committed burst
+     - [39:32]
+     - 8
+     - mantissa n [3:0], exponent b [7:4], (16 + n) x 2^b bytes
+   * - excess burst
+     - [47:40]
+     - 8
+     - as above
+   * - OSU interval
+     - [63:48]
+     - 16
+     - mantissa j [11:0], exponent k [15:12], j x 2^k / 256 slots
+
+Rate range and error
+~~~~~~~~~~~~~~~~~~~~
+
+A rate of R tokens per 4,096 ticks is R x 2^(b-11) / (4,096 x 35.6 ns) bytes per second. R runs from 1 to
+4,095 x 2^15. The refill is exact for the stored R (the difference of floors carries every fraction), so the only
+rate error is the rounding of the configured rate to a whole R. A configured rate is met within half a step when R
+is rounded to the nearest value, or met or exceeded by less than a step when R is rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - service
+     - burst
+     - R
+     - step
+   * - 200 Gb/s
+     - 16 KB (b = 10)
+     - 7.28 million, m = 3,556, e = 11
+     - 0.05%
+   * - 200 Gb/s
+     - 1 MB (b = 15)
+     - 227,555, m = 3,556, e = 6
+     - 0.05%
+   * - 3.1 Mb/s
+     - 16 KB (b = 10)
+     - 113
+     - 0.9%
+   * - 3.1 Mb/s
+     - 1 MB (b = 15)
+     - 3.5, rounded to 4
+     - 29%
+
+A slow service needs a burst near its largest packet, because a larger unit costs resolution. A bucket refills in
+steps of rate x tick (889 bytes per tick at 200 Gb/s), so a burst should be at least twice that, or the bucket
+clips refill and passes less than its rate.
+
+Calendar entry
+~~~~~~~~~~~~~~
+
+A wheel word holds slots 4w to 4w+3 in 16-bit lanes, slot 4w+i in bits [16i+15:16i]. Even words are in bank 0 and
+odd words in bank 1, each at address w/2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - service
+     - [8:0]
+     - local service
+   * - parked
+     - [9]
+     - 0: the entry is due at the next visit of its slot; 1: it is due at the visit in revolution ``value``
+   * - value
+     - [15:10]
+     - displacement code (parked = 0) or revolution (parked = 1)
+
+A slot is occupied when its flag in the occupancy array (1,024 flops) is set. The memory content of a free slot is
+ignored, so freeing a slot needs no write. The displacement code c stands for c slots up to 31 and for
+32 + 16 x (c - 32) slots above. A displacement is encoded by rounding up, to at most 528 slots, so a service's
+nominal slot is never later than where it should be.
+
+Slice
+-----
+
+Data flow
+~~~~~~~~~
+
+A descriptor enters the slice's port register, waits in the descriptor FIFO if the bucket pipe is busy, and is issued
+by the op arbiter into the bucket pipe. The pipe reads the service's parameters and bucket state, refills both
+buckets, decides the color and writes the new state back. The color goes to the slice's color port. A descriptor
+that makes the backlog of a service without a wheel entry nonzero asks the calendar to place one. On each slot
+pulse the calendar visits the next slot, picks the service to serve, issues a grant debit into the bucket pipe and
+places the service's next entry. The debit's result becomes the grant.
+
+Op arbiter
+~~~~~~~~~~
+
+The arbiter issues at most one operation per cycle, in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - operation
+     - source and rule
+   * - 1
+     - grant debit
+     - the calendar's visit, in its cycle V2; never delayed
+   * - 2
+     - descriptor
+     - the port register when the FIFO is empty, else the FIFO head; only if no descriptor issued in the cycle before
+   * - 3
+     - register access
+     - a ``PARAM`` or ``BUCKET`` read or write from the register port
+   * - 4
+     - refresh
+     - one service every 64 cycles, round robin over 0 to 511
+
+A descriptor therefore issues in the cycle after it reaches the port register unless a debit or the previous
+descriptor takes that cycle. In any six cycles at most one debit and three descriptors issue, so a register access or
+a refresh waits at most six cycles. Before the memory clear ends the arbiter issues nothing.
+
+Bucket pipe
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - A
+     - the arbiter's choice drives the bucket and parameter macro addresses; the macros capture them at the end of A
+   * - R
+     - macro data; last update resolved against the operations in flight; tick ``now`` sampled
+   * - M1
+     - four 12 x 12 products: m x ``now`` and m x ``last`` for each bucket
+   * - M2
+     - shift by the rate exponent, difference of floors, wrap term, refill clamped to 16 bits; lengths and bursts in
+       tokens; token and backlog sources resolved for every distance but one
+   * - E
+     - refill add and clamp to the burst, compare against the length, color, new state, write-back register,
+       forward
+
+Operations and their effect at E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - tokens
+     - last update
+     - backlog
+     - output
+   * - descriptor
+     - refill, then less the length if green or yellow
+     - ``now``
+     - plus the length if green or yellow
+     - color
+   * - refresh
+     - refill
+     - ``now``
+     - unchanged
+     -
+   * - grant debit
+     - unchanged
+     - unchanged
+     - less min(backlog, ``BLOCK_BYTES``)
+     - grant, if the amount is not zero
+   * - ``BUCKET`` write
+     - written value
+     - ``now``
+     - unchanged
+     - response
+   * - ``BUCKET`` read
+     - unchanged
+     - unchanged
+     - unchanged
+     - response with the resolved state
+   * - ``PARAM`` write or read
+     - unchanged
+     - unchanged
+     - unchanged
+     - response; the parameter macro is written or read in A
+
+The E stage writes its result into a write-back register, which writes the bucket macro in the next cycle. A result
+computed in E in cycle t is therefore in the macro for a read captured at the end of cycle t + 2 or later, which is
+the A stage of an operation that reaches E in cycle t + 6. An operation on the same service that reaches E in cycle
+t + 1 to t + 5 takes the result from the write-back register or from a history of the four results before it, the
+newest match first. Only the distance of one cycle is resolved inside E, from the write-back register, because E
+computes the result for both sources in parallel and selects at the end. This is the debit-and-forward loop, the
+block's critical path.
+
+The last update that the refill needs is resolved in R in the same way, against the operations in M1, M2 and E, the
+write-back register and the newest history entry. Each operation carries its resolved last update from R onward, so
+the multiply always starts from the right value.
+
+The refill of bucket X is F = floor(R x now / 4096) - floor(R x last / 4096) + (R if now < last). With m and
+``now`` of 12 bits the products are 24 bits, shifted left by e to 39 bits. After the shift by 12 the difference is
+at most 28 bits and is clamped to 65,535, above any burst.
+
+Parameter store
+~~~~~~~~~~~~~~~
+
+The two single-port macros are read by every operation in A and written by ``PARAM`` writes in A, so a write is
+ordered with the operations around it. The grant debit's read gives the calendar the OSU interval in V3.
+
+Calendar wheel
+~~~~~~~~~~~~~~
+
+The wheel has 1,024 slots, a pointer to the last visited slot and a 6-bit revolution count. On reset the pointer is
+1,023 and the revolution count 63, so the first visit is slot 0 in revolution 0. A visit has these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - V0
+     - the slot pulse is taken if a grant place is free; ``cur`` = pointer + 1, the revolution count steps when
+       ``cur`` is 0; words ``cur``/4 and ``cur``/4 + 1 are read from the two banks; the pointer becomes ``cur``
+   * - V1
+     - the words, patched with the wheel write of cycle V0; the window is ``cur`` to the last slot of the second word;
+       a slot is due when it is occupied and either not parked or parked with the revolution of its visit; the slot
+       ``cur`` wins if due, else the first due slot after it; its occupancy flag is cleared; the service s and its
+       nominal offset n = k - displacement (k the slot's offset from ``cur``, displacement zero for a parked entry)
+       are registered
+   * - V2
+     - the grant debit for s issues; the state of s (below) decides whether the visit is a drop
+   * - V3
+     - R stage of the debit: from the OSU interval, the step; the target distance D = n + step
+   * - V4, V5
+     - the search and the write of the new entry, unless the visit is a drop
+
+A visit with nothing due in the window makes no debit and no grant. Because V5 is at most five cycles after V0 and
+slot pulses are at least six cycles apart, a service with an interval of one slot is always in place before the next
+visit reads.
+
+Step and dither
+^^^^^^^^^^^^^^^
+
+The interval I = j x 2^k in units of 1/256 slot. The step is floor(I / 256), plus one when the fraction I mod 256 is
+greater than the dither d. The dither is bits [15:8] of a 16-bit sum to which 0x9E37 is added at every reschedule, a
+golden-ratio sequence that stays evenly spread over the reschedules of any one service. An interval below one slot
+gives a step of one, and one above 64,512 slots a step of 64,512.
+
+Search
+^^^^^^
+
+The search finds the first free slot at or after a start slot, in two cycles. In the first it finds the first word
+at or after the start word that has a free slot (in the start word, at or after the start slot), from the 256
+word-free flags. In the second it takes the first free slot of that word, writes the entry through the lane's bit
+mask and sets the occupancy flag. One search runs at a time. The wheel never holds more than 512 entries, so a search
+always succeeds within 1,024 slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - start
+     - entry written at distance D' from ``cur``
+   * - reschedule, D >= 1
+     - ``cur`` + D
+     - D' <= 1,024: not parked, displacement D' - D; D' > 1,024: parked, revolution of the visit of ``cur`` + D'
+   * - reschedule, D < 1 (late)
+     - ``cur`` + 1
+     - as above, so the lateness is kept as displacement
+   * - new entry
+     - pointer + 1
+     - not parked, displacement 0
+
+A reschedule owns the search in V4 and V5, and no new search starts in V3. New entries are placed in the other
+cycles, one every two cycles, in round-robin order over the services that wait for one. The search for a new entry
+uses the pointer as updated in V0 of the same cycle, so a new entry never lands in a slot that a visit has just read.
+The patch in V1 covers a write in V0.
+
+Service states
+~~~~~~~~~~~~~~
+
+Each service has a 2-bit state in flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - NONE
+     - no entry in the wheel; backlog zero
+   * - PENDING
+     - backlog, waiting for a new entry
+   * - ACTIVE
+     - one entry in the wheel
+   * - IDLE
+     - one entry in the wheel, and the last debit found no backlog
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - where
+     - change
+   * - green or yellow descriptor
+     - E
+     - NONE to PENDING, IDLE to ACTIVE
+   * - grant debit that finds no backlog
+     - E
+     - ACTIVE to IDLE
+   * - visit of an IDLE service
+     - V2
+     - IDLE to NONE: a drop, with no reschedule and no grant
+   * - new entry written
+     - V5 of the search
+     - PENDING to ACTIVE
+
+The state read in V2 includes the change that E makes in the same cycle, and the state that E uses includes the
+changes of the cycle before from V2 and from the search. A service with backlog is therefore always PENDING or ACTIVE,
+and it has at most one entry.
+
+Grant stage
+~~~~~~~~~~~
+
+The slice holds four grant places. A slot pulse is taken only while a place is free, and takes one. A place is given
+back when a grant leaves the slice, or when the visit ends without a grant (nothing due, a drop, or a debit that
+finds no backlog). A debit with a nonzero amount writes {slot ``cur``, service, amount} into a four-entry grant FIFO,
+whose output register is the slice's grant port.
+
+Descriptor FIFO and port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 16 descriptors in flops. The port register feeds the arbiter directly when the FIFO is empty.
+``desc_ready`` is registered and falls while fewer than two FIFO places are free, which covers the descriptor that
+may be in flight when the top sees it fall.
+
+Register port and memory clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port takes one request at a time. ``PARAM`` and ``BUCKET`` accesses become operations in the bucket
+pipe and answer after E. ``BLOCK_BYTES`` and ``SKIPPED_SLOTS`` answer in two cycles. After reset the memory clear
+writes zero into every word of the eight macros, 256 cycles for the parameter macros and 128 for the others, in
+parallel. ``desc_ready`` and ``reg_ready`` rise when it ends. The service states, occupancy flags and pointer are
+reset by the reset itself.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - unit
+     - place
+     - function
+   * - input stage
+     - west
+     - per port, a two-entry skid buffer with registered ``desc_ready``, and the slice check
+   * - crossbar
+     - west
+     - per slice, a round-robin allocator over the eight ports, an 8:1 multiplexer and an output register that
+       drives the slice's port register directly
+   * - color return
+     - west
+     - per slice, an output register fed directly by the slice's color port
+   * - grant path
+     - east
+     - per slice, a valid/ready skid stage that adds the slice number to the service
+   * - slot pulse
+     - east
+     - two registers from each pin to its slice, equal for every slice
+   * - ring controller
+     - centre
+     - message receive, forward and respond in ``ring_clk``; Gray-pointer FIFOs of four entries each way; register
+       bus master and top registers in ``core_clk``
+   * - time base
+     - centre
+     - prescaler of 32 cycles, 32-bit tick count; ``time_value`` one register after the count, each slice's
+       ``time_now`` two registers after it
+   * - reset
+     - centre
+     - a synchronizer for each reset, then two pipeline registers to each slice
+
+A descriptor whose slice field is ``NUM_SLICES`` or more is allocated by the crossbar like any other, on the
+allocator of that slice number. The allocator of a slice that is not built sends it straight to the color output
+register of that number as red, and adds one to ``ERROR_COUNT``.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - stage
+     - place
+   * - 1
+     - input skid
+     - top, west
+   * - 2
+     - crossbar output
+     - top, west
+   * - 3
+     - slice port, FIFO bypass
+     - slice edge, up to about 350 um east of the crossbar
+   * - 4
+     - macro address (end of A)
+     - slice
+   * - 5
+     - R
+     - slice
+   * - 6
+     - M1
+     - slice
+   * - 7
+     - M2
+     - slice
+   * - 8
+     - E and color, the slice's color port
+     - slice
+   * - 9
+     - color output
+     - top, west, up to about 350 um west of the slice
+
+Nine cycles against the limit of 11 leave room for one transport register each way if placed timing needs it. The
+tick of a decision is sampled in R, whose ``time_now`` register is three registers after the tick count, while
+``time_value`` is one after it. A color in cycle c therefore carries the tick shown on ``time_value`` in cycle c - 7.
+
+Ring controller
+~~~~~~~~~~~~~~~
+
+The receiver counts the valid flits of a message. Six flits followed by an idle cycle make a message. Any other run
+is discarded. A message for another block, or a response of any block, enters a two-register delay line to
+``ring_out``. A request for this block is taken when no request is in progress: it is answered at once as not
+accepted when the synchronized core-ready flag is low, and otherwise written into the request FIFO. The response comes
+back through the response FIFO and is sent once the delay line is empty. The block sends nothing else.
+
+On the core side the bus master pops a request, decodes the target and drives the slice's ``reg_req_*`` (through one
+register stage per slice) or a top register. The answer is pushed into the response FIFO. Core-ready is high when the
+core is out of reset and every built slice shows ``reg_ready``.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+Each side of the two FIFOs, and the ring controller's request tracking, is reset by its own domain's reset or by the
+other domain's reset, which reaches it through a ``reset_sync`` of its own clock. That synchronizer asserts
+asynchronously, before the other side can change a pointer at its next edge, and releases two edges after the other
+reset ends. A torn Gray pointer can therefore only be sampled while the reading side is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - minimum length and why
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, for the synchronizer, two pipeline registers to the slices and the slices' port
+       registers, with margin; and 3 rising edges of ``ring_clk``, so that the ring side's synchronizer asserts and
+       its flops take the reset at a clock edge
+   * - ``ring_rst_n``
+     - 3 rising edges of ``ring_clk`` for the ring side, and 8 ``core_clk`` cycles for the core side's synchronizer
+       and its flops
+
+Crossings and their schemes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signal
+     - scheme
+   * - ring to core
+     - request FIFO write pointer (Gray)
+     - ``sync_2ff`` per bit; FIFO words qualified by it
+   * - core to ring
+     - request FIFO read pointer, response FIFO write pointer (Gray)
+     - ``sync_2ff`` per bit; response words qualified by the write pointer
+   * - ring to core
+     - response FIFO read pointer (Gray)
+     - ``sync_2ff`` per bit
+   * - core to ring
+     - core-ready flag
+     - ``sync_2ff``
+   * - either
+     - the other domain's reset
+     - ``reset_sync``
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - slice macros
+     - 3,090 um2
+     - six 8.36 x 33.6 um and two 16.72 x 42.0 um
+   * - slice cells
+     - about 2,400 um2
+     - 22,000 cells estimated
+   * - slice outline
+     - about 100 x 100 um
+     - 54% utilization of macros and cells
+   * - die
+     - about 446 x 248 um
+     - four slices and three 10 um channels across, two rows and a 36 um spine down
+   * - IR drop
+     - 2.0% top, 1.0% slice
+     - the 3% per rail is shared, since the drops add
+
+The two parameter macros stand in a column on the slice's west side with their pins facing east. The six 1R1W
+macros stand in a row along the edge away from the spine, in back-to-back pairs whose pins face a shared channel:
+two bucket pairs (about 6 um) and the calendar pair (about 10.5 um, for its bit masks). The logic under the row holds
+the FIFO and bucket pipe below the bucket pairs and the calendar and grant stage below the calendar pair. All slice
+pins lie on the spine edge: descriptors and colors at the west end, register bus and time in the middle with the
+clock pin at the centre, grants and slot pulse at the east end. The slice uses M1 to M5, and its supply pins are M5
+straps.
+
+Slices 0 to 3 form the north row and slices 4 to 7 the south row, west to east, around the spine. The crossbar and
+input stage sit at the west end of the spine, the ring controller, time base and clock entry at its centre, and the
+grant registers at its east end. The top routes M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry only
+the power grid, whose pins are the M9 straps. Macro power is taken as 4 mW per 1R1W macro and 3 mW per single-port
+macro at 900 MHz.
+
+Clocking
+--------
+
+``core_clk`` enters at the north centre, runs down the central channel to the spine centre, and feeds an H-tree
+along the spine to each slice's clock pin and to the top's own registers. The macro clock pins hang on the register
+tree. Insertion delay is planned as at most 250 ps to a slice pin plus at most 300 ps inside the slice, 578 ps with
+a 5% late derate, against the limit of 600 ps. Skew is planned as 25 ps inside a slice, 10 ps between slice pins and
+20 ps between top registers and slice leaves. These 55 ps leave 45 ps for the OCV derates on unshared branches,
+against the limit of 100 ps. The top's port delays count from the mean clock arrival at its registers, and every
+top register on a port path is held near that mean.
+
+Scan
+----
+
+Every flop but the reset synchronizers is a scan flop. Each slice has four chains and the top has four, 36 in all,
+stitched by location. No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with
+``scan_out`` tied low until the flow stitches the chains.
+
+Sizing
+------
+
+``NUM_SLICES`` is set to whichever of 6 and 8 brings the total nearest 192,000 cells, from the cell counts of the
+first synthesis, recorded in the run records.
