@@ -1,0 +1,88 @@
+module pol_grant_path #(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic             core_clk,
+  input  logic             reset,
+  input  logic [7:0]       slice_grant_valid,
+  input  logic [7:0][31:0] slice_grant_data,
+  output logic [7:0]       slice_grant_ready,
+  output logic [7:0]       grant_valid,
+  output logic [7:0][31:0] grant_data,
+  input  logic [7:0]       grant_ready
+);
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+    logic        take;
+    logic        move;
+    logic        skid_valid;
+    logic        skid_next;
+    logic        valid_next;
+    logic        ready_seen;
+    logic [31:0] skid_data;
+    logic [31:0] incoming;
+
+    // the slice registers its ready input, so it sends against the ready of the cycle before
+    assign take = slice_grant_valid[s] && ready_seen;
+    assign move = !grant_valid[s] || grant_ready[s];
+    assign skid_next = grant_valid[s] && !grant_ready[s] && (skid_valid || take);
+    assign valid_next = move ? (skid_valid || take) : grant_valid[s];
+    assign incoming = {slice_grant_data[s][31:12], 3'(s), slice_grant_data[s][8:0]};
+
+    // output register at the east pins
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        grant_valid[s] <= 1'b0;
+      end else if (move) begin
+        grant_valid[s] <= skid_valid || take;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (move) begin
+        grant_data[s] <= skid_valid ? skid_data : incoming;
+      end
+    end
+
+    // skid entry
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        skid_valid <= 1'b0;
+      end else begin
+        skid_valid <= skid_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (grant_valid[s] && !grant_ready[s] && !skid_valid) begin
+        skid_data <= incoming;
+      end
+    end
+
+    // ready only when both places are free, so a grant already sent always fits
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        slice_grant_ready[s] <= 1'b0;
+      end else begin
+        slice_grant_ready[s] <= !valid_next && !skid_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        ready_seen <= 1'b0;
+      end else begin
+        ready_seen <= slice_grant_ready[s];
+      end
+    end
+  end
+
+  for (genvar s = NUM_SLICES; s < 8; s++) begin : g_absent
+    logic unused_grant;
+
+    assign unused_grant = ^{slice_grant_valid[s], slice_grant_data[s], grant_ready[s]};
+    assign slice_grant_ready[s] = 1'b0;
+    assign grant_valid[s] = 1'b0;
+    assign grant_data[s] = '0;
+  end
+
+endmodule

@@ -1,0 +1,113 @@
+module pol_pending_pick (
+  input  logic         core_clk,
+  input  logic         reset,
+  input  logic [511:0] pending,
+  input  logic         take,
+  output logic         pick_valid,
+  output logic [8:0]   pick_service
+);
+
+  logic [31:0][15:0] pending_group;
+  logic [4:0]   last_group;
+  logic [31:0]  group_above;
+  logic [31:0]  group_at;
+  logic [15:0]  last_group_pending;
+  logic [15:0]  index_above;
+  logic [31:0]  pending_any;
+  logic [3:0]   pending_index [32];
+  logic [31:0]  above_any;
+  logic [31:0]  above_first;
+  logic [31:0]  pending_first;
+  logic         later_any;
+  logic [3:0]   later_index;
+  logic [8:0]   above_service;
+  logic [8:0]   first_service;
+  logic [8:0]   chosen_service;
+
+  function automatic logic [4:0] first_set_16(input logic [15:0] bits);
+    logic [7:0] half;
+    logic [2:0] quarter;
+    logic [3:0] index;
+    index[3] = !(|bits[7:0]);
+    half = index[3] ? bits[15:8] : bits[7:0];
+    index[2] = !(|half[3:0]);
+    quarter = index[2] ? half[6:4] : half[2:0];
+    index[1] = !(|quarter[1:0]);
+    index[0] = !(index[1] ? quarter[2] : quarter[0]);
+    return {|half, index};
+  endfunction
+
+  function automatic logic [31:0] first_one_32(input logic [31:0] bits);
+    logic [31:0] below;
+    below = {bits[30:0], 1'b0};
+    below = below | {below[30:0], 1'b0};
+    below = below | {below[29:0], 2'b00};
+    below = below | {below[27:0], 4'h0};
+    below = below | {below[23:0], 8'h00};
+    below = below | {below[15:0], 16'h0000};
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [8:0] group_service(input logic [31:0] one_hot, input logic [3:0] index [32]);
+    logic [8:0] service;
+    service = 9'd0;
+    for (int g = 0; g < 32; g++) begin
+      service = service | ({9{one_hot[g]}} & {5'(g), index[g]});
+    end
+    return service;
+  endfunction
+
+  assign pending_group = pending;
+
+  // first pending service of each group
+  for (genvar g = 0; g < 32; g++) begin : g_group
+    assign {pending_any[g], pending_index[g]} = first_set_16(pending_group[g]);
+  end
+
+  // round robin from the service after the last one taken
+  // the last service is kept decoded, so the pick starts from flops
+  always_comb begin
+    last_group_pending = 16'd0;
+    for (int g = 0; g < 32; g++) begin
+      last_group_pending = last_group_pending | ({16{group_at[g]}} & pending_group[g]);
+    end
+  end
+
+  assign {later_any, later_index} = first_set_16(last_group_pending & index_above);
+  assign above_any = pending_any & group_above;
+  assign above_first = first_one_32(above_any);
+  assign pending_first = first_one_32(pending_any);
+  assign above_service = group_service(above_first, pending_index);
+  assign first_service = group_service(pending_first, pending_index);
+
+  always_comb begin
+    if (later_any) begin
+      chosen_service = {last_group, later_index};
+    end else if (|above_any) begin
+      chosen_service = above_service;
+    end else begin
+      chosen_service = first_service;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick_service <= 9'd0;
+      last_group <= 5'd31;
+      group_at <= 32'h80000000;
+      group_above <= 32'h00000000;
+      index_above <= 16'h0000;
+    end else begin
+      pick_valid <= |pending_any;
+      pick_service <= chosen_service;
+      if (take) begin
+        last_group <= pick_service[8:4];
+        group_at <= 32'h00000001 << pick_service[8:4];
+        group_above <= 32'hfffffffe << pick_service[8:4];
+        index_above <= 16'hfffe << pick_service[3:0];
+      end
+    end
+  end
+
+endmodule
