@@ -15,8 +15,8 @@ rising edges of ``core_clk`` from the edge that samples the first event to the e
 one. Bit 0 is the least significant bit of every field. Reserved bits read as zero and are ignored on write.
 
 A service number is 12 bits. Bits [11:9] select the slice and bits [8:0] are the local service of that slice. The
-top level is built with ``NUM_SLICES`` of 8 (the delivered build) or 6. The ports are eight slices wide in both
-builds.
+top level is built with ``NUM_SLICES`` of 6 (the delivered build) or 8. The ports are eight slices wide in both
+builds, and the ports of a slice that is not built are idle.
 
 Top-level ports
 ---------------
@@ -141,7 +141,8 @@ Top-level ports
      - core
      - chain outputs, numbered as ``scan_in``
 
-``dalton_pol`` has two parameters. ``NUM_SLICES`` (6 or 8, default 8) is the number of slices built. ``RING_ID``
+``dalton_pol`` has two parameters. ``NUM_SLICES`` (6 or 8, default 6) is the number of slices built. Its default is
+the macro ``DALTON_POL_NUM_SLICES`` when that is defined. ``RING_ID``
 (default 5) is the block's address on the register ring.
 
 Descriptor
@@ -429,7 +430,9 @@ is its OSU interval.
 The OSU interval word holds an exponent k in [15:12] and a mantissa j in [11:0]. The interval is j x 2^k / 256
 slots. A value below one slot counts as one slot, and a value above 64,512 slots counts as 64,512. The wheel places
 the next grant of a service ``floor(interval)`` or ``floor(interval) + 1`` slots after its previous nominal slot,
-choosing so that the average over many grants is the interval within 1/256 slot. A service that is moved by a
+the latter with a probability equal to the fraction of the interval, from a pseudo-random sequence. Over n grants
+the mean interval therefore lies within 2/sqrt(n) slots of the configured interval (four standard deviations),
+apart from the displacement of the first and last grant of the window. A service that is moved by a
 collision keeps its nominal slots, so collisions add jitter but take no rate, as long as the slice's services ask
 for no more than its slots.
 
@@ -440,9 +443,11 @@ that slot. It keeps its entry for one more interval, and leaves the wheel if it 
 Slot pulses and held grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice holds up to four grants that the mapper has not taken, counting those still being computed. A
-``slot_pulse`` that arrives while all four places are taken is skipped: the wheel does not advance, no grant is
-made for it, and ``SKIPPED_SLOTS`` counts it. While ``grant_ready`` is low the grant on the port stays unchanged.
+Each slice has four grant places, counting grants still being computed. A place is freed when its grant passes
+into the top's grant path, which holds one or two more. A ``slot_pulse`` that arrives while all four places are
+taken is skipped: the wheel does not advance, no grant is made for it, and ``SKIPPED_SLOTS`` counts it. So while
+``grant_ready`` is held low, five or six grants wait before pulses are skipped. While ``grant_ready`` is low the
+grant on the port stays unchanged.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -453,11 +458,15 @@ register's value in its data flits. A write response and a not-accepted response
 message is forwarded to ``ring_out`` unchanged, two ``ring_clk`` cycles after it arrived.
 
 The ring master keeps at most one request outstanding on the whole ring. A response leaves once no forwarded message
-is in progress. A message that starts at ``ring_in`` while the block is sending a response, and a second request for
-the block while one is in progress, are discarded.
+is in progress and ``ring_out`` was idle in the cycle before. A message whose first flit would leave on ``ring_out``
+during the second to sixth flit of a response, or in the idle cycle after it, is discarded whole. A message that
+would start in the same cycle as a response goes first, and the response waits. A request for the block that
+arrives while another is in progress (from its first flit to the idle cycle after its response) is discarded. The
+block decides at flit 0 whether to forward a message, and forwards a run of any length.
 
 A request is answered as not accepted while the core domain is in reset or clearing its memories, and when a core
-reset happens while the request is in progress.
+reset happens while the request is in progress. A write of ``ERROR_COUNT`` clears it, and descriptors for absent
+slices counted in the same cycle are added after the clear.
 
 Register map
 ------------
@@ -576,10 +585,10 @@ Where requests meet
    * - several input ports to one slice (crossbar contention)
      - round robin over ports, one per cycle; order kept per port
    * - a descriptor for a slice that is not built
-     - colored red on the color port of that slice number, in the order of the round robin for that port, and
-       counted in ``ERROR_COUNT``
+     - colored red on the color port of that slice number two cycles after it was taken, in the order of the round
+       robin for that slice number, and counted in ``ERROR_COUNT``
    * - a held grant and further slot pulses
-     - up to four grants wait; pulses beyond that are skipped and counted
+     - five or six grants wait; pulses beyond that are skipped and counted
    * - a descriptor whose service has an entry and zero backlog after an empty debit
      - the entry stays and is served at its next slot
    * - a grant debit that finds no backlog while a descriptor for the service is in the pipe behind it
@@ -616,8 +625,9 @@ from empty crossings.
      - 3 rising edges of ``ring_clk`` and 8 ``core_clk`` cycles
      - clears the ring controller and both sides of the ring crossings; traffic is not affected
 
-After ``ring_rst_n`` rises the ring controller takes a message that starts 3 or more ``ring_clk`` cycles later, and
-discards one that starts earlier. After ``core_rst_n`` rises, ``desc_ready`` rises within 300 cycles, and a
+Counting the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high as edge 1, the ring controller takes
+a message whose flit 0 is sampled at edge 4 or later and discards one sampled at edge 2 or earlier. At edge 3 either
+can happen, because the synchronizer may resolve either way. After ``core_rst_n`` rises, ``desc_ready`` rises within 300 cycles, and a
 descriptor sampled in the first cycle in which it is high is taken. ``time_value`` restarts from zero.
 
 In ``test_mode`` both resets are taken straight from their pins and every clock gate is open.

@@ -310,21 +310,27 @@ Operations and their effect at E:
      - unchanged
      - response; the parameter macro is written or read in A
 
-The E stage writes its result into a write-back register, which writes the bucket macro in the next cycle. A result
-computed in E in cycle t is therefore in the macro for a read captured at the end of cycle t + 2 or later, which is
-the A stage of an operation that reaches E in cycle t + 6. An operation on the same service that reaches E in cycle
-t + 1 to t + 5 takes the result from the write-back register or from a history of the four results before it, the
-newest match first. Only the distance of one cycle is resolved inside E, from the write-back register, because E
-computes the result for both sources in parallel and selects at the end. This is the debit-and-forward loop, the
+The E stage writes its result into a write-back register, which writes the bucket macro in the next cycle under a
+full mask. A result computed in E in cycle t is therefore in the macro for a read captured at the end of cycle t + 2
+or later, which is the A stage of an operation that reaches E in cycle t + 6. An operation on the same service that
+reaches E in cycle t + 1 to t + 5 must take the newer state. R takes it from the write-back register, else from one
+history register (the write-back register of the cycle before), else from the macro. M1 and M2 each take it again
+from the write-back register when that matches, and E resolves the distance of one cycle. The E select is registered
+in M2, and E computes the result for both sources and selects at the end. This is the debit-and-forward loop, the
 block's critical path.
 
 The last update that the refill needs is resolved in R in the same way, against the operations in M1, M2 and E, the
 write-back register and the newest history entry. Each operation carries its resolved last update from R onward, so
 the multiply always starts from the right value.
 
-The refill of bucket X is F = floor(R x now / 4096) - floor(R x last / 4096) + (R if now < last). With m and
-``now`` of 12 bits the products are 24 bits, shifted left by e to 39 bits. After the shift by 12 the difference is
-at most 28 bits and is clamped to 65,535, above any burst.
+The refill of bucket X is F = floor(R x now / 4096) - floor(R x last / 4096) + (R if now < last). The wrap term is
+folded into the product as m x {now < last, now}, a 12 x 13 product. After the shift by e and by 12 the difference is
+at most 28 bits and is clamped to 65,535, above any burst. M2 also forms, for each bucket, the refill modulo 2^16,
+the shortfall (length - F) modulo 2^17, the saturation point max(0, burst - F), burst - length and whether the
+length fits the burst at all. E then needs one 17-bit compare and one 16-bit add or subtract per bucket: the bucket
+is full when the tokens reach the saturation point, the refilled value is the burst when full and tokens + F
+otherwise, and the length fits when the bucket is full or tokens - shortfall is not negative. The backlog overflows
+when backlog + length > 1,048,575, tested as backlog[19:14] all ones and backlog[13:0] > ~length.
 
 Parameter store
 ~~~~~~~~~~~~~~~
@@ -368,9 +374,12 @@ Step and dither
 ^^^^^^^^^^^^^^^
 
 The interval I = j x 2^k in units of 1/256 slot. The step is floor(I / 256), plus one when the fraction I mod 256 is
-greater than the dither d. The dither is bits [15:8] of a 16-bit sum to which 0x9E37 is added at every reschedule, a
-golden-ratio sequence that stays evenly spread over the reschedules of any one service. An interval below one slot
-gives a step of one, and one above 64,512 slots a step of 64,512.
+greater than the dither d. The dither is bits [15:8] of a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seeded 0xACE1
+at reset) that steps every cycle, so each reschedule rounds up with a probability equal to the fraction. A sum shared
+by all services and stepped at each reschedule was rejected, because services whose reschedules interleave then see
+correlated dither values and drift from their rates. An interval below one slot gives a step of one, and one above
+64,512 slots a step of 64,512. Exact per-service averages would need a stored fraction for each service, which the
+state words have no room for.
 
 Search
 ^^^^^^
@@ -397,8 +406,11 @@ always succeeds within 1,024 slots.
      - pointer + 1
      - not parked, displacement 0
 
-A reschedule owns the search in V4 and V5, and no new search starts in V3. New entries are placed in the other
-cycles, one every two cycles, in round-robin order over the services that wait for one. The search for a new entry
+A reschedule owns the search in V4 and V5, and no new search starts in V3 or V4 of a visit that reschedules. New
+entries are placed in the other cycles, one every two cycles at most, in round-robin order over the services that
+wait for one, starting after the service placed last. A service can be picked two cycles after the event that made
+it PENDING. A search finds the free slot from the flags of its first cycle, so a slot freed by a visit between its
+two cycles can be taken. The search for a new entry
 uses the pointer as updated in V0 of the same cycle, so a new entry never lands in a slot that a visit has just read.
 The patch in V1 covers a write in V0.
 
@@ -440,9 +452,12 @@ Each service has a 2-bit state in flops.
      - V5 of the search
      - PENDING to ACTIVE
 
-The state read in V2 includes the change that E makes in the same cycle, and the state that E uses includes the
-changes of the cycle before from V2 and from the search. A service with backlog is therefore always PENDING or ACTIVE,
-and it has at most one entry.
+The state is stored as two bits, has-entry and has-backlog (NONE 00, PENDING 01, ACTIVE 11, IDLE 10). Events from
+E reach the states one cycle after E, from the pipe's write-back register. The drop check in V2 includes an event
+presented in V2, which left E in V1. A descriptor whose E is in V2 itself finds the service already dropped, makes
+it PENDING, and gets a new entry, so no bytes are stranded. A drop in V2 wins over an empty-debit event for the same
+service in the same cycle. A service leaves PENDING in the first cycle of its search, which always succeeds. A
+service with backlog is therefore always PENDING or ACTIVE, and it has at most one entry.
 
 Grant stage
 ~~~~~~~~~~~
@@ -463,7 +478,11 @@ Register port and memory clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register port takes one request at a time. ``PARAM`` and ``BUCKET`` accesses become operations in the bucket
-pipe and answer after E. ``BLOCK_BYTES`` and ``SKIPPED_SLOTS`` answer in two cycles. After reset the memory clear
+pipe and answer at the edge after E. A ``PARAM`` read takes its data in R, and a ``BUCKET`` read returns the state
+resolved in E. ``BUCKET`` operations do not read the parameter macro, and ``PARAM`` operations do not read the
+bucket macros. ``BLOCK_BYTES`` and ``SKIPPED_SLOTS`` answer in two cycles. A debit uses the ``BLOCK_BYTES`` held in
+its E cycle. The refresh timer raises a request every 64 cycles, and the service number steps when a refresh
+issues. After reset the memory clear
 writes zero into every word of the eight macros, 256 cycles for the parameter macros and 128 for the others, in
 parallel. ``desc_ready`` and ``reg_ready`` rise when it ends. The service states, occupancy flags and pointer are
 reset by the reset itself.
@@ -554,11 +573,14 @@ tick of a decision is sampled in R, whose ``time_now`` register is three registe
 Ring controller
 ~~~~~~~~~~~~~~~
 
-The receiver counts the valid flits of a message. Six flits followed by an idle cycle make a message. Any other run
-is discarded. A message for another block, or a response of any block, enters a two-register delay line to
-``ring_out``. A request for this block is taken when no request is in progress: it is answered at once as not
-accepted when the synchronized core-ready flag is low, and otherwise written into the request FIFO. The response comes
-back through the response FIFO and is sent once the delay line is empty. The block sends nothing else.
+The receiver decides at flit 0 whether a message is for this block. A message for another block, or a response of
+any block, enters a two-register delay line to ``ring_out`` whatever its length. A request for this block must be six
+flits followed by an idle cycle, else it is discarded. It is taken when no request is in progress: it is answered at
+once as not accepted when the synchronized core-ready flag is low, and otherwise written into the request FIFO as
+{write, address, data}. Tag and address stay in the ring controller. The response FIFO carries the 64-bit read data
+back, and the response is sent once the delay line holds nothing to forward and ``ring_out`` was idle in the cycle
+before. A request still waiting when the synchronized core-ready flag falls is answered as not accepted. The block
+sends nothing else.
 
 On the core side the bus master pops a request, decodes the target and drives the slice's ``reg_req_*`` (through one
 register stage per slice) or a top register. The answer is pushed into the response FIFO. Core-ready is high when the
@@ -567,8 +589,9 @@ core is out of reset and every built slice shows ``reg_ready``.
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
-Each side of the two FIFOs, and the ring controller's request tracking, is reset by its own domain's reset or by the
-other domain's reset, which reaches it through a ``reset_sync`` of its own clock. That synchronizer asserts
+Each side of the two FIFOs is reset by its own domain's reset or by the other domain's reset, which reaches it
+through a ``reset_sync`` of its own clock. The ring controller's request tracking is reset by the ring reset only,
+so that a request in progress during a core reset can still be answered as not accepted. That synchronizer asserts
 asynchronously, before the other side can change a pointer at its next edge, and releases two edges after the other
 reset ends. A torn Gray pointer can therefore only be sampled while the reading side is in reset.
 

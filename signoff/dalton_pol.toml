@@ -37,5 +37,5 @@ reason = "the flow swaps in scan flops and stitches the chains after global plac
 [[extra_bench]]
 top = "dalton_pol_tb"
 files = ["tb/pol_model.sv", "tb/dalton_pol_tb.sv"]
-defines = ["DALTON_POL_NUM_SLICES=6"]
+defines = ["DALTON_POL_NUM_SLICES=8"]
 plusargs = ["+test=malformed"]

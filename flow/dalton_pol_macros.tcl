@@ -1,0 +1,48 @@
+source flow/common.tcl
+load_checkpoint
+
+set die [[block] getDieArea]
+set die_height [microns [$die yMax]]
+set edge_x 8.0
+set edge_y 6.0
+set halo 2.0
+
+# slices 0 to 3 west to east in the north row, the rest below the spine,
+# mirrored about the x axis so that every spine edge faces the spine
+set slices {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slices [list [$inst getName] $inst]
+  }
+}
+set slices [lsort -dictionary -index 0 $slices]
+set slice [[ord::get_db] findMaster $slice_master]
+set slice_width [microns [$slice getWidth]]
+set slice_height [microns [$slice getHeight]]
+set columns [expr {([llength $slices] + 1) / 2}]
+set index 0
+foreach entry $slices {
+  lassign $entry name inst
+  set column [expr {$index % $columns}]
+  set x [expr {$edge_x + $column * ($slice_width + $::env(SLICE_CHANNEL))}]
+  if {$index < $columns} {
+    set y [expr {$die_height - $edge_y - $slice_height}]
+    set orientation R0
+  } else {
+    set y $edge_y
+    set orientation MX
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+  puts [format "macros: %s %s at %.3f %.3f" $name $orientation $x $y]
+  incr index
+}
+
+# taps; rows stop a halo short of every slice
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+save_checkpoint
