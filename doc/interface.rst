@@ -434,7 +434,8 @@ the latter with a probability equal to the fraction of the interval, from a pseu
 the mean interval therefore lies within 2/sqrt(n) slots of the configured interval (four standard deviations),
 apart from the displacement of the first and last grant of the window. A service that is moved by a
 collision keeps its nominal slots, so collisions add jitter but take no rate, as long as the slice's services ask
-for no more than its slots.
+for no more than its slots and no service is moved by more than 63 slots. A service moved further loses the slots
+beyond 63 once.
 
 A service enters the wheel when a green or yellow descriptor finds it without an entry. It is first served at the
 first free slot after the last slot visited. When a grant debit finds no backlog, the service sends no grant for

@@ -202,9 +202,11 @@ odd words in bank 1, each at address w/2.
      - displacement code (parked = 0) or revolution (parked = 1)
 
 A slot is occupied when its flag in the occupancy array (1,024 flops) is set. The memory content of a free slot is
-ignored, so freeing a slot needs no write. The displacement code c stands for c slots up to 31 and for
-32 + 16 x (c - 32) slots above. A displacement is encoded by rounding up, to at most 528 slots, so a service's
-nominal slot is never later than where it should be.
+ignored, so freeing a slot needs no write. The displacement is held exactly up to 63 slots, and a larger one is held
+as 63, so a service displaced by more than 63 slots loses the excess once and then keeps its nominal slots. Coarser
+codes above 31 slots, rounded up so that the nominal slot is never late, were tried first and rejected: every
+reschedule of a late service rounded up again and moved its nominal slot earlier, so the service ran ahead of its
+rate without bound. Rounded down, they lose part of the excess at every reschedule while the service catches up.
 
 Slice
 -----
@@ -261,7 +263,7 @@ Bucket pipe
    * - R
      - macro data; last update resolved against the operations in flight; tick ``now`` sampled
    * - M1
-     - four 12 x 12 products: m x ``now`` and m x ``last`` for each bucket
+     - four 12 x 13 products: m x ``now`` and m x ``last`` for each bucket
    * - M2
      - shift by the rate exponent, difference of floors, wrap term, refill clamped to 16 bits; lengths and bursts in
        tokens; token and backlog sources resolved for every distance but one
@@ -398,7 +400,7 @@ always succeeds within 1,024 slots.
      - entry written at distance D' from ``cur``
    * - reschedule, D >= 1
      - ``cur`` + D
-     - D' <= 1,024: not parked, displacement D' - D; D' > 1,024: parked, revolution of the visit of ``cur`` + D'
+     - D' <= 1,024: not parked, displacement min(D' - D, 63); D' > 1,024: parked, revolution of the visit of ``cur`` + D'
    * - reschedule, D < 1 (late)
      - ``cur`` + 1
      - as above, so the lateness is kept as displacement

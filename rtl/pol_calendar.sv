@@ -100,21 +100,16 @@ module pol_calendar (
   logic [1023:0] flag_clear;
 
   function automatic logic [9:0] displacement_slots(input logic [5:0] code);
-    logic [5:0] steps;
-    steps = {1'b0, code[4:0]} + 6'd2;
-    return code[5] ? {steps, 4'b0000} : {5'b00000, code[4:0]};
+    return {4'd0, code};
   endfunction
 
-  // rounds up so that the nominal slot is never late. code 63 also stands for anything above 528 slots
+  // exact to 63 slots, and a larger displacement is held at 63. coarser codes rounded up moved a late service's
+  // nominal slot earlier at every reschedule, so it ran ahead of its rate without bound
   function automatic logic [5:0] displacement_code(input logic [10:0] slots);
-    logic [4:0] steps;
-    steps = slots[8:4] + {4'd0, |slots[3:0]} - 5'd2;
-    if (slots < 11'd32) begin
-      return {1'b0, slots[4:0]};
-    end else if (slots > 11'd528) begin
+    if (slots >= 11'd63) begin
       return 6'd63;
     end else begin
-      return {1'b1, steps};
+      return slots[5:0];
     end
   endfunction
 
