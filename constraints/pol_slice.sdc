@@ -47,8 +47,12 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# no driving cell here: the timing views are written from this file, and a
-# driver on core_clk would be counted into every arc of the view
+# drivers and loads
+# the timing views are written without a driving cell, because write_timing_model
+# would count the driver on core_clk into every arc of the view
+if {![info exists ::env(VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # every port is registered at the slice edge and faces a top register across

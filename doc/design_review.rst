@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
-and the design's own hazards. A second reading of the plan later added the cases S1 to S6. Every finding below was
-taken into the specification. The last column names the testbench run (``+test=NAME`` of the top-level bench) or
+and the design's own hazards. A second reading of the plan later added the cases S1 to S6, and the rows D1 to D4
+record faults that the first runs of the RTL and the flow showed in the specification itself. Every finding below
+was taken into the specification. The last column names the testbench run (``+test=NAME`` of the top-level bench) or
 the flow run that covers it, and the run records give the results.
 
 .. list-table::
@@ -123,5 +124,35 @@ the flow run that covers it, and the run records give the results.
    * - S6
      - Six bits cannot tell displacement from rounds, nor hold a displacement above 63.
      - serious
-     - A parked bit; displacement exact to 31 and in steps of 16, rounded up, to 528.
+     - A parked bit, so the six bits hold either a revolution or a displacement. The displacement is exact to 63
+       and held at 63 above (see D2), so a service moved further than 63 slots loses the excess once. That part of
+       the case stays open: in the case's own example the service loses 64 slots, about 13 of its grants, once.
+     - ``calendar_hazards`` (prints the loss as ``drift interval 5 displaced past 63 slots``)
+   * - D1
+     - A dither sum shared by all services and stepped at each reschedule biases services whose reschedules
+       interleave: 130 and 70 Gb/s came out 5% slow and 9% fast.
+     - serious
+     - The dither comes from a free-running LFSR, so each reschedule rounds up with the probability of the fraction;
+       the rate holds within 2/sqrt(n) slots over n grants.
      - ``calendar_rates``
+   * - D2
+     - Displacement codes above 31 slots rounded up move a late service's nominal slot earlier at every reschedule,
+       and a service of interval 5 ran 3,209 slots ahead of its rate.
+     - serious
+     - Displacement exact to 63 slots and held at 63 above.
+     - ``calendar_hazards``
+   * - D3
+     - The slice registers ``grant_ready``, but the top's grant path counted a transfer on the ready it was sending,
+       so grants were lost or sent twice when the mapper toggled ready.
+     - serious
+     - The top counts a transfer against the ready of the cycle before and raises ready only with both of its places
+       free. Five or six grants then wait behind a held port, as the interface states.
+     - ``contention``, ``calendar_hazards``
+   * - D4
+     - At first synthesis the slice has about 31,800 cells and the top's own logic about 9,500, against 22,000 and
+       16,000. Eight slices would make about 264,000 cells and six about 200,000, against the planned 192,000, and a
+       slice of 120 x 122 um makes a die of 1.36 to 1.
+     - minor
+     - ``NUM_SLICES`` is 6 (48 memories) and the slice outline is made wider than tall, so that the die is about
+       twice as wide as tall.
+     - slice and top placement records

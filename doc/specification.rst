@@ -22,7 +22,7 @@ Levels, clocks and modes
    * - item
      - value
    * - top level
-     - ``dalton_pol``, slices ``u_slice0`` to ``u_slice7``
+     - ``dalton_pol``, slices ``u_slice0`` to ``u_slice5`` (and ``u_slice6``, ``u_slice7`` in an eight-slice build)
    * - partition
      - ``pol_slice``, the south row mirrored about the x axis
    * - ``NUM_SLICES``
@@ -644,35 +644,34 @@ Floorplan
    * - item
      - figure
      - derivation
-   * - slice macros
+   * - slice memories
      - 3,090 um2
      - six 8.36 x 33.6 um and two 16.72 x 42.0 um
    * - slice cells
-     - about 2,400 um2
-     - 22,000 cells estimated
+     - about 3,800 um2 placed
+     - 31,800 cells at first synthesis, with scan flops and repair
    * - slice outline
-     - about 100 x 100 um
-     - 54% utilization of macros and cells
+     - about 149 x 95 um
+     - 54% utilization of memories and cells, wider than tall so that the die is twice as wide as tall
    * - die
-     - about 446 x 248 um
-     - four slices and three 10 um channels across, two rows and a 36 um spine down
+     - about 485 x 242 um
+     - three slices and two 10 um channels across, two rows and a 36 um spine down, with margins
    * - IR drop
      - 2.0% top, 1.0% slice
      - the 3% per rail is shared, since the drops add
 
 The two parameter macros stand in a column on the slice's west side with their pins facing east. The six 1R1W
-macros stand in a row along the edge away from the spine, in back-to-back pairs whose pins face a shared channel:
-two bucket pairs (about 6 um) and the calendar pair (about 10.5 um, for its bit masks). The logic under the row holds
-the FIFO and bucket pipe below the bucket pairs and the calendar and grant stage below the calendar pair. All slice
-pins lie on the spine edge: descriptors and colors at the west end, register bus and time in the middle with the
-clock pin at the centre, grants and slot pulse at the east end. The slice uses M1 to M5, and its supply pins are M5
-straps.
+macros stand in a row along the edge away from the spine, in back-to-back pairs whose pins face a shared channel,
+each channel sized from the nets that cross it. The logic under the row holds the FIFO and bucket pipe below the
+bucket pairs and the calendar and grant stage below the calendar pair. All slice pins lie on the spine edge:
+descriptors and colors at the west end, register bus and time in the middle with the clock pin at the centre,
+grants and slot pulse at the east end. The slice uses M1 to M5, and its supply pins are M5 straps.
 
-Slices 0 to 3 form the north row and slices 4 to 7 the south row, west to east, around the spine. The crossbar and
-input stage sit at the west end of the spine, the ring controller, time base and clock entry at its centre, and the
-grant registers at its east end. The top routes M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry only
-the power grid, whose pins are the M9 straps. Macro power is taken as 4 mW per 1R1W macro and 3 mW per single-port
-macro at 900 MHz.
+Slices 0 to 2 form the north row and slices 3 to 5 the south row, west to east, around the spine. The south row is
+mirrored about the x axis. The crossbar and input stage sit at the west end of the spine, the ring controller, time
+base and clock entry at its centre, and the grant registers at its east end. The top routes M1 to M7 and may cross
+the slices on M6 and M7. M8 and M9 carry only the power grid, whose pins are the M9 straps. Macro power is taken as
+4 mW per 1R1W macro and 3 mW per single-port macro at 900 MHz. The run records give the outlines as built.
 
 Clocking
 --------
@@ -688,12 +687,15 @@ top register on a port path is held near that mean.
 Scan
 ----
 
-Every flop but the reset synchronizers is a scan flop. Each slice has four chains and the top has four, 36 in all,
-stitched by location. No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with
+Every flop but the reset synchronizers is a scan flop. Each slice has four chains and the top has four, stitched by
+location: 28 chains with six slices. ``scan_in`` and ``scan_out`` are 36 bits wide for eight slices, and the bits of
+a slice that is not built are unused. The top's ``ring_clk`` flops form a chain of their own. No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with
 ``scan_out`` tied low until the flow stitches the chains.
 
 Sizing
 ------
 
-``NUM_SLICES`` is set to whichever of 6 and 8 brings the total nearest 192,000 cells, from the cell counts of the
-first synthesis, recorded in the run records.
+The first synthesis gave 31,771 cells for the slice (28,998 without buffers and ties, 4,368 flops) and 9,535 logic
+cells for the top's own logic, with the slices as black boxes. Eight slices would make about 264,000 cells and six
+about 200,000, so ``NUM_SLICES`` is 6, the nearer to the planned 192,000. The block then has 48 memories. The crossbar
+and all ports stay eight wide, so an eight-slice build needs no other change.

@@ -1,5 +1,9 @@
 include = "signoff/dalton_pol.limits.toml"
-design = "design.json"
+design = "$design_file"
+
+# the eight-slice build is checked with -D design_file=designs/dalton_pol_eight.json
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/dalton_pol/1_synth.v"
@@ -33,9 +37,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after global placement"
-
-[[extra_bench]]
-top = "dalton_pol_tb"
-files = ["tb/pol_model.sv", "tb/dalton_pol_tb.sv"]
-defines = ["DALTON_POL_NUM_SLICES=8"]
-plusargs = ["+test=malformed"]
