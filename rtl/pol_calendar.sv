@@ -98,6 +98,8 @@ module pol_calendar (
   logic [31:0]   clear_low;
   logic [1023:0] flag_set;
   logic [1023:0] flag_clear;
+  logic          served_valid;
+  logic [9:0]    served_slot;
 
   function automatic logic [9:0] displacement_slots(input logic [5:0] code);
     return {4'd0, code};
@@ -363,13 +365,30 @@ module pol_calendar (
 
   assign place_entry = reschedule_v5 ? lane_entry[place_lane] : {7'd0, new_service};
 
+  // served slot freed in v2
+  // the decode into 1,024 flags does not fit behind the v1 selection, and the slot may stay occupied one more
+  // cycle because no search can place into it and no visit reads it before the next pulse
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      served_valid <= 1'b0;
+    end else begin
+      served_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (select_valid) begin
+      served_slot <= select_slot;
+    end
+  end
+
   // occupancy flags
   // reset drives every clear line and blocks every set line, so the flags need no reset gate of their own
   for (genvar h = 0; h < 32; h++) begin : g_flag_decode
     assign set_high[h] = !reset && place_valid && (place_slot[9:5] == 5'(h));
     assign set_low[h] = place_slot[4:0] == 5'(h);
-    assign clear_high[h] = reset || (select_valid && (select_slot[9:5] == 5'(h)));
-    assign clear_low[h] = reset || (select_slot[4:0] == 5'(h));
+    assign clear_high[h] = reset || (served_valid && (served_slot[9:5] == 5'(h)));
+    assign clear_low[h] = reset || (served_slot[4:0] == 5'(h));
   end
 
   for (genvar s = 0; s < 1024; s++) begin : g_flag
