@@ -203,6 +203,7 @@ module dalton_pol_tb;
   int chatter_percent;
   int requests;
   int retries;
+  longint top_latency;
 
   // descriptors
 
@@ -738,10 +739,13 @@ module dalton_pol_tb;
                              output logic [63:0] data);
     int outcome;
     int attempts;
+    int forwarded_before;
     attempts = 0;
     outcome = REFUSED;
     data = 64'd0;
+    forwarded_before = 0;
     while (outcome != ACCEPTED) begin
+      forwarded_before = forwarded;
       attempts++;
       if (attempts > 300) begin
         model.fail($sformatf("ring access %04h never accepted", address));
@@ -760,6 +764,12 @@ module dalton_pol_tb;
     end
     if (write && data !== 64'd0) model.fail($sformatf("ring: write response carries data %016h", data));
     if (!write) void'(model.reg_read(address, data, req_last_cycle + 2, resp_cycle));
+
+    // a slice answers within 40 cycles, so its response trails a top register's by little more than that
+    if (int'(address[15:12]) < num_slices && top_latency > 0 && !ring_chatter && forwarded == forwarded_before
+        && resp_cycle - req_last_cycle > top_latency + 60)
+      model.fail($sformatf("ring access %04h answered %0d core cycles after its last flit, a top register takes %0d",
+                           address, resp_cycle - req_last_cycle, top_latency));
   endtask
 
   task automatic reg_write(logic [15:0] address, logic [63:0] value);
@@ -1043,6 +1053,91 @@ module dalton_pol_tb;
     if (model.latency_count != sent)
       model.fail($sformatf("latency: %0d of %0d lone descriptors met the uncontended rule", model.latency_count, sent));
     $display("FIGURE color_latency_cycles %0d", model.latency_max);
+    revolution_all();
+  endtask
+
+  // every slice: a parked entry in word 0 found from word 255, an interval-one service in every slot of a
+  // revolution, then held grant ports
+  task automatic revolution_all();
+    logic [63:0] data;
+    longint first[8];
+    longint skipped_before[8];
+    longint last_visit[8];
+    int held_grants[8];
+    int service[8];
+
+    // placed in slot 0 before the first visit, so its second nominal slot is slot 0 two revolutions on and the
+    // window of the visit of slot 1020 in revolution 1 reaches it four slots early
+    for (int j = 0; j < num_slices; j++) configure(j, 200 + 29 * j, param_word(16'hFFFF, 16'h0000, 8'hFF, 8'h00, interval_field(2048.0)));
+    wait_cycles(100);
+    for (int j = 0; j < num_slices; j++) send(j, j, 200 + 29 * j, 384, 0);
+    wait_cycles(100);
+    if (pulses_sent[0] != 0) model.fail("revolution: slot pulses were sent before the parked entry was placed");
+    pulses_all(6);
+    while (pulses_sent[0] < 2060) wait_cycles(60);
+    for (int j = 0; j < num_slices; j++) begin
+      service_state s;
+      s = model.svc[j][200 + 29 * j];
+      if (s.visits.size() != 2) model.fail($sformatf("revolution: slice %0d parked service granted %0d times by visit 2060, expected 2", j, s.visits.size()));
+      else if (s.visits[0] != 0 || s.visits[1] != 2044)
+        model.fail($sformatf("revolution: slice %0d parked service granted at visits %0d and %0d, expected 0 and 2044", j, s.visits[0], s.visits[1]));
+    end
+
+    for (int j = 0; j < num_slices; j++) begin
+      // not service 0, whose number every cleared wheel word holds
+      service[j] = 100 + 37 * j;
+      configure(j, service[j], param_word(16'hFFFF, 16'h0000, 8'hFF, 8'h00, 16'h0100));
+      feed(j, service[j], j, 1500, 6000);
+    end
+    feed_on = 1'b1;
+    wait_cycles(200);
+    pulses_all(6);
+    wait_cycles(300);
+    for (int j = 0; j < num_slices; j++) first[j] = pulses_sent[j];
+    while (pulses_sent[0] < first[0] + 1100) wait_cycles(60);
+    wait_cycles(60);
+    for (int j = 0; j < num_slices; j++) begin
+      int count;
+      real mean;
+      mean = model.mean_interval(j, service[j], first[j], first[j] + 1100, count);
+      if (count != 1100)
+        model.fail($sformatf("revolution: slice %0d service %03h granted in %0d of 1100 consecutive slots", j, j * 512 + service[j], count));
+    end
+    $display("revolution: interval-one services granted in every slot of visits %0d to %0d", first[0], first[0] + 1099);
+
+    // every grant FIFO filled and drained, with descriptors still arriving behind the held grants
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < 8; j++) pulse_period[j] = 0;
+      wait_cycles(60);
+      for (int j = 0; j < num_slices; j++) begin
+        reg_read(16'(j * 4096 + 12'h401), data);
+        skipped_before[j] = longint'(data[31:0]);
+        last_visit[j] = model.visit_prev[j];
+        held_grants[j] = model.grants[j];
+        ready_percent[j] = 0;
+        pulse_once[j] = 10 + round;
+      end
+      wait_cycles(6 * 12 + 60);
+      for (int j = 0; j < num_slices; j++) begin
+        reg_read(16'(j * 4096 + 12'h401), data);
+        model.skip_known[j] = longint'(data[31:0]);
+        if (model.grants[j] != held_grants[j])
+          model.fail($sformatf("held grants: slice %0d passed a grant while grant_ready was low", j));
+        ready_percent[j] = 100;
+        wait_cycles(40);
+        held_grants[j] = model.grants[j] - held_grants[j];
+        if (held_grants[j] < 5 || held_grants[j] > 6)
+          model.fail($sformatf("held grants: slice %0d let %0d grants wait, expected 5 or 6", j, held_grants[j]));
+        if (longint'(data[31:0]) - skipped_before[j] != 10 + round - held_grants[j])
+          model.fail($sformatf("held grants: slice %0d SKIPPED_SLOTS rose by %0d over %0d pulses with %0d grants waiting",
+                               j, longint'(data[31:0]) - skipped_before[j], 10 + round, held_grants[j]));
+        if (model.visit_prev[j] != last_visit[j] + held_grants[j])
+          model.fail($sformatf("held grants: slice %0d took visits up to %0d, expected %0d", j, model.visit_prev[j], last_visit[j] + held_grants[j]));
+      end
+      pulses_all(6);
+      wait_cycles(200);
+    end
+    drain(20000);
   endtask
 
   task automatic test_policer();
@@ -1079,25 +1174,41 @@ module dalton_pol_tb;
     settle_ports();
     for (int i = 0; i < 5; i++) reg_read(16'h2210 + 16'(i), data);
 
-    // burst to backlog saturation
-    configure(1, 7, param_word(16'hFFFF, 16'hFFFF, 8'hFF, 8'hFF, 16'h0100));
+    // burst to backlog saturation on every slice, with no slot pulses to take bytes away
+    for (int j = 0; j < 8; j++) pulse_period[j] = 0;
+    for (int j = 0; j < num_slices; j++) configure(j, 7, param_word(16'hFFFF, 16'hFFFF, 8'hFF, 8'hFF, 16'h0100));
     wait_cycles(100);
     for (int n = 0; n < 66; n++) begin
-      send(n % 8, 1, 7, 16383, 0);
+      for (int j = 0; j < num_slices; j++) send((n + j) % 8, j, 7, 16383, 0);
       wait_cycles(3);
     end
     settle_ports();
-    send(0, 1, 7, 64, 0);
-    send(0, 1, 7, 63, 0);
-    send(0, 1, 7, 1, 0);
-    send(0, 1, 7, 1, 1);
+    for (int j = 0; j < num_slices; j++) begin
+      send(j, j, 7, 64, 0);
+      send(j, j, 7, 63, 0);
+      send(j, j, 7, 1, 0);
+      send(j, j, 7, 1, 1);
+    end
     settle_ports();
-    if (model.svc[1][7].backlog() != BACKLOG_LIMIT)
-      model.fail($sformatf("policer: saturation burst left a backlog of %0d, expected %0d", model.svc[1][7].backlog(), BACKLOG_LIMIT));
-    reg_read(16'h1207, data);
-    $display("policer: saturated backlog reads %0d bytes", data[63:44]);
-    reg_write(16'h1400, 64'd1023);
-    pulses(1, 6);
+    for (int j = 0; j < num_slices; j++) begin
+      if (model.svc[j][7].backlog() != BACKLOG_LIMIT)
+        model.fail($sformatf("policer: saturation burst left slice %0d a backlog of %0d, expected %0d", j, model.svc[j][7].backlog(), BACKLOG_LIMIT));
+      reg_read(16'(j * 4096 + 12'h207), data);
+      $display("policer: slice %0d saturated backlog reads %0d bytes", j, data[63:44]);
+      reg_write(16'(j * 4096 + 12'h400), 64'd1023);
+    end
+
+    // a backlog just under the limit, then a descriptor of one block against the debit of a slot pulse in every
+    // relative cycle, so that one of them takes the backlog forwarded from the debit; none may overflow
+    for (int j = 0; j < num_slices; j++) pulse_once[j] = 8;
+    wait_cycles(100);
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int j = 0; j < num_slices; j++) pulse_once[j] = 1;
+      wait_cycles(offset + 1);
+      for (int j = 0; j < num_slices; j++) send(j, j, 7, 1023, 0);
+      wait_cycles(30);
+    end
+    pulses_all(6);
     drain(20000);
   endtask
 
@@ -1132,6 +1243,7 @@ module dalton_pol_tb;
     logic [63:0] fast;
     logic [63:0] data;
     logic [63:0] first[3];
+    logic [63:0] refreshed;
     longint used[4];
     longint first_cycle;
     longint woken_at;
@@ -1199,6 +1311,10 @@ module dalton_pol_tb;
             else configure(3, s, {interval_field(600.0), fast[47:0]});
           end
           wait_cycles(200);
+
+          // well past 1,100 ticks, where only the refresh keeps an untouched service's last update recent
+          for (int j = 0; j < num_slices; j++) reg_read(16'(j * 4096 + 12'h200 + 500 - j), refreshed);
+          $display("refresh: bucket states read at tick %0d", model.tick_at(cycle));
 
           // all 512 woken at line rate: no entry is lost and the slice keeps granting
           for (int s = 0; s < 512; s++) send(s % 6, 3, s, (s < 3) ? 1500 : 100, 0);
@@ -1395,6 +1511,26 @@ module dalton_pol_tb;
     // the blockers are themselves displaced when they come round, so the run ahead of the service can exceed 100
     if (num_slices > 3) check_drift("interval 5 displaced past 63 slots", 3, 50, 5, 0, 16 + 7, 200, -16);
     drain(30000);
+    wheel_wrap(2);
+  endtask
+
+  // new entries fill slots 1004 to 127 behind a pointer on slot 1003, so the reschedules of the first visits
+  // search past slot 1023 and find their free slot in word 32. One slice only, for the run time.
+  task automatic wheel_wrap(int slice);
+    logic [63:0] word;
+    word = param_word(16'hFFFF, 16'h0000, 8'hFF, 8'h00, interval_field(10.0));
+    pulse_period[slice] = 0;
+    wait_cycles(20);
+    pulse_once[slice] = int'((1004 - pulses_sent[slice] % 1024 + 1024) % 1024);
+    for (int n = 0; n < 148; n++) configure(slice, 300 + n, word);
+    while (pulse_once[slice] > 0) wait_cycles(6);
+    wait_cycles(30);
+    for (int n = 0; n < 148; n++) send(n % 8, slice, 300 + n, 100, 0);
+    settle_ports();
+    wait_cycles(100);
+    pulses(slice, 6);
+    drain(20000);
+    $display("wheel wrap: slice %0d, %0d services granted from a pointer on slot 1003", slice, 148);
   endtask
 
   task automatic test_registers();
@@ -1460,6 +1596,46 @@ module dalton_pol_tb;
     drain(30000);
     reg_read(16'h2221, data);
     reg_read(16'h2021, data);
+    service_groups();
+  endtask
+
+  // one service in every group of 16 on every slice goes through ACTIVE, IDLE and the drop; on slice 0 two more
+  // in each group keep their backlog across the empty debits of their neighbours
+  task automatic service_groups();
+    logic [63:0] fast;
+    int short_low;
+
+    fast = param_word(16'hFFFF, 16'hFFFF, 8'hFF, 8'hFF, 16'h0000);
+    for (int j = 0; j < 8; j++) pulse_period[j] = 0;
+    for (int j = 0; j < num_slices; j++)
+      for (int g = 0; g < 32; g++) begin
+        short_low = (g + 3 * j) % 16;
+        if (j == 0 && (short_low == 10 || short_low == 14)) short_low = 3;
+        configure(j, 16 * g + short_low, {interval_field(100.0), fast[47:0]});
+        if (j == 0) begin
+          configure(j, 16 * g + 10, {interval_field(200.0), fast[47:0]});
+          configure(j, 16 * g + 14, {interval_field(200.0), fast[47:0]});
+        end
+      end
+    wait_cycles(100);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 32; g++)
+        for (int j = 0; j < num_slices; j++) begin
+          short_low = (g + 3 * j) % 16;
+          if (j == 0 && (short_low == 10 || short_low == 14)) short_low = 3;
+          send((g + j) % 8, j, 16 * g + short_low, 100, 0);
+          if (j == 0) begin
+            send((g + 1) % 8, 0, 16 * g + 10, 700, 0);
+            send((g + 2) % 8, 0, 16 * g + 14, 700, 1);
+          end
+        end
+      pulses_all(6);
+      drain(20000);
+      // every short service has met its empty debit and left the wheel before the second pass
+      wait_cycles(6 * 300);
+    end
+    $display("service groups: %0d grants on slice 0", model.grants[0]);
   endtask
 
   task automatic test_malformed();
@@ -1556,7 +1732,15 @@ module dalton_pol_tb;
     gen_hot_percent = 50;
     pulses_all(7, 4);
     for (int j = 0; j < 8; j++) ready_percent[j] = 80;
-    wait_cycles(3000);
+    fork
+      wait_cycles(3000);
+      // register accesses against a full descriptor FIFO on every slice
+      for (int round = 0; round < 2; round++)
+        for (int j = 0; j < num_slices; j++) begin
+          logic [63:0] data;
+          reg_read(16'(j * 4096 + 7 + j + round), data);
+        end
+    join
     traffic_off();
     settle_ports();
     for (int j = 0; j < 8; j++) begin
@@ -1742,7 +1926,42 @@ module dalton_pol_tb;
     wait_cycles(1000);
     ring_chatter = 1'b0;
     $display("reset run: first accesses done by cycle %0d", cycle);
+    if (do_core) stale_after_reset();
     drain(30000);
+  endtask
+
+  // a core reset right behind traffic on service 0 of every slice: the refresh round robin starts again at
+  // service 0, and both it and the reads after the reset must find the cleared state
+  task automatic stale_after_reset();
+    logic [63:0] data;
+    bit sending;
+    traffic_off();
+    settle_ports();
+    for (int j = 0; j < num_slices; j++) begin
+      configure(j, 0, param_word(16'hFFFF, 16'hFFFF, 8'hFF, 8'hFF, 16'h0100));
+      reg_write(16'(j * 4096 + 12'h200), {32'd0, 16'd50000, 16'd50000});
+    end
+    wait_cycles(100);
+    sending = 1'b1;
+    fork
+      while (sending) begin
+        for (int j = 0; j < num_slices; j++) send(j, j, 0, 64, 2);
+        wait_cycles(4);
+      end
+      begin
+        wait_cycles(300);
+        core_reset(32);
+        sending = 1'b0;
+      end
+    join
+    for (int p = 0; p < 8; p++) port_queue[p].delete();
+    wait_core_ready();
+    wait_cycles(100);
+    for (int j = 0; j < num_slices; j++) begin
+      reg_read(16'(j * 4096 + 12'h200), data);
+      send(j, j, 0, 1, 0);
+    end
+    settle_ports();
   endtask
 
   task automatic test_ring();
@@ -1897,6 +2116,7 @@ module dalton_pol_tb;
     chatter_percent = 0;
     requests = 0;
     retries = 0;
+    top_latency = 0;
 
     if (test_name == "reset_both") begin
       // from a random start: no reset until random traffic has run, then both at their minimum length together
@@ -1927,6 +2147,7 @@ module dalton_pol_tb;
     wait_core_ready();
     wait_ring(4);
     reg_read(16'h8001, build);
+    top_latency = resp_cycle - req_last_cycle;
     $display("build: %0d slices, ring id %0d, ring clock offset %0d ps", build[3:0], build[13:8], ring_offset_ps);
     if (int'(build[3:0]) != BUILT_SLICES)
       model.fail($sformatf("BUILD reads %0d slices, the build was made with %0d", build[3:0], BUILT_SLICES));
@@ -1937,7 +2158,7 @@ module dalton_pol_tb;
         test_workload();
       end
       "latency": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 70000;
         test_latency();
       end
       "policer": begin
@@ -1949,11 +2170,11 @@ module dalton_pol_tb;
         test_calendar_rates();
       end
       "calendar_hazards": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = 140000;
         test_calendar_hazards();
       end
       "registers": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = 130000;
         test_registers();
       end
       "malformed": begin

@@ -540,6 +540,10 @@ package pol_model;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
       end
+      // a slice takes one descriptor every two cycles at most, and its pipe keeps that spacing
+      if (d.slice < num_slices && at_cycle - last_color[slice] < 2)
+        fail($sformatf("color port %0d: decisions in cycles %0d and %0d, a slice colors one every two cycles at most",
+                       slice, last_color[slice], at_cycle));
       last_color[slice] = at_cycle;
       colors[slice]++;
 
@@ -926,6 +930,12 @@ package pol_model;
                        slice * 512 + service, c_read, e_read, value[43:32], last_read,
                        candidates[0].c_lo, candidates[0].c_hi, candidates[0].e_lo, candidates[0].e_hi,
                        candidates[0].last_lo, candidates[0].last_hi));
+      end
+      // the refresh round robin keeps every service within 1,100 ticks; the read is at most a few ticks before its response
+      if (now_tick > 1200 && now_tick - last_read > 1100 + 4) begin
+        fail($sformatf("BUCKET[%03h] reads last update %0d at tick %0d, older than the refresh bound of 1,100 ticks",
+                       slice * 512 + service, value[43:32], now_tick));
+        matched = 0;
       end
       // the backlog at the read lies between what was surely added and surely granted around its window
       begin
