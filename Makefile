@@ -11,11 +11,11 @@ TOP_DIR := build/$(TOP)
 
 export THREADS PLATFORM_DIR
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-abstract
-.PHONY: top-synth top-floorplan top-place
+.PHONY: all flow slice top slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish slice-final-report top-final-report
 .PHONY: slice-report top-report ci-flow floorplan-check top-floorplan-check vt-check clean-slice clean-top FORCE
 
-all: slice-place top-place
+all: flow
 
 # kit, unpacked for yosys and abc
 VT_NAMES := LVT RVT SLVT
@@ -90,7 +90,7 @@ level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).sdc SDC_M
   ROUTING_LAYERS=$(if $(filter $(TOP),$(1)),$(TOP_LAYERS),$(SLICE_LAYERS)) \
   PLACE_DENSITY=$(if $(filter $(TOP),$(1)),$(TOP_DENSITY),$(SLICE_DENSITY)) \
   UTILIZATION=$(SLICE_UTILIZATION) PLACE_GROWTH=$(SLICE_PLACE_GROWTH) MACRO_HALO=$(SLICE_MACRO_HALO) CHANNEL_TRACK_USE=$(SLICE_CHANNEL_TRACK_USE) \
-  SLICE_CHANNEL=$(TOP_SLICE_CHANNEL) SPINE=$(TOP_SPINE) SLICE_VIEWS=$(SLICE_DIR)/abstract
+  SLICE_CHANNEL=$(TOP_SLICE_CHANNEL) SPINE=$(TOP_SPINE) SLICE_VIEWS=$(SLICE_DIR)
 
 # stages after synthesis, each with its checkpoint; a level's own script wins
 empty :=
@@ -121,8 +121,12 @@ $(eval $(call stage_rules,$(SLICE),3_1_global_place,$(SLICE_DIR)/2_5_pdn.odb))
 $(eval $(call stage_rules,$(SLICE),3_2_scan_stitch,$(SLICE_DIR)/3_1_global_place.odb))
 $(eval $(call stage_rules,$(SLICE),3_3_resize,$(SLICE_DIR)/3_2_scan_stitch.odb))
 $(eval $(call stage_rules,$(SLICE),3_4_detail_place,$(SLICE_DIR)/3_3_resize.odb))
+$(eval $(call stage_rules,$(SLICE),4_1_cts,$(SLICE_DIR)/3_4_detail_place.odb))
+$(eval $(call stage_rules,$(SLICE),5_1_global_route,$(SLICE_DIR)/4_1_cts.odb))
+$(eval $(call stage_rules,$(SLICE),5_2_detail_route,$(SLICE_DIR)/5_1_global_route.odb))
+$(eval $(call stage_rules,$(SLICE),5_3_fill,$(SLICE_DIR)/5_2_detail_route.odb))
 
-SLICE_VIEW_FILES := $(SLICE_DIR)/abstract/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_DIR)/abstract/$(SLICE)_$(corner).lib)
+SLICE_VIEW_FILES := $(SLICE_DIR)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_DIR)/$(SLICE)_$(corner).lib)
 
 $(eval $(call stage_rules,$(TOP),2_1_floorplan,$(TOP_DIR)/1_synth.v,$(SLICE_VIEW_FILES)))
 $(eval $(call stage_rules,$(TOP),2_2_scan_swap,$(TOP_DIR)/2_1_floorplan.odb))
@@ -133,11 +137,71 @@ $(eval $(call stage_rules,$(TOP),3_1_global_place,$(TOP_DIR)/2_5_pdn.odb))
 $(eval $(call stage_rules,$(TOP),3_2_scan_stitch,$(TOP_DIR)/3_1_global_place.odb))
 $(eval $(call stage_rules,$(TOP),3_3_resize,$(TOP_DIR)/3_2_scan_stitch.odb))
 $(eval $(call stage_rules,$(TOP),3_4_detail_place,$(TOP_DIR)/3_3_resize.odb))
+$(eval $(call stage_rules,$(TOP),4_1_cts,$(TOP_DIR)/3_4_detail_place.odb))
+$(eval $(call stage_rules,$(TOP),5_1_global_route,$(TOP_DIR)/4_1_cts.odb))
+$(eval $(call stage_rules,$(TOP),5_2_detail_route,$(TOP_DIR)/5_1_global_route.odb))
+$(eval $(call stage_rules,$(TOP),5_3_fill,$(TOP_DIR)/5_2_detail_route.odb))
+
+# database, netlists and parasitics, written before extraction drops the
+# router's patches
+build/%/6_final.odb: build/%/5_3_fill.odb flow/finish.tcl
+	$(call level_env,$*) INPUT=$< \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/6_final.log flow/finish.tcl > /dev/null
+
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb
+	@test -f $@
+
+# stream-out with the platform's layer map; the memories have no layout
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+build/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir build/$* \
+	  --lef-files $(abspath $(TECH_LEFS)) $(if $(filter $(TOP),$*),$(abspath $(SLICE_DIR)/$(SLICE).lef))
+
+build/%/6_final.gds: build/%/6_final.def build/%/klayout.lyt $(CELL_GDS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS) $(if $(filter $(TOP),$*),$(SLICE_DIR)/6_final.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
+	  || { tail -20 build/$*/logs/6_gds.log; rm -f $@; exit 1; }
+
+$(TOP_DIR)/6_final.gds: $(SLICE_DIR)/6_final.gds
+
+# timing, tree and area at SS and FF on the extracted parasitics, in each mode
+build/%/reports/final.done: build/%/6_final.odb build/%/6_final.spef flow/report_final.tcl
+	@mkdir -p $(@D)
+	@for mode in func shift; do \
+	  $(call level_env,$*) SDC_MODE=$$mode INPUT=$< \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/report_final_$$mode.log flow/report_final.tcl > /dev/null \
+	  || exit 1; \
+	done
+	touch $@
+
+# picture of the final layout
+build/%/reports/final.png: build/%/6_final.odb flow/image_shapes.tcl flow/image.py
+	@mkdir -p $(@D)
+	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/final_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/image_final.log flow/image_shapes.tcl > /dev/null
+	klayout -zz -r flow/image.py -rd shapes=build/$*/reports/final_shapes.txt -rd out=$@
 
 slice-floorplan: $(SLICE_DIR)/2_5_pdn.odb
 slice-place: $(SLICE_DIR)/3_4_detail_place.odb
+slice-cts: $(SLICE_DIR)/4_1_cts.odb
+slice-route: $(SLICE_DIR)/5_2_detail_route.odb
+slice-finish: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
+slice-views: $(SLICE_VIEW_FILES)
+slice: slice-finish slice-views
 top-floorplan: $(TOP_DIR)/2_5_pdn.odb
 top-place: $(TOP_DIR)/3_4_detail_place.odb
+top-cts: $(TOP_DIR)/4_1_cts.odb
+top-route: $(TOP_DIR)/5_2_detail_route.odb
+top-finish: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+top: top-finish
+flow: slice top
+slice-final-report: $(SLICE_DIR)/reports/final.done
+top-final-report: $(TOP_DIR)/reports/final.done
 
 # reports on a placed level: timing in func mode, trial global route, picture
 build/%/reports/place.done: build/%/3_4_detail_place.odb flow/report_place.tcl flow/image_shapes.tcl flow/image.py
@@ -151,18 +215,14 @@ build/%/reports/place.done: build/%/3_4_detail_place.odb flow/report_place.tcl f
 slice-report: $(SLICE_DIR)/reports/place.done
 top-report: $(TOP_DIR)/reports/place.done
 
-# slice views for the top, one corner a session
-$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/3_4_detail_place.odb flow/abstract.tcl
-	@mkdir -p $(@D)
+# slice views for the top from the routed slice, one corner a session
+$(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/6_final.odb flow/abstract.tcl
 	$(call level_env,$(SLICE)) INPUT=$< VIEW=lef \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(SLICE_DIR)/logs/abstract_lef.log flow/abstract.tcl > /dev/null
 
-$(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/3_4_detail_place.odb flow/abstract.tcl constraints/$(SLICE).sdc
-	@mkdir -p $(@D)
-	$(call level_env,$(SLICE)) SDC_MODE=func INPUT=$< VIEW=lib CORNER=$* \
+$(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef flow/abstract.tcl constraints/$(SLICE).sdc
+	$(call level_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_DIR)/6_final.spef VIEW=lib CORNER=$* \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(SLICE_DIR)/logs/abstract_$*.log flow/abstract.tcl > /dev/null
-
-slice-abstract: $(SLICE_VIEW_FILES)
 
 # checks
 floorplan-check: $(SLICE_DIR)/3_4_detail_place.odb
@@ -198,3 +258,31 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# own checks of the targets that the sign-off command does not measure
+.PHONY: level-targets clock-insertion flat-timing scan-sim reset-xcheck own-checks
+level-targets:
+	$(OPENROAD) -exit -no_init -no_splash scripts/level_targets.tcl
+
+clock-insertion:
+	$(call level_env,$(SLICE)) $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
+	$(call level_env,$(TOP)) $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
+
+flat-timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+scan-sim:
+	scripts/scan_shift_sim $(SLICE)
+	scripts/scan_shift_sim $(TOP)
+
+reset-xcheck:
+	scripts/reset_xcheck
+
+own-checks: level-targets clock-insertion flat-timing scan-sim reset-xcheck
+
+# both levels to GDS, then the sign-off command and the own checks; the slice runs first, since the top needs it
+.PHONY: signoff
+signoff: flow
+	signoff run signoff/pol_slice.toml -j $(THREADS)
+	signoff run signoff/dalton_pol.toml -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks

@@ -651,11 +651,12 @@ Floorplan
      - about 3,800 um2 placed
      - 31,800 cells at first synthesis, with scan flops and repair
    * - slice outline
-     - about 149 x 95 um
-     - 54% utilization of memories and cells, wider than tall so that the die is twice as wide as tall
+     - 147.6 x 98.3 um
+     - 54% utilization of memories and cells; the height is the parameter column (2 x 42.0 um) and a 10 um pin
+       strip on the M4 grid, the width follows from the area
    * - die
-     - about 485 x 242 um
-     - three slices and two 10 um channels across, two rows and a 36 um spine down, with margins
+     - 479.1 x 245.2 um, 1.95 to 1
+     - three slices and two 10 um channels across with 8 um edge strips, two rows and a 36.6 um spine down
    * - IR drop
      - 2.0% top, 1.0% slice
      - the 3% per rail is shared, since the drops add

@@ -9,8 +9,14 @@ if {$::env(VIEW) eq "lef"} {
   # corner's clock-to-output
   set corner $::env(CORNER)
   read_timing $corner
+  set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_parasitics
-  estimate_parasitics -placement
+  # an early view before routing estimates the wires
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 }

@@ -47,6 +47,7 @@ proc liberty_files {corner} {
 }
 
 proc read_timing {corners} {
+  set ::loaded_corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -122,3 +123,7 @@ proc snap_up {value grid} {
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
+
+# clock tree cells and hold margin
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 15

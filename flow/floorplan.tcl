@@ -61,13 +61,14 @@ if {$design eq $slice_master} {
   set placed_area [expr {($cell_area + $scan_growth) * (1 + $::env(PLACE_GROWTH))}]
   set core_area [expr {($placed_area + $memory_area) / $utilization}]
 
-  # the memory row sets the least width, the parameter column the least height
+  # the parameter column and the pin strip below it set the height, and the
+  # area the width; three slices in a row then make a die about twice as wide
+  # as tall
   set plan [slice_row_plan]
-  set width [expr {max([dict get $plan row_width], sqrt($core_area))}]
-  set width [snap_up $width $site_width]
   set south_strip 10.0
-  set least_height [expr {2 * [dict get $plan parameter_height] + $south_strip}]
-  set height [core_height [expr {max($core_area / $width, $least_height)}]]
+  set height [core_height [expr {2 * [dict get $plan parameter_height] + $south_strip}]]
+  set width [expr {max([dict get $plan row_width], $core_area / $height)}]
+  set width [snap_up $width $site_width]
 
   puts [format "floorplan: cells %.0f um2 (%d flops, scan adds %.0f), memories %.0f um2" \
     $cell_area $flops $scan_growth $memory_area]

@@ -64,7 +64,9 @@ keep_channel_clear $parameter_right [expr {$parameter_right + [dict get $plan pa
   [expr {$row_bottom - $mouth}] $core_top
 
 # taps; rows stop a halo short of every memory
+# row pieces narrower than the 5.4 um strap pitch can miss every M5 strap, so they are dropped
 tapcell -distance 25 \
+  -row_min_width 6.0 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo \

@@ -1,10 +1,10 @@
 Runs
 ====
 
-Every figure is from the run's own logs under ``build/``. Timing is at SS with ideal clocks after placement, in
-``func`` mode, with 5% OCV, 10% on the memories and 33 ps setup uncertainty. Hold is read at SS before the clock tree
-and is not a sign-off figure. Overflow is from a trial global route of the placed design that is not kept. No run has
-reached routing, so no DRC count exists yet. The memories have only a typical Liberty view, so every slack that runs
+Every figure is from the run's own logs under ``build/``. Up to run S3 and T2, timing is at SS with ideal clocks
+after placement, in ``func`` mode, with 5% OCV, 10% on the memories and 33 ps setup uncertainty. Hold is read at SS
+before the clock tree and is not a sign-off figure. Overflow is from a trial global route of the placed design that
+is not kept. No run has reached detailed routing, so no DRC count exists yet. The memories have only a typical Liberty view, so every slack that runs
 through them is an estimate, and the top's figures rest on the placed slice's abstract as well.
 
 .. list-table::
@@ -50,6 +50,46 @@ through them is an estimate, and the top's figures rest on the placed slice's ab
      - not run
      - 7,595 (53.4%)
      - :doc:`pol_slice_place`
+   * - S4a
+     - ``pol_slice``
+     - global route, stopped
+     - -215.5
+     - -294,070
+     - -105.0
+     - 0
+     - not run
+     - 7,586 (53.8%) placed
+     - :doc:`pol_slice_clock_tree`
+   * - S4
+     - ``pol_slice``
+     - global route, repaired
+     - -103.2
+     - -940.6
+     - 0.6
+     - 0
+     - not run
+     - 7,989 (57%)
+     - :doc:`outline`, :doc:`pol_slice_clock_tree`, :doc:`pol_slice_global_route`
+   * - S5
+     - ``pol_slice``
+     - clock tree, calendar slot cleared in V2
+     - 0.1
+     - 0.0
+     - 14.7
+     - 
+     - not run
+     - 7,553 (54%) placed
+     - :doc:`pol_slice_clock_tree`
+   * - S6
+     - ``pol_slice``
+     - detailed placement, rows under 6 um dropped
+     - -5.3
+     - -22.5
+     - 
+     - 
+     - not run
+     - 7,551 (54%) placed
+     - :doc:`pol_slice_rows`
    * - T1
      - ``dalton_pol``
      - detailed placement, chains in strips
@@ -70,5 +110,20 @@ through them is an estimate, and the top's figures rest on the placed slice's ab
      - not run
      - 90,624
      - :doc:`dalton_pol_scan_order`
+   * - T3
+     - ``dalton_pol``
+     - clock tree, failed in hold repair
+     - 12.1 placed
+     - 0.0 placed
+     - -75.9 at the buffer limit
+     - not run
+     - not run
+     - 89,250
+     - :doc:`dalton_pol_clock_tree`
 
-The top's area counts its six slices as blocks of 120.744 x 122.04 um.
+The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
+in run T3.
+
+From run S4 on, the slice is 147.6 x 98.3 um and the die 479.1 x 245.2 um. Timing at global route is read with the
+tree built and propagated, at SS and FF in the flow's own mode, with parasitics estimated from the global route. Hold
+in those rows is the worse of the two corners.

@@ -7,6 +7,8 @@ set utilization_target 54.0
 set utilization_tolerance 1.5
 set halo_target 1.0
 set slice_channel_limit 12.0
+set aspect_target 2.0
+set aspect_tolerance 0.2
 set chains_per_level 4
 set chain_spread 1.10
 
@@ -220,7 +222,14 @@ if {$design eq $slice_master} {
       lappend slices $inst
     }
   }
-  set slices [lsort -dictionary -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $slices]
+  set named {}
+  foreach inst $slices {
+    lappend named [list [$inst getName] $inst]
+  }
+  set slices {}
+  foreach entry [lsort -dictionary -index 0 $named] {
+    lappend slices [lindex $entry 1]
+  }
   set wrong {}
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
   foreach inst $slices {
@@ -256,6 +265,11 @@ if {$design eq $slice_master} {
     }
   }
   verdict "slice channels" [expr {[llength $gaps] && ![llength $wrong]}] "widths $gaps, limit $slice_channel_limit um"
+
+  # outline about twice as wide as tall
+  set aspect [expr {$die_width / $die_height}]
+  verdict "die outline" [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+    [format "%.1f x %.1f um, %.2f to 1, target %.1f +- %.1f" $die_width $die_height $aspect $aspect_target $aspect_tolerance]
 
   pin_group "descriptors, colors" {desc_ color_} west 0.0 1.0
   pin_group "grants, slot" {grant_ slot_pulse} east 0.0 1.0

@@ -1,0 +1,14 @@
+source flow/common.tcl
+read_db $::env(INPUT)
+set final $build/6_final
+
+# the database, DEF and netlist go out before extraction, which drops the
+# router's patches
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $final.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER*} ${final}_power.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final.spef
