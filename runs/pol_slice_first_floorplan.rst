@@ -73,5 +73,6 @@ The trial global route after placement had no overflow on any layer (run S2, M2 
 Open points
 -----------
 
-The slice size and the number of slices are for the lead to settle. The utilization target is met at placement; the
+The slice size and the number of slices were settled later: six slices, by the sizing rule of the specification, and
+a slice turned on its side (run S4). The utilization target is met at placement; the
 tree and hold repair will add to it.
