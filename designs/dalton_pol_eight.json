@@ -1,6 +1,7 @@
 {
   "top": "dalton_pol",
   "files": [
+    "rtl/pol_priority_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/sram_sp_256x64.sv",

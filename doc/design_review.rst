@@ -156,3 +156,10 @@ the flow run that covers it, and the run records give the results.
      - ``NUM_SLICES`` is 6 (48 memories) and the slice outline is made wider than tall, so that the die is about
        twice as wide as tall.
      - slice and top placement records
+   * - D5
+     - The search's second cycle chooses the lane from the occupancy flags and builds the entry, and the wheel
+       macro's write data came straight from it: -266 ps at SS at global route (run S7), the worst path of the slice.
+     - serious
+     - The wheel write is held one cycle in a register. The visit patches the placements of V0 - 1 and V0, whose
+       writes land at or after its read.
+     - ``calendar_hazards``, ``calendar_rates``, slice global route after the change

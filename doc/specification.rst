@@ -356,7 +356,7 @@ The wheel has 1,024 slots, a pointer to the last visited slot and a 6-bit revolu
      - the slot pulse is taken if a grant place is free; ``cur`` = pointer + 1, the revolution count steps when
        ``cur`` is 0; words ``cur``/4 and ``cur``/4 + 1 are read from the two banks; the pointer becomes ``cur``
    * - V1
-     - the words, patched with the wheel write of cycle V0; the window is ``cur`` to the last slot of the second word;
+     - the words, patched with the placements of cycles V0 - 1 and V0, the later one first; the window is ``cur`` to the last slot of the second word;
        a slot is due when it is occupied and either not parked or parked with the revolution of its visit; the slot
        ``cur`` wins if due, else the first due slot after it; its occupancy flag is cleared; the service s and its
        nominal offset n = k - displacement (k the slot's offset from ``cur``, displacement zero for a parked entry)
@@ -366,11 +366,12 @@ The wheel has 1,024 slots, a pointer to the last visited slot and a 6-bit revolu
    * - V3
      - R stage of the debit: from the OSU interval, the step; the target distance D = n + step
    * - V4, V5
-     - the search and the write of the new entry, unless the visit is a drop
+     - the search and the placement of the new entry, unless the visit is a drop; its macro write follows in the
+       next cycle
 
 A visit with nothing due in the window makes no debit and no grant. Because V5 is at most five cycles after V0 and
-slot pulses are at least six cycles apart, a service with an interval of one slot is always in place before the next
-visit reads.
+slot pulses are at least six cycles apart, a service with an interval of one slot is always in place, in the flags
+and in the macro or the V1 patch, before the next visit reads.
 
 Step and dither
 ^^^^^^^^^^^^^^^
@@ -388,8 +389,9 @@ Search
 
 The search finds the first free slot at or after a start slot, in two cycles. In the first it finds the first word
 at or after the start word that has a free slot (in the start word, at or after the start slot), from the 256
-word-free flags. In the second it takes the first free slot of that word, writes the entry through the lane's bit
-mask and sets the occupancy flag. One search runs at a time. The wheel never holds more than 512 entries, so a search
+word-free flags. In the second it takes the first free slot of that word and sets the occupancy flag. The entry is
+written through the lane's bit mask one cycle later, from a register, because the lane and the entry settle too late
+in the second cycle for the macro's input setup. One search runs at a time. The wheel never holds more than 512 entries, so a search
 always succeeds within 1,024 slots.
 
 .. list-table::
@@ -414,7 +416,7 @@ wait for one, starting after the service placed last. A service can be picked tw
 it PENDING. A search finds the free slot from the flags of its first cycle, so a slot freed by a visit between its
 two cycles can be taken. The search for a new entry
 uses the pointer as updated in V0 of the same cycle, so a new entry never lands in a slot that a visit has just read.
-The patch in V1 covers a write in V0.
+The patch in V1 covers the placements of V0 and of the cycle before, whose macro writes land at or after the read.
 
 Service states
 ~~~~~~~~~~~~~~

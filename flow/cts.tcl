@@ -24,14 +24,64 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# memory clock gates beside their pins
+# the placer can leave a gate 70 um from the one memory pin that it drives, which made that memory clock 100 ps
+# late at global route; each gate goes next to its pin, or below the memory where no row reaches the pin
+set rows {}
+foreach row [[block] getRows] {
+  lappend rows [$row getBBox]
+}
+
+proc in_rows {x y} {
+  global rows
+  foreach box $rows {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $memory_masters} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set outward [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x ? -1 : 1}]
+    set x [expr {$pin_x + $outward * [dbu 2.0]}]
+    set y $pin_y
+    if {![in_rows $x $y]} {
+      set x $pin_x
+      set y [expr {[$outline yMin] - [dbu 2.0]}]
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} continue
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      puts [format "cts: %s to %.1f %.1f for %s/%s" [$gate getName] [microns $x] [microns $y] \
+        [$inst getName] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+detailed_placement
+
 # tree
 # with two corners loaded the builder finds no layout for its dummy loads
-# (CTS-0118), so it goes without them
+# (CTS-0118), so it goes without them. Clusters of the default 50 um gave
+# leaf nets of 110 ps at global route, so they are kept to 30 um.
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load \
   -repair_clock_nets
 estimate_parasitics -placement

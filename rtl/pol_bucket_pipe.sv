@@ -120,20 +120,14 @@ module pol_bucket_pipe (
   logic        e_excess_length_fits;
   logic        e_debit_live;
 
-  logic [15:0] near_committed;
-  logic [15:0] near_excess;
-  logic [19:0] near_backlog;
-  logic [1:0]  near_color;
-  logic        near_accept;
-  logic        near_empty;
-  logic [9:0]  near_amount;
-  logic [15:0] far_committed;
-  logic [15:0] far_excess;
-  logic [19:0] far_backlog;
-  logic [1:0]  far_color;
-  logic        far_accept;
-  logic        far_empty;
-  logic [9:0]  far_amount;
+  logic [1:0][51:0] decide_state;
+  logic [1:0][15:0] decided_committed;
+  logic [1:0][15:0] decided_excess;
+  logic [1:0][19:0] decided_backlog;
+  logic [1:0][1:0]  decided_color;
+  logic [1:0]       decided_accept;
+  logic [1:0]       decided_empty;
+  logic [1:0][9:0]  decided_amount;
   logic [51:0] e_source;
   logic        e_accept;
   logic        e_empty;
@@ -383,71 +377,45 @@ module pol_bucket_pipe (
 
   // both sources are decided in parallel and the write-back register wins at the end,
   // which keeps the one-cycle loop down to one adder and the final multiplexer
-  pol_bucket_decide u_decide_near (
-    .committed                   (wb_word[15:0]),
-    .excess                      (wb_word[31:16]),
-    .backlog                     (wb_word[63:44]),
-    .desc                        (e_kind[DESC]),
-    .refill                      (e_kind[DESC] || e_kind[REFRESH]),
-    .bucket_write                (e_kind[BUCKET_WRITE]),
-    .debit                       (e_debit_live),
-    .payload                     (e_payload[31:0]),
-    .block_bytes                 (block_bytes),
-    .committed_fill              (e_committed_fill),
-    .committed_shortfall         (e_committed_shortfall),
-    .committed_saturation        (e_committed_saturation),
-    .committed_burst             (e_committed_burst),
-    .committed_burst_less_length (e_committed_burst_less_length),
-    .committed_length_fits       (e_committed_length_fits),
-    .excess_fill                 (e_excess_fill),
-    .excess_shortfall            (e_excess_shortfall),
-    .excess_saturation           (e_excess_saturation),
-    .excess_burst                (e_excess_burst),
-    .excess_burst_less_length    (e_excess_burst_less_length),
-    .excess_length_fits          (e_excess_length_fits),
-    .committed_next              (near_committed),
-    .excess_next                 (near_excess),
-    .backlog_next                (near_backlog),
-    .color                       (near_color),
-    .accept                      (near_accept),
-    .backlog_empty               (near_empty),
-    .amount                      (near_amount)
-  );
+  assign decide_state[0] = {wb_word[63:44], wb_word[31:0]};
+  assign decide_state[1] = e_state;
 
-  pol_bucket_decide u_decide_far (
-    .committed                   (e_state[15:0]),
-    .excess                      (e_state[31:16]),
-    .backlog                     (e_state[51:32]),
-    .desc                        (e_kind[DESC]),
-    .refill                      (e_kind[DESC] || e_kind[REFRESH]),
-    .bucket_write                (e_kind[BUCKET_WRITE]),
-    .debit                       (e_debit_live),
-    .payload                     (e_payload[31:0]),
-    .block_bytes                 (block_bytes),
-    .committed_fill              (e_committed_fill),
-    .committed_shortfall         (e_committed_shortfall),
-    .committed_saturation        (e_committed_saturation),
-    .committed_burst             (e_committed_burst),
-    .committed_burst_less_length (e_committed_burst_less_length),
-    .committed_length_fits       (e_committed_length_fits),
-    .excess_fill                 (e_excess_fill),
-    .excess_shortfall            (e_excess_shortfall),
-    .excess_saturation           (e_excess_saturation),
-    .excess_burst                (e_excess_burst),
-    .excess_burst_less_length    (e_excess_burst_less_length),
-    .excess_length_fits          (e_excess_length_fits),
-    .committed_next              (far_committed),
-    .excess_next                 (far_excess),
-    .backlog_next                (far_backlog),
-    .color                       (far_color),
-    .accept                      (far_accept),
-    .backlog_empty               (far_empty),
-    .amount                      (far_amount)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_source
+    pol_bucket_decide u_decide (
+      .committed                   (decide_state[i][15:0]),
+      .excess                      (decide_state[i][31:16]),
+      .backlog                     (decide_state[i][51:32]),
+      .desc                        (e_kind[DESC]),
+      .refill                      (e_kind[DESC] || e_kind[REFRESH]),
+      .bucket_write                (e_kind[BUCKET_WRITE]),
+      .debit                       (e_debit_live),
+      .payload                     (e_payload[31:0]),
+      .block_bytes                 (block_bytes),
+      .committed_fill              (e_committed_fill),
+      .committed_shortfall         (e_committed_shortfall),
+      .committed_saturation        (e_committed_saturation),
+      .committed_burst             (e_committed_burst),
+      .committed_burst_less_length (e_committed_burst_less_length),
+      .committed_length_fits       (e_committed_length_fits),
+      .excess_fill                 (e_excess_fill),
+      .excess_shortfall            (e_excess_shortfall),
+      .excess_saturation           (e_excess_saturation),
+      .excess_burst                (e_excess_burst),
+      .excess_burst_less_length    (e_excess_burst_less_length),
+      .excess_length_fits          (e_excess_length_fits),
+      .committed_next              (decided_committed[i]),
+      .excess_next                 (decided_excess[i]),
+      .backlog_next                (decided_backlog[i]),
+      .color                       (decided_color[i]),
+      .accept                      (decided_accept[i]),
+      .backlog_empty               (decided_empty[i]),
+      .amount                      (decided_amount[i])
+    );
+  end
 
-  assign e_accept = e_hit ? near_accept : far_accept;
-  assign e_empty = e_hit ? near_empty : far_empty;
-  assign e_source = e_hit ? {wb_word[63:44], wb_word[31:0]} : e_state;
+  assign e_accept = e_hit ? decided_accept[0] : decided_accept[1];
+  assign e_empty = e_hit ? decided_empty[0] : decided_empty[1];
+  assign e_source = e_hit ? decide_state[0] : decide_state[1];
   assign reg_op_done = |(e_kind & REGISTER_KINDS);
   assign bucket_read_data = {e_source[51:32], e_new_last, e_source[31:0]};
 
@@ -465,10 +433,10 @@ module pol_bucket_pipe (
   always_ff @(posedge core_clk) begin
     if (|(e_kind & BUCKET_KINDS)) begin
       wb_service <= e_service;
-      wb_word[15:0] <= e_hit ? near_committed : far_committed;
-      wb_word[31:16] <= e_hit ? near_excess : far_excess;
+      wb_word[15:0] <= e_hit ? decided_committed[0] : decided_committed[1];
+      wb_word[31:16] <= e_hit ? decided_excess[0] : decided_excess[1];
       wb_word[43:32] <= e_new_last;
-      wb_word[63:44] <= e_hit ? near_backlog : far_backlog;
+      wb_word[63:44] <= e_hit ? decided_backlog[0] : decided_backlog[1];
     end
   end
 
@@ -488,7 +456,7 @@ module pol_bucket_pipe (
   always_ff @(posedge core_clk) begin
     if (e_kind[DEBIT]) begin
       wb_slot <= e_payload[9:0];
-      grant_bytes <= e_hit ? near_amount : far_amount;
+      grant_bytes <= e_hit ? decided_amount[0] : decided_amount[1];
     end
   end
 
@@ -509,7 +477,7 @@ module pol_bucket_pipe (
 
   always_ff @(posedge core_clk) begin
     if (e_kind[DESC]) begin
-      color_data <= {e_payload[35:16], e_hit ? near_color : far_color};
+      color_data <= {e_payload[35:16], e_hit ? decided_color[0] : decided_color[1]};
     end
   end
 

@@ -86,6 +86,11 @@ module pol_calendar (
   logic [15:0]   lane_entry [4];
   logic [15:0]   place_entry;
 
+  logic          held_valid;
+  logic          held_clear;
+  logic [9:0]    held_slot;
+  logic [15:0]   held_entry;
+  logic [6:0]    held_clear_addr;
   logic          bank0_write;
   logic          bank1_write;
   logic [6:0]    write_addr;
@@ -128,13 +133,40 @@ module pol_calendar (
     end
   end
 
-  // wheel banks, even words in bank 0
+  // wheel write, one cycle after the placement
+  // the lane choice and entry settle late in the search's second cycle, too late for the macro's input setup, so
+  // the write is held in a register and the visit patches the held write as well as the new one
   assign place_slot = {place_word, place_lane};
-  assign bank0_write = clear_active || (place_valid && !place_word[0]);
-  assign bank1_write = clear_active || (place_valid && place_word[0]);
-  assign write_addr = clear_active ? clear_addr : place_word[7:1];
-  assign write_data = clear_active ? 64'd0 : {4{place_entry}};
-  assign write_mask = clear_active ? {64{1'b1}} : (64'hffff << {place_lane, 4'b0000});
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+      held_clear <= 1'b0;
+    end else begin
+      held_valid <= place_valid && !clear_active;
+      held_clear <= clear_active;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (place_valid) begin
+      held_slot <= place_slot;
+      held_entry <= place_entry;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear_active) begin
+      held_clear_addr <= clear_addr;
+    end
+  end
+
+  // wheel banks, even words in bank 0
+  assign bank0_write = held_clear || (held_valid && !held_slot[2]);
+  assign bank1_write = held_clear || (held_valid && held_slot[2]);
+  assign write_addr = held_clear ? held_clear_addr : held_slot[9:3];
+  assign write_data = held_clear ? 64'd0 : {4{held_entry}};
+  assign write_mask = held_clear ? {64{1'b1}} : (64'hffff << {held_slot[1:0], 4'b0000});
 
   sram_1r1w_128x64 u_wheel_bank0 (
     .clk          (core_clk),
@@ -170,6 +202,9 @@ module pol_calendar (
     .wheel_write    (place_valid),
     .write_slot     (place_slot),
     .write_entry    (place_entry),
+    .held_write     (held_valid),
+    .held_slot      (held_slot),
+    .held_entry     (held_entry),
     .bank0_data     (bank0_data),
     .bank1_data     (bank1_data),
     .revolution     (revolution),

@@ -45,21 +45,27 @@ module pol_crossbar #(
 
     if (s < NUM_SLICES) begin : g_built
       // output register, latency register 2, wired straight to the slice port
-      assign take = !slice_valid[s] || slice_ready[s];
+      logic        output_valid;
+      logic [47:0] output_data;
+
+      assign take = !output_valid || slice_ready[s];
 
       always_ff @(posedge core_clk) begin
         if (reset) begin
-          slice_valid[s] <= 1'b0;
+          output_valid <= 1'b0;
         end else if (take) begin
-          slice_valid[s] <= request != 8'd0;
+          output_valid <= request != 8'd0;
         end
       end
 
       always_ff @(posedge core_clk) begin
         if (take && request != 8'd0) begin
-          slice_data[s] <= selected;
+          output_data <= selected;
         end
       end
+
+      assign slice_valid[s] = output_valid;
+      assign slice_data[s] = output_data;
 
       assign red_valid[s] = 1'b0;
       assign red_data[s] = '0;

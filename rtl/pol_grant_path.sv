@@ -14,6 +14,9 @@ module pol_grant_path #(
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
     logic        take;
     logic        move;
+    logic        output_valid;
+    logic [31:0] output_data;
+    logic        ready_out;
     logic        skid_valid;
     logic        skid_next;
     logic        valid_next;
@@ -23,25 +26,28 @@ module pol_grant_path #(
 
     // the slice registers its ready input, so it sends against the ready of the cycle before
     assign take = slice_grant_valid[s] && ready_seen;
-    assign move = !grant_valid[s] || grant_ready[s];
-    assign skid_next = grant_valid[s] && !grant_ready[s] && (skid_valid || take);
-    assign valid_next = move ? (skid_valid || take) : grant_valid[s];
+    assign move = !output_valid || grant_ready[s];
+    assign skid_next = output_valid && !grant_ready[s] && (skid_valid || take);
+    assign valid_next = move ? (skid_valid || take) : output_valid;
     assign incoming = {slice_grant_data[s][31:12], 3'(s), slice_grant_data[s][8:0]};
 
     // output register at the east pins
     always_ff @(posedge core_clk) begin
       if (reset) begin
-        grant_valid[s] <= 1'b0;
+        output_valid <= 1'b0;
       end else if (move) begin
-        grant_valid[s] <= skid_valid || take;
+        output_valid <= skid_valid || take;
       end
     end
 
     always_ff @(posedge core_clk) begin
       if (move) begin
-        grant_data[s] <= skid_valid ? skid_data : incoming;
+        output_data <= skid_valid ? skid_data : incoming;
       end
     end
+
+    assign grant_valid[s] = output_valid;
+    assign grant_data[s] = output_data;
 
     // skid entry
     always_ff @(posedge core_clk) begin
@@ -53,7 +59,7 @@ module pol_grant_path #(
     end
 
     always_ff @(posedge core_clk) begin
-      if (grant_valid[s] && !grant_ready[s] && !skid_valid) begin
+      if (output_valid && !grant_ready[s] && !skid_valid) begin
         skid_data <= incoming;
       end
     end
@@ -61,17 +67,19 @@ module pol_grant_path #(
     // ready only when both places are free, so a grant already sent always fits
     always_ff @(posedge core_clk) begin
       if (reset) begin
-        slice_grant_ready[s] <= 1'b0;
+        ready_out <= 1'b0;
       end else begin
-        slice_grant_ready[s] <= !valid_next && !skid_next;
+        ready_out <= !valid_next && !skid_next;
       end
     end
+
+    assign slice_grant_ready[s] = ready_out;
 
     always_ff @(posedge core_clk) begin
       if (reset) begin
         ready_seen <= 1'b0;
       end else begin
-        ready_seen <= slice_grant_ready[s];
+        ready_seen <= ready_out;
       end
     end
   end

@@ -1,4 +1,6 @@
-module pol_pending_pick (
+module pol_pending_pick
+  import pol_priority_pkg::*;
+(
   input  logic         core_clk,
   input  logic         reset,
   input  logic [511:0] pending,
@@ -14,7 +16,7 @@ module pol_pending_pick (
   logic [15:0]  last_group_pending;
   logic [15:0]  index_above;
   logic [31:0]  pending_any;
-  logic [3:0]   pending_index [32];
+  logic [31:0][3:0] pending_index;
   logic [31:0]  above_any;
   logic [31:0]  above_first;
   logic [31:0]  pending_first;
@@ -23,39 +25,6 @@ module pol_pending_pick (
   logic [8:0]   above_service;
   logic [8:0]   first_service;
   logic [8:0]   chosen_service;
-
-  function automatic logic [4:0] first_set_16(input logic [15:0] bits);
-    logic [7:0] half;
-    logic [2:0] quarter;
-    logic [3:0] index;
-    index[3] = !(|bits[7:0]);
-    half = index[3] ? bits[15:8] : bits[7:0];
-    index[2] = !(|half[3:0]);
-    quarter = index[2] ? half[6:4] : half[2:0];
-    index[1] = !(|quarter[1:0]);
-    index[0] = !(index[1] ? quarter[2] : quarter[0]);
-    return {|half, index};
-  endfunction
-
-  function automatic logic [31:0] first_one_32(input logic [31:0] bits);
-    logic [31:0] below;
-    below = {bits[30:0], 1'b0};
-    below = below | {below[30:0], 1'b0};
-    below = below | {below[29:0], 2'b00};
-    below = below | {below[27:0], 4'h0};
-    below = below | {below[23:0], 8'h00};
-    below = below | {below[15:0], 16'h0000};
-    return bits & ~below;
-  endfunction
-
-  function automatic logic [8:0] group_service(input logic [31:0] one_hot, input logic [3:0] index [32]);
-    logic [8:0] service;
-    service = 9'd0;
-    for (int g = 0; g < 32; g++) begin
-      service = service | ({9{one_hot[g]}} & {5'(g), index[g]});
-    end
-    return service;
-  endfunction
 
   assign pending_group = pending;
 
@@ -77,8 +46,8 @@ module pol_pending_pick (
   assign above_any = pending_any & group_above;
   assign above_first = first_one_32(above_any);
   assign pending_first = first_one_32(pending_any);
-  assign above_service = group_service(above_first, pending_index);
-  assign first_service = group_service(pending_first, pending_index);
+  assign above_service = group_pick(above_first, pending_index);
+  assign first_service = group_pick(pending_first, pending_index);
 
   always_comb begin
     if (later_any) begin

@@ -51,25 +51,34 @@ module pol_reg_master #(
   // one register stage per slice
   for (genvar s = 0; s < 8; s++) begin : g_slice
     if (s < NUM_SLICES) begin : g_built
-      logic selected;
+      logic        selected;
+      logic        request_valid_out;
+      logic        request_write_out;
+      logic [11:0] request_addr_out;
+      logic [63:0] request_wdata_out;
 
       assign selected = request_read && to_slice && target[2:0] == 3'(s);
 
       always_ff @(posedge core_clk) begin
         if (reset) begin
-          reg_req_valid[s] <= 1'b0;
+          request_valid_out <= 1'b0;
         end else begin
-          reg_req_valid[s] <= selected;
+          request_valid_out <= selected;
         end
       end
 
       always_ff @(posedge core_clk) begin
         if (selected) begin
-          reg_req_write[s] <= write_kind;
-          reg_req_addr[s] <= local_address;
-          reg_req_wdata[s] <= write_data;
+          request_write_out <= write_kind;
+          request_addr_out <= local_address;
+          request_wdata_out <= write_data;
         end
       end
+
+      assign reg_req_valid[s] = request_valid_out;
+      assign reg_req_write[s] = request_write_out;
+      assign reg_req_addr[s] = request_addr_out;
+      assign reg_req_wdata[s] = request_wdata_out;
     end else begin : g_absent
       assign reg_req_valid[s] = 1'b0;
       assign reg_req_write[s] = 1'b0;

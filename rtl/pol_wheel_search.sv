@@ -1,4 +1,6 @@
-module pol_wheel_search (
+module pol_wheel_search
+  import pol_priority_pkg::*;
+(
   input  logic          core_clk,
   input  logic          reset,
   input  logic [1023:0] occupancy,
@@ -22,10 +24,12 @@ module pol_wheel_search (
   logic [15:0]  start_group_free;
   logic [15:0]  index_above;
   logic [15:0]  free_any;
-  logic [3:0]   free_index [16];
+  logic [15:0][3:0] free_index;
   logic [15:0]  above_any;
-  logic [15:0]  above_first;
-  logic [15:0]  free_first;
+  logic [31:0]  above_first;
+  logic [31:0]  free_first;
+  logic [8:0]   above_pick;
+  logic [8:0]   first_pick;
   logic         later_any;
   logic [3:0]   later_index;
   logic [7:0]   above_word;
@@ -36,38 +40,6 @@ module pol_wheel_search (
   logic [2:0]   start_lanes;
   logic [2:0]   place_open;
   logic [2:0]   place_free;
-
-  function automatic logic [4:0] first_set_16(input logic [15:0] bits);
-    logic [7:0] half;
-    logic [2:0] quarter;
-    logic [3:0] index;
-    index[3] = !(|bits[7:0]);
-    half = index[3] ? bits[15:8] : bits[7:0];
-    index[2] = !(|half[3:0]);
-    quarter = index[2] ? half[6:4] : half[2:0];
-    index[1] = !(|quarter[1:0]);
-    index[0] = !(index[1] ? quarter[2] : quarter[0]);
-    return {|half, index};
-  endfunction
-
-  function automatic logic [15:0] first_one_16(input logic [15:0] bits);
-    logic [15:0] below;
-    below = {bits[14:0], 1'b0};
-    below = below | {below[14:0], 1'b0};
-    below = below | {below[13:0], 2'b00};
-    below = below | {below[11:0], 4'b0000};
-    below = below | {below[7:0], 8'h00};
-    return bits & ~below;
-  endfunction
-
-  function automatic logic [7:0] group_word(input logic [15:0] one_hot, input logic [3:0] index [16]);
-    logic [7:0] word;
-    word = 8'd0;
-    for (int g = 0; g < 16; g++) begin
-      word = word | ({8{one_hot[g]}} & {4'(g), index[g]});
-    end
-    return word;
-  endfunction
 
   assign occupancy_word = occupancy;
 
@@ -91,10 +63,12 @@ module pol_wheel_search (
   // groups after the start group, and the first group of all for a wrap
   assign group_above = 16'hfffe << start_slot[9:6];
   assign above_any = free_any & group_above;
-  assign above_first = first_one_16(above_any);
-  assign free_first = first_one_16(free_any);
-  assign above_word = group_word(above_first, free_index);
-  assign first_word = group_word(free_first, free_index);
+  assign above_first = first_one_32({16'd0, above_any});
+  assign free_first = first_one_32({16'd0, free_any});
+  assign above_pick = group_pick(above_first, {64'd0, free_index});
+  assign first_pick = group_pick(free_first, {64'd0, free_index});
+  assign above_word = above_pick[7:0];
+  assign first_word = first_pick[7:0];
 
   // words after the start word in its group
   assign index_above = 16'hfffe << start_slot[5:2];

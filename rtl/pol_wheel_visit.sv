@@ -7,6 +7,9 @@ module pol_wheel_visit (
   input  logic          wheel_write,
   input  logic [9:0]    write_slot,
   input  logic [15:0]   write_entry,
+  input  logic          held_write,
+  input  logic [9:0]    held_slot,
+  input  logic [15:0]   held_entry,
   input  logic [63:0]   bank0_data,
   input  logic [63:0]   bank1_data,
   input  logic [5:0]    revolution,
@@ -26,9 +29,11 @@ module pol_wheel_visit (
   logic [6:0]   even_index;
   logic [7:0]   window_flags;
   logic [7:0]   write_lanes;
-  logic         bypass_valid;
+  logic [7:0]   held_lanes;
   logic [7:0]   bypass_lanes;
   logic [15:0]  bypass_entry;
+  logic [7:0]   held_bypass_lanes;
+  logic [15:0]  held_bypass_entry;
   logic [7:0]   word_a;
   logic [7:0]   word_b;
   logic [63:0]  data_a;
@@ -36,6 +41,7 @@ module pol_wheel_visit (
   logic [15:0]  lane_entry [8];
   logic [7:0]   lane_flag;
   logic [7:0]   lane_due;
+  logic [5:0]   revolution_a;
   logic [5:0]   revolution_b;
   logic [3:0]   window_open;
   logic [7:0]   due_first;
@@ -60,10 +66,14 @@ module pol_wheel_visit (
     end
   end
 
+  // the window words' revolutions are formed at the read, which keeps the increment off the v1 select path
+  // the count itself steps at this same edge when next_slot is 0
   always_ff @(posedge core_clk) begin
     if (visit_start) begin
       visit_slot <= next_slot;
       word_b <= next_word + 8'd1;
+      revolution_a <= revolution + {5'd0, next_slot == 10'd0};
+      revolution_b <= revolution + {5'd0, next_slot == 10'd0} + {5'd0, next_word == 8'd255};
       if (next_word[0]) begin
         window_flags <= {even_flags[even_index], odd_flags[next_word[7:1]]};
       end else begin
@@ -72,23 +82,38 @@ module pol_wheel_visit (
     end
   end
 
-  // v0 write, patched into the v1 words because the macro returns the old word
-  // the window lane is found at the write, which keeps the compare out of v1
-  assign write_lanes[3:0] = (write_slot[9:2] == next_word) ? (4'b0001 << write_slot[1:0]) : 4'b0000;
-  assign write_lanes[7:4] = (write_slot[9:2] == next_word + 8'd1) ? (4'b0001 << write_slot[1:0]) : 4'b0000;
+  // v0 writes, patched into the v1 words because the macro returns the old word
+  // the held write lands in the macro at the same edge as the read and the new one a cycle later, so both are
+  // patched, the new one first. The window lane is found at the write, which keeps the compare out of v1.
+  function automatic logic [7:0] window_lanes(input logic [9:0] slot, input logic [7:0] word);
+    logic [7:0] lanes;
+    lanes[3:0] = (slot[9:2] == word) ? (4'b0001 << slot[1:0]) : 4'b0000;
+    lanes[7:4] = (slot[9:2] == word + 8'd1) ? (4'b0001 << slot[1:0]) : 4'b0000;
+    return lanes;
+  endfunction
+
+  assign write_lanes = wheel_write ? window_lanes(write_slot, next_word) : 8'd0;
+  assign held_lanes = held_write ? window_lanes(held_slot, next_word) : 8'd0;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      bypass_valid <= 1'b0;
+      bypass_lanes <= 8'd0;
+      held_bypass_lanes <= 8'd0;
     end else begin
-      bypass_valid <= wheel_write;
+      bypass_lanes <= write_lanes;
+      held_bypass_lanes <= held_lanes & ~write_lanes;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (wheel_write) begin
-      bypass_lanes <= write_lanes;
       bypass_entry <= write_entry;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (held_write) begin
+      held_bypass_entry <= held_entry;
     end
   end
 
@@ -97,7 +122,6 @@ module pol_wheel_visit (
   assign data_a = visit_slot[2] ? bank1_data : bank0_data;
   assign data_b = visit_slot[2] ? bank0_data : bank1_data;
   assign window_open = 4'b1111 << visit_slot[1:0];
-  assign revolution_b = (word_a == 8'd255) ? revolution + 6'd1 : revolution;
 
   for (genvar j = 0; j < 8; j++) begin : g_lane
     logic        patch;
@@ -107,7 +131,7 @@ module pol_wheel_visit (
 
     if (j < 4) begin : g_a
       assign memory_entry = data_a[16 * j +: 16];
-      assign lane_revolution = revolution;
+      assign lane_revolution = revolution_a;
       assign in_window = window_open[j];
     end else begin : g_b
       assign memory_entry = data_b[16 * (j - 4) +: 16];
@@ -115,8 +139,10 @@ module pol_wheel_visit (
       assign in_window = 1'b1;
     end
 
-    assign patch = bypass_valid && bypass_lanes[j];
-    assign lane_entry[j] = patch ? bypass_entry : memory_entry;
+    assign patch = bypass_lanes[j] || held_bypass_lanes[j];
+    assign lane_entry[j] = ({16{bypass_lanes[j]}} & bypass_entry)
+                           | ({16{held_bypass_lanes[j]}} & held_bypass_entry)
+                           | ({16{!patch}} & memory_entry);
     assign lane_flag[j] = window_flags[j] || patch;
     assign lane_due[j] = lane_flag[j] && in_window && (!lane_entry[j][9] || (lane_entry[j][15:10] == lane_revolution));
   end
