@@ -32,8 +32,11 @@ Each was also run once on a spoiled copy of its input, to show that it fails.
      - fails, as it must, with ``no netlist for pol_slice (build/pol_slice/6_final.v)``
      - not shown: the script has never passed, because no routed netlist or extracted parasitics exist
 
-The four-state simulation runs on the synthesized netlists, because Icarus does not compile the RTL: subroutine ports
-with unpacked dimensions in ``rtl/pol_pending_pick.sv``, and continuous assignments to variables in
-``rtl/pol_crossbar.sv`` and ``rtl/pol_grant_path.sv``. A trial of the flat timing script on parasitics estimated
+The four-state simulation runs on the synthesized netlists. When these runs were made, Icarus did not compile the
+RTL, because of subroutine ports with unpacked dimensions and continuous assignments to procedurally driven
+variables. The RTL now compiles in Icarus, but the netlists stay the check's input, because a register without a
+reset shows there as unknown, where the RTL's if statements would hide it.
+
+A trial of the flat timing script on parasitics estimated
 from placement left 180,296 drivers without parasitics and was stopped at 18.8 GB, so the script now fails when any
 driver lacks parasitics. It still has to be run on the routed views.

@@ -45,3 +45,14 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# the slice field of a service number is the top's
+[[allow]]
+what = "unread_input"
+names = ["desc_data[9]", "desc_data[10]", "desc_data[11]"]
+reason = "the slice number in a descriptor's service field is checked by the top's input stage"
+
+[[allow]]
+what = "constant_output"
+names = ["grant_data[9]", "grant_data[10]", "grant_data[11]"]
+reason = "the top writes the slice number into the service field of each grant"
