@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/report.tcl
+source flow/slice_geometry.tcl
 load_checkpoint {SS FF}
 estimate_parasitics -placement
 
@@ -24,26 +25,14 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# memory clock gates beside their pins
+# memory clock gates
 # the placer can leave a gate 70 um from the one memory pin that it drives, which made that memory clock 100 ps
-# late at global route; each gate goes next to its pin, or below the memory where no row reaches the pin
-set rows {}
-foreach row [[block] getRows] {
-  lappend rows [$row getBBox]
-}
-
-proc in_rows {x y} {
-  global rows
-  foreach box $rows {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# late at global route. A parameter memory's gate stands beside its pin. The 1R1W memories' pins lie at the far
+# end of channels sized for their data nets, so their gates stand below the channel mouth.
+set mouth_clearance 6.0
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ni $memory_masters} continue
+  set master [[$inst getMaster] getName]
+  if {$master ni $memory_masters} continue
   set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     if {![string match *clk [[$iterm getMTerm] getName]]} continue
@@ -52,12 +41,13 @@ foreach inst [[block] getInsts] {
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set outward [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x ? -1 : 1}]
-    set x [expr {$pin_x + $outward * [dbu 2.0]}]
-    set y $pin_y
-    if {![in_rows $x $y]} {
+    if {$master eq $parameter_master} {
+      set outward [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x ? -1 : 1}]
+      set x [expr {$pin_x + $outward * [dbu 2.0]}]
+      set y $pin_y
+    } else {
       set x $pin_x
-      set y [expr {[$outline yMin] - [dbu 2.0]}]
+      set y [expr {[$outline yMin] - [dbu $mouth_clearance]}]
     }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue

@@ -13,6 +13,11 @@ if {$::env(INPUT) eq "" || ![file exists $::env(INPUT)]} {
 }
 set ::env(SDC_MODE) func
 set ::clock_tree_built 1
+# the slice is measured from its clock pin as the top drives it, without the
+# driving cell that its own constraints put on the port, as its views are written
+if {$design eq $slice_master} {
+  set ::env(VIEW) clock
+}
 load_checkpoint SS
 set_propagated_clock [all_clocks]
 
