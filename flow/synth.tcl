@@ -34,6 +34,11 @@ hierarchy -check -top $design
 synth -flatten -top $design -booth -extra-map +/choices/kogge-stone.v -noabc
 
 # clock gates
+# the top's grant output and skid registers keep a multiplexer, because their
+# enables come straight from grant_ready, and the gate on one missed setup by 46 ps
+# at the tree
+dffunmap -ce-only w:u_grant.g_slice*.output_* w:u_grant.g_slice*.skid_data %u %ci1
+
 # yosys ties the test enable of the gates it infers low; every gate must open
 # in test mode, so those are moved to test_mode like the gates of the RTL
 select -set explicit_gates t:ICGx1_ASAP7_75t_R
