@@ -38,6 +38,29 @@ foreach entry $slices {
   incr index
 }
 
+# grant registers at the east end of the spine
+# grant_ready comes in on the east edge and enables every grant output and skid
+# register, and placed near the slices' grant pins those registers missed setup by
+# 85 ps at global route, so they are held in a region by the east edge
+set spine_bottom [expr {$edge_y + $slice_height + $halo}]
+set spine_top [expr {$die_height - $edge_y - $slice_height - $halo}]
+set die_width [microns [$die xMax]]
+set grant_width 30.0
+set region [odb::dbRegion_create [block] grant_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [expr {$die_width - $edge_x - $grant_width}]] [dbu $spine_bottom] \
+  [dbu [expr {$die_width - $edge_x}]] [dbu $spine_top]
+set group [odb::dbGroup_create $region grant_registers]
+set count 0
+foreach inst [[block] getInsts] {
+  if {[string match u_grant.* [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts [format "macros: %d grant path cells in %.1f by %.1f um at the east end of the spine" \
+  $count $grant_width [expr {$spine_top - $spine_bottom}]]
+
 # taps; rows stop a halo short of every slice
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

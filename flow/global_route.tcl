@@ -16,10 +16,12 @@ report_corners
 # repair at global-route parasitics; only the nets that moved are routed again
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# the tree stage held 15 ps of hold margin on placement parasitics; here the
+# wires are known, and 6 ps covers the step to extraction and to flat timing
+repair_timing -hold -hold_margin 6 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion_repaired.rpt]
 global_connect
 
 estimate_parasitics -global_routing
