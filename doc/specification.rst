@@ -687,6 +687,13 @@ a 5% late derate, against the limit of 600 ps. Skew is planned as 25 ps inside a
 against the limit of 100 ps. The top's port delays count from the mean clock arrival at its registers, and every
 top register on a port path is held near that mean.
 
+As built, a buffer at the ``core_clk`` pin drives a root buffer at the spine centre, which drives one tap for each
+column of slices and the root of the top's register tree. The taps are delayed until the slice pins lie one middle
+slice latency, read from the slice's timing view, ahead of the median of the top's registers. Inside the slice the
+tree builder balances the registers, and each memory clock gate stands next to its memory, so the memory clock
+pins arrive with the registers around them. The top's grant output and skid registers take no clock gate, because
+their enables come straight from ``grant_ready``, and they are placed at the east end of the spine.
+
 Scan
 ----
 

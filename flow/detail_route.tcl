@@ -4,11 +4,9 @@ load_checkpoint
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-lassign [split $::env(ROUTING_LAYERS) -] low high
+# the layers come from set_routing_layers in the checkpoint's setup
 detailed_route \
   -output_drc [report_file route_drc.rpt] \
-  -bottom_routing_layer $low \
-  -top_routing_layer $high \
   -droute_end_iter 64 \
   -drc_report_iter_step 5 \
   -verbose 1
