@@ -4,8 +4,9 @@ Runs
 Every figure is from the run's own logs under ``build/``. Up to run S3 and T2, timing is at SS with ideal clocks
 after placement, in ``func`` mode, with 5% OCV, 10% on the memories and 33 ps setup uncertainty. Hold is read at SS
 before the clock tree and is not a sign-off figure. Overflow is from a trial global route of the placed design that
-is not kept. No run has reached detailed routing, so no DRC count exists yet. The memories have only a typical Liberty view, so every slack that runs
-through them is an estimate, and the top's figures rest on the placed slice's abstract as well.
+is not kept. From run S9 on, timing is read on the extracted parasitics of the final layout, and the DRC count is the
+routing check of the sign-off run. The memories have only a typical Liberty view, so every slack that runs through
+them is an estimate, and the top's figures rest on the slice's abstract as well.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,36 @@ through them is an estimate, and the top's figures rest on the placed slice's ab
      - not run
      - 7,551 (54%) placed
      - :doc:`pol_slice_rows`
+   * - S7
+     - ``pol_slice``
+     - global route before repair, run S5's RTL
+     - -266.3
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - :doc:`pol_slice_route`
+   * - S8
+     - ``pol_slice``
+     - global route, held wheel write, gates at the mouths
+     - -104.9
+     - -317.9
+     - 6.2
+     - 28
+     - not run
+     - 7,963 (56%)
+     - :doc:`pol_slice_route`
+   * - S9
+     - ``pol_slice``
+     - routed, filled, extracted (sign-off run)
+     - -37.6
+     - -228.5
+     - 3.2
+     - 
+     - 1 (M4 spacing)
+     - 7,963 (56%), cells 4,818.8
+     - :doc:`pol_slice_route`
    * - T1
      - ``dalton_pol``
      - detailed placement, chains in strips

@@ -295,7 +295,7 @@ module dalton_pol_tb;
     acted = (core_reset_edges >= 1);
     settled = (core_reset_edges >= 2);
     model.set_tick(cycle, longint'(time_value));
-    if (!core_judging && !core_rst_n) core_judging = 1'b1;
+    if (!core_judging && acted) core_judging = 1'b1;
 
     // time base
     if (!core_judging) begin
@@ -322,7 +322,7 @@ module dalton_pol_tb;
       if (desc_ready !== 8'h00) model.fail($sformatf("desc_ready %02h during core reset", desc_ready));
       for (int j = 0; j < 8; j++) held[j] = 1'b0;
     end
-    if (!acted && core_release_cycle >= 0 && !ready_seen) begin
+    if (!acted && core_judging && core_release_cycle >= 0 && !ready_seen) begin
       if (desc_ready === 8'hff) begin
         ready_seen = 1'b1;
         ready_cycle = cycle;
@@ -549,7 +549,7 @@ module dalton_pol_tb;
     logic [16:0] entry;
     rcycle++;
     acted = (ring_reset_edges >= 1);
-    if (!ring_judging && !ring_rst_n) ring_judging = 1'b1;
+    if (!ring_judging && acted) ring_judging = 1'b1;
 
     // output side
     if (acted && ring_judging && ring_out_valid !== 1'b0) model.fail("ring_out_valid high during ring reset");
@@ -2035,8 +2035,8 @@ module dalton_pol_tb;
     num_slices = BUILT_SLICES;
     model = new(num_slices);
     watchdog_cycles = 600000;
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     core_reset_edges = 0;
     ring_reset_edges = 0;
     desc_valid = 8'h00;
@@ -2132,6 +2132,11 @@ module dalton_pol_tb;
         ring_reset($urandom_range(1000));
       join
     end else begin
+      // assert with a falling edge before the first clock edge, because from a random start the reset
+      // synchronizers clear only on one, as a pin held low clears them in silicon
+      #100ps;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
       wait_cycles(40);
       fork
         begin
