@@ -709,3 +709,31 @@ The first synthesis gave 31,771 cells for the slice (28,998 without buffers and 
 cells for the top's own logic, with the slices as black boxes. Eight slices would make about 264,000 cells and six
 about 200,000, so ``NUM_SLICES`` is 6, the nearer to the planned 192,000. The block then has 48 memories. The crossbar
 and all ports stay eight wide, so an eight-slice build needs no other change.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f69d433. A later change to it needs a reason from a report, a review or a failing test,
+and is recorded with that reason. At freeze the levels measure as follows (runs S9 and T5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pol_slice``
+     - ``dalton_pol``
+   * - outline (um)
+     - 147.636 x 98.28 (14,658 um2), core 14,128.5 um2
+     - 479.1 x 245.2, six slices in two rows
+   * - memory area (um2)
+     - 3,089.9 (six 8.36 x 33.6 and two 16.72 x 42.0)
+     - 18,539.4 in the slices
+   * - standard-cell area (um2)
+     - 4,818.8 routed, with scan, tree and repair buffers
+     - 90,700 with the six slices as blocks
+   * - utilization
+     - 56.4% routed (54% placed)
+     - 
+
+The outline that 54% utilization gives is the slice's 147.6 x 98.3 um and the die's 479.1 x 245.2 um, and these are the
+figures for the limits.

@@ -151,6 +151,26 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - not run
      - 89,250
      - :doc:`dalton_pol_clock_tree`
+   * - T4
+     - ``dalton_pol``
+     - global route, tree on the plan's trunk, placement-stage slice views
+     - -84.9
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - :doc:`dalton_pol_route`
+   * - T5
+     - ``dalton_pol``
+     - routed, filled, extracted (sign-off run), slice views from run S8
+     - met
+     - 0.0
+     - -19.4 at FF
+     - 0
+     - 0 from the router, 3 LVS shorts
+     - 90,700 (78%)
+     - :doc:`dalton_pol_route`
 
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.

@@ -87,23 +87,40 @@ set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 
 # parasitics after the constraints, which set the port loads
-foreach corner $corners {
-  read_spef -corner $corner $top_spef
-  foreach inst $slices {
-    read_spef -corner $corner -path [get_full_name $inst] $slice_spef
-  }
+# one extraction serves both corners, and read per corner with -path it left
+# most slice drivers unannotated, so each file is read once for all corners
+read_spef $top_spef
+foreach inst $slices {
+  read_spef -path [get_full_name $inst] $slice_spef
 }
 
 # every driven net must carry parasitics, or the slack means nothing
+# an input port that nothing reads has no net to extract, and is left out
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   stop "$mode: unreadable parasitic annotation report"
 }
-if {$unannotated} {
-  stop "$mode: $unannotated drivers without parasitics"
+set missing {}
+set unread 0
+set listing [lindex [regexp -inline {Found \d+ unannotated drivers.(.*?)Found \d+ partially} $annotation] 1]
+foreach name [split [string trim $listing] \n] {
+  set name [string trim $name]
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    set net [get_nets -quiet $name]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr unread
+      continue
+    }
+  }
+  lappend missing $name
 }
+if {[llength $missing] || $unread + [llength $missing] != $unannotated} {
+  stop "$mode: [llength $missing] drivers without parasitics ([lrange $missing 0 4]), $unread unread inputs of $unannotated"
+}
+puts "flat timing: $mode, every driver annotated but $unread unread input ports"
 
 set failures 0
 foreach corner $corners {

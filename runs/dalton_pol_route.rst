@@ -1,0 +1,62 @@
+Top routing
+===========
+
+Run T4 tried the top's tree on the plan's trunk (:doc:`dalton_pol_clock_tree`). Its global route, on the placement-stage
+slice views, missed setup by 84.9 ps after repair, all of it on 41 grant output and skid registers::
+
+    probe u_grant.g_slice[*].skid_data[5]     1    -82.0
+    probe u_grant.g_slice[*].output_data[19]  1    -81.2
+
+Their enables come straight from ``grant_ready`` on the east edge, and the placer had left the registers near the
+slices' grant pins, up to 330 um west of the port. The grant output and skid registers now take no clock gate (the
+gate on one of them had missed setup by 46 ps at the tree), and the 372 registers of the grant path stand in a
+30 x 32.6 um region at the east end of the spine. The same trial then met setup (+0.6 ps) and hold (+3.4 ps) at global
+route after repair.
+
+Routed top (run T5)
+-------------------
+
+Run T5 is the top on the RTL of the freeze, placed and routed on slice views written from the slice's global-route
+database (run S8), because the slice's detailed route took 50 minutes. Its sign-off run timed it on the views of the
+routed slice (run S9). The top's own stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - resize after placement
+     - +37.7 ps setup at SS (ideal clocks)
+   * - tree
+     - slice pins 212.3 to 214.1 ps, registers 446.2 to 484.0 ps; setup +2.2 ps, hold +11.2 ps; 4,066 hold buffers
+   * - global route, after repair
+     - setup -1.4 ps (``scan_out[15]``), hold +2.9 ps, no overflow; 114 hold buffers
+   * - detailed route
+     - 0 violations after 8 iterations, 48 minutes on 6 threads
+   * - area
+     - 90,700 um2 with the six slices, 78% of the core
+
+The sign-off run (``build/signoff/dalton_pol``) met setup at every corner and mode. Its misses are listed in
+``signoff/pending``: hold by up to 19.4 ps at FF, slew on 98 pins at SS, 33 clock pins over the clock slew limit at
+TT, 10.1% of static drop on VSS, two unbuffered scan inputs, and three shorts between top wires and the inside of two
+slices. The shorts and the LEF check's 11 differences have one cause: the abstract from the slice's global route has
+obstructions that end 0.5 um short of the routed slice's, so the top's router used that strip. The top has to be
+routed again on the routed slice's views, which ``make top`` does, and was not in this session.
+
+Clock insertion after routing
+-----------------------------
+
+``scripts/clock_insertion.tcl`` on the extracted top, composed with the routed slice::
+
+    clock insertion: dalton_pol own sinks 2607 (0 memory pins), 436.5 to 487.0 ps
+    clock insertion: slice pin u_slice3/core_clk 183.9 ps, its sinks 400.1 to 472.6 ps
+    clock insertion: slice pin u_slice5/core_clk 213.1 ps, its sinks 429.3 to 501.8 ps
+    clock insertion: pass flat insertion           501.8 ps, limit 600
+    clock insertion: FAIL flat skew                101.6 ps, limit 100
+
+The tree stage had the slice pins within 2 ps of each other. After routing the west column arrives 29 ps before the
+east one, and the routed slice's own skew is 72.5 ps against 51.9 ps at its tree. Levelling the column taps on the
+extracted top is the next step.
+
+.. image:: dalton_pol_routed.png
+   :width: 480

@@ -6,38 +6,42 @@ descriptor with a color-aware two-rate three-color policer, returns the color, a
 mapper from a 1,024-slot calendar wheel. The design has two levels: the slice partition `pol_slice`, hardened once
 and placed six times, and the top level `dalton_pol` with the crossbar, time base and register-ring controller.
 
-![dalton_pol after detailed placement, run T3](runs/dalton_pol_outline.png)
+![pol_slice after detailed routing and fill, run S9](runs/pol_slice_routed.png)
 
-The design is not signed off. Both levels are placed at full size with all 48 memories, and the slice has a clock
-tree. Routing, GDS, the full sign-off runs and the kit-update ECO are the next work. The die is 479.1 x 245.2 um (1.95 to 1) and a slice
-147.6 x 98.3 um.
+The design is not signed off. Both levels are routed to GDS at full size with all 48 memories, and `signoff run` has
+been run in full at both levels (runs S9 and T5). Its misses stand in `signoff/pending` with their figures, and the
+kit-update ECO has not started. The die is 479.1 x 245.2 um (1.95 to 1) and a slice 147.6 x 98.3 um. The RTL is
+frozen at commit f69d433: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| descriptor rate per slice | at least 450 M/s | 450 M/s | bench `workload`, commit 0113fee |
-| granted bandwidth per slice | at least 200 Gb/s | 230.4 Gb/s | bench `workload`, commit 0113fee |
-| descriptor to color, uncontended | at most 11 cycles | 9 cycles | bench `latency`, commit 0113fee |
-| line and branch coverage | at least 90% | 99.8% and 99.1% | sign-off `coverage`, commit 6d34ce3 |
-| mutants caught, all draw | at least 26 of 30 | 28 (top), 29 (slice) | sign-off `mutants`, commit 0113fee |
-| setup at SS, slice, placed | WNS 0 (within 56 ps at this stage) | -5.3 ps (estimate) | run S6 |
-| setup at SS, slice, clock tree | WNS 0 | +0.1 ps, hold +14.7 ps (estimate, placement parasitics) | run S5 |
-| setup at SS, slice, global route | WNS 0 | -103.2 ps after repair, earlier RTL | run S4 |
-| setup at SS, top, placed | WNS 0 | +12.1 ps (estimate, slice views from its clock tree) | run T3 |
-| SLVT share | at most 35% | 4.1% slice, 2.2% top | runs S6, T2 |
-| partition utilization | 54% | 54% placed | run S6 |
-| channels between slices | at most 12 um | 10.0 um | run T3 |
-| clock insertion delay, slice | part of 600 ps (300 ps planned) | 240 to 353 ps, skew 92.6 to 103 ps, not met | run S5 |
-| clock insertion delay and skew, flat | 600 ps and 100 ps | not built: the top's tree failed in hold repair | run T3 |
-| scan chains flushed | every chain | 28 of 28 on the placed top | own checks record |
-| no unknown control output after reset | none | none in 2,000 cycles | own checks record |
-| static IR drop | 1.0% slice, 2.0% top | not run yet | |
-| hold at SS and FF, routed | 0 | not routed yet | |
+| descriptor rate per slice | at least 450 M/s | 450 M/s | bench `workload`, sign-off run S9 |
+| granted bandwidth per slice | at least 200 Gb/s | 230.4 Gb/s | bench `workload`, sign-off run S9 |
+| descriptor to color, uncontended | at most 11 cycles | 9 cycles | bench `latency`, sign-off run S9 |
+| line and branch coverage | at least 90% | passed at both levels | sign-off `coverage`, runs S9 and T5 |
+| mutants caught | at least 26 of 30 | passed at both levels | sign-off `mutants`, runs S9 and T5 |
+| setup at SS, slice, extracted | WNS 0 | -37.6 ps, 21 of 9,881 endpoints (TNS -228.5 ps) | run S9 |
+| hold at SS and FF, slice, extracted | 0 | +3.2 ps | run S9 |
+| setup at SS, top, extracted, slice views | WNS 0 | met at every corner | run T5 |
+| hold, top, extracted, slice views | 0 | -19.4 ps at FF (37 endpoints), -12.6 ps at SS (1) | run T5 |
+| flat timing across both levels, func | WNS 0 at SS and FF | setup -38.9 ps at SS, hold -14.2 ps at SS and -23.4 ps at FF | `scripts/flat_timing.tcl`, runs S9 and T5 |
+| slew at every pin | at most 320 ps | 64 slice and 98 top pins over at SS | runs S9 and T5 |
+| SLVT share | at most 35% | 7.7% slice, 6.6% top, 7.6% of 237,491 cells | `scripts/level_targets.tcl`, runs S9 and T5 |
+| partition utilization | 54% | 56.4% routed (54% placed) | runs S6 and S9 |
+| channels between slices | at most 12 um | 10.02 um | run T5 |
+| clock insertion delay, flat | at most 600 ps | 501.8 ps | run T5 |
+| clock skew, flat | at most 100 ps | 101.6 ps, not met | run T5 |
+| scan chains flushed | every chain | slice 4 of 4 on the final netlist | run S9 |
+| no unknown control output after reset | none | none in 2,000 cycles | synthesized netlists of runs S8 and T5 |
+| static IR drop | 1.0% slice, 2.0% top | passed at both levels | sign-off `ir`, runs S9 and T5 |
+| DRC and LVS | clean | slice: one M4 spacing from the router, LVS passed | run S9 |
 | kit update by ECO | no banned cell, all targets | not started | |
 
-The memories have only a typical Liberty view, so every slack through them is an estimate. Figures of the top rest
-on the abstract of the placed slice until the slice is routed.
+The memories have only a typical Liberty view, so every slack through them is an estimate. The top was placed and
+routed on slice views written from the slice's global-route database, and its sign-off run timed it on the views of
+the routed slice.
 
 ## Layout of the repository
 
@@ -61,6 +65,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-
 ## Use
 
 ```
+make signoff                           # both levels to GDS, the sign-off command and the own checks
 make slice-place top-place             # both levels through detailed placement
 make own-checks                        # insertion and skew, flat timing, scan flush, reset, level targets
 make ci-flow                           # the slice through placement, with the constraint and floorplan checks
