@@ -40,3 +40,37 @@ reset shows there as unknown, where the RTL's if statements would hide it.
 A trial of the flat timing script on parasitics estimated
 from placement left 180,296 drivers without parasitics and was stopped at 18.8 GB, so the script now fails when any
 driver lacks parasitics. It still has to be run on the routed views.
+
+Own checks on the routed levels
+-------------------------------
+
+The same scripts were run on the final databases, netlists and extracted parasitics of runs S9 and T5. The reset
+check ran on the synthesized netlists of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - script
+     - result
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 288.7 ps, skew 72.5 ps`` (216.2 ps earliest, from its pin); top
+       ``FAIL, flat insertion 501.8 ps, skew 101.6 ps``, its own registers 436.5 to 487.0 ps
+   * - ``scripts/flat_timing.tcl``
+     - ``FAIL SS func setup WNS -38.9 TNS -1184.3 hold WNS -14.2 TNS -14.2 ps, 6 slices`` and
+       ``FAIL FF func setup WNS 140.7 TNS 0.0 hold WNS -23.4 TNS -581.6 ps, 6 slices``, then in shift mode
+       ``pass SS shift setup WNS 51.0 TNS 0.0 hold WNS 15.0 TNS 0.0 ps`` and
+       ``FAIL FF shift setup WNS 435.8 TNS 0.0 hold WNS -1.6 TNS -1.6 ps``
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 7.7/6.6/7.6%, utilization 56.4%, widest channel 10.02 um`` (237,491 cells with six slices)
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1133 to 1134 flops, 4534 in all)``; top ``pass, 28 of 28 chains
+       flushed (482 to 1134 flops, 30289 in all)``
+   * - ``scripts/reset_xcheck``
+     - ``pass, 0 unknown samples of 25 control bits over 2000 cycles after both resets at minimum length``
+
+The flat timing script first failed on these inputs with ``203815 drivers without parasitics``: read once for each
+corner with ``-path``, the slice's parasitics were left off most slice drivers. It now reads each file once for both
+corners, since one extraction serves both, and then failed with ``12 drivers without parasitics``, the twelve input
+ports of the two slices that are not built. Those are now left out by name only when nothing reads them. The scan
+flush first stopped because its cell models lacked the x4 clock gate that the slice's tree step uses.
