@@ -730,7 +730,7 @@ and is recorded with that reason. At freeze the levels measure as follows (runs 
      - 18,539.4 in the slices
    * - standard-cell area (um2)
      - 4,818.8 routed, with scan, tree and repair buffers
-     - 90,700 with the six slices as blocks
+     - 2,524.4 of the top's own cells (90,700 with the six slices as blocks)
    * - utilization
      - 56.4% routed (54% placed)
      - 

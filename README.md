@@ -20,11 +20,11 @@ frozen at commit f69d433: a later RTL change needs a reason from a report, a rev
 | descriptor rate per slice | at least 450 M/s | 450 M/s | bench `workload`, sign-off run S9 |
 | granted bandwidth per slice | at least 200 Gb/s | 230.4 Gb/s | bench `workload`, sign-off run S9 |
 | descriptor to color, uncontended | at most 11 cycles | 9 cycles | bench `latency`, sign-off run S9 |
-| line and branch coverage | at least 90% | passed at both levels | sign-off `coverage`, runs S9 and T5 |
-| mutants caught | at least 26 of 30 | passed at both levels | sign-off `mutants`, runs S9 and T5 |
+| line and branch coverage | at least 90% | passed at both levels, and in CI | sign-off `coverage`, runs S9 and T5 |
+| mutants caught | at least 85% | slice 25 of 30, not met; top passed | sign-off `mutants`, runs S9 and T5 |
 | setup at SS, slice, extracted | WNS 0 | -37.6 ps, 21 of 9,881 endpoints (TNS -228.5 ps) | run S9 |
 | hold at SS and FF, slice, extracted | 0 | +3.2 ps | run S9 |
-| setup at SS, top, extracted, slice views | WNS 0 | met at every corner | run T5 |
+| setup at SS, top, extracted, slice views | WNS 0 | +24.6 ps, met at every corner | run T5 |
 | hold, top, extracted, slice views | 0 | -19.4 ps at FF (37 endpoints), -12.6 ps at SS (1) | run T5 |
 | flat timing across both levels | WNS 0 at SS and FF, both modes | func: setup -38.9 ps at SS, hold -14.2 ps at SS and -23.4 ps at FF; shift: hold -1.6 ps at FF | `scripts/flat_timing.tcl`, runs S9 and T5 |
 | slew at every pin | at most 320 ps | 64 slice and 98 top pins over at SS | runs S9 and T5 |
@@ -36,7 +36,7 @@ frozen at commit f69d433: a later RTL change needs a reason from a report, a rev
 | scan chains flushed | every chain | 28 of 28 on the final netlists, slice 4 of 4 | runs S9 and T5 |
 | no unknown control output after reset | none | none in 2,000 cycles | synthesized netlists of runs S8 and T5 |
 | static IR drop | 1.0% slice, 2.0% top | slice passed; top VDD passed, VSS 10.1% | sign-off `ir`, runs S9 and T5 |
-| DRC and LVS | clean | slice: one M4 spacing from the router, LVS passed | run S9 |
+| DRC and LVS | clean | DRC passed at both levels; slice one M4 spacing in the routing check; top LVS 3 shorts into two slices | runs S9 and T5 |
 | kit update by ECO | no banned cell, all targets | not started | |
 
 The memories have only a typical Liberty view, so every slack through them is an estimate. The top was placed and
