@@ -40,8 +40,8 @@ The sign-off run (``build/signoff/dalton_pol``) met setup at every corner and mo
 ``signoff/pending``: hold by up to 19.4 ps at FF, slew on 98 pins at SS, 33 clock pins over the clock slew limit at
 TT, 10.1% of static drop on VSS, two unbuffered scan inputs, and three shorts between top wires and the inside of two
 slices. The shorts and the LEF check's 11 differences have one cause: the abstract from the slice's global route has
-obstructions that end 0.5 um short of the routed slice's, so the top's router used that strip. The top has to be
-routed again on the routed slice's views, which ``make top`` does, and was not in this session.
+obstructions that end 0.5 um short of the routed slice's, so the top's router used that strip. Run T6 then
+routed the top again with ``make top`` on the routed slice's views.
 
 Clock insertion after routing
 -----------------------------
@@ -57,6 +57,22 @@ Clock insertion after routing
 The tree stage had the slice pins within 2 ps of each other. After routing the west column arrives 29 ps before the
 east one, and the routed slice's own skew is 72.5 ps against 51.9 ps at its tree. Levelling the column taps on the
 extracted top is the next step.
+
+Second route on the routed slice's views (run T6)
+-------------------------------------------------
+
+``make top-route top-finish`` rebuilt the top from its floorplan on the views of run S9. The tree put the slice pins
+at 210.8 to 211.9 ps and the registers at 438.3 to 473.7 ps, global route met setup (+0.6 ps) and hold (+6.4 ps)
+after repair, and detailed route ended with no violation. The sign-off checks lvs, macros, slack, clocks, electrical
+and ir were run on it (``build/signoff/dalton_pol_t6``); the rest of the command was not run on this layout. The LVS
+shorts and the LEF differences are gone, and hold misses only on ``scan_in[34]`` (-6.8 ps at FF). Static drop is now
+6.9% on VDD and 6.7% on VSS, at the slices, against the top's 2%, and 158 pins are over the slew limit at SS::
+
+    clock insertion: dalton_pol own sinks 2607 (0 memory pins), 406.0 to 449.6 ps
+    clock insertion: pass flat insertion           469.3 ps, limit 600
+    clock insertion: pass flat skew                82.3 ps, limit 100
+
+The layout picture below is from run T5.
 
 .. image:: dalton_pol_routed.png
    :width: 480

@@ -171,6 +171,16 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 0 from the router, 3 LVS shorts
      - 90,700 (78%)
      - :doc:`dalton_pol_route`
+   * - T6
+     - ``dalton_pol``
+     - routed again on the routed slice's views (sign-off checks in part)
+     - met
+     - 
+     - -6.8 at FF
+     - 
+     - 0 from the router, LVS clean
+     - 
+     - :doc:`dalton_pol_route`
 
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.

@@ -25,23 +25,23 @@ frozen at commit f69d433: a later RTL change needs a reason from a report, a rev
 | setup at SS, slice, extracted | WNS 0 | -37.6 ps, 21 of 9,881 endpoints (TNS -228.5 ps) | run S9 |
 | hold at SS and FF, slice, extracted | 0 | +3.2 ps | run S9 |
 | setup at SS, top, extracted, slice views | WNS 0 | +24.6 ps, met at every corner | run T5 |
-| hold, top, extracted, slice views | 0 | -19.4 ps at FF (37 endpoints), -12.6 ps at SS (1) | run T5 |
+| hold, top, extracted, slice views | 0 | -6.8 ps at FF, one scan input path | run T6 |
 | flat timing across both levels | WNS 0 at SS and FF, both modes | func: setup -38.9 ps at SS, hold -14.2 ps at SS and -23.4 ps at FF; shift: hold -1.6 ps at FF | `scripts/flat_timing.tcl`, runs S9 and T5 |
 | slew at every pin | at most 320 ps | 64 slice and 98 top pins over at SS | runs S9 and T5 |
 | SLVT share | at most 35% | 7.7% slice, 6.6% top, 7.6% of 237,491 cells | `scripts/level_targets.tcl`, runs S9 and T5 |
 | partition utilization | 54% | 56.4% routed (54% placed) | runs S6 and S9 |
 | channels between slices | at most 12 um | 10.02 um | run T5 |
-| clock insertion delay, flat | at most 600 ps | 501.8 ps | run T5 |
-| clock skew, flat | at most 100 ps | 101.6 ps, not met | run T5 |
+| clock insertion delay, flat | at most 600 ps | 469.3 ps | run T6 |
+| clock skew, flat | at most 100 ps | 82.3 ps (101.6 ps in run T5) | run T6 |
 | scan chains flushed | every chain | 28 of 28 on the final netlists, slice 4 of 4 | runs S9 and T5 |
 | no unknown control output after reset | none | none in 2,000 cycles | synthesized netlists of runs S8 and T5 |
-| static IR drop | 1.0% slice, 2.0% top | slice passed; top VDD passed, VSS 10.1% | sign-off `ir`, runs S9 and T5 |
-| DRC and LVS | clean | DRC passed at both levels; slice one M4 spacing in the routing check; top LVS 3 shorts into two slices | runs S9 and T5 |
+| static IR drop | 1.0% slice, 2.0% top | slice passed; top VDD 6.9%, VSS 6.7% | sign-off `ir`, runs S9 and T6 |
+| DRC and LVS | clean | DRC passed at both levels; slice one M4 spacing in the routing check; top LVS passed | runs S9, T5 and T6 |
 | kit update by ECO | no banned cell, all targets | not started | |
 
 The memories have only a typical Liberty view, so every slack through them is an estimate. The top was placed and
-routed on slice views written from the slice's global-route database, and its sign-off run timed it on the views of
-the routed slice.
+routed first on slice views written from the slice's global-route database (run T5, the full sign-off run), then
+again on the routed slice's views (run T6, with the sign-off checks lvs, macros, slack, clocks, electrical and ir).
 
 ## Layout of the repository
 
