@@ -201,7 +201,6 @@ module pol_calendar (
     .occupancy      (occupancy),
     .wheel_write    (place_valid),
     .write_slot     (place_slot),
-    .write_entry    (place_entry),
     .held_write     (held_valid),
     .held_slot      (held_slot),
     .held_entry     (held_entry),

@@ -15,21 +15,22 @@ module pol_grant_path #(
     logic        take;
     logic        move;
     logic        output_valid;
-    logic [31:0] output_data;
+    logic [28:0] output_data;
     logic        ready_out;
     logic        skid_valid;
     logic        skid_next;
     logic        valid_next;
     logic        ready_seen;
-    logic [31:0] skid_data;
-    logic [31:0] incoming;
+    logic [28:0] skid_data;
+    logic [28:0] incoming;
 
     // the slice registers its ready input, so it sends against the ready of the cycle before
     assign take = slice_grant_valid[s] && ready_seen;
     assign move = !output_valid || grant_ready[s];
     assign skid_next = output_valid && !grant_ready[s] && (skid_valid || take);
     assign valid_next = move ? (skid_valid || take) : output_valid;
-    assign incoming = {slice_grant_data[s][31:12], 3'(s), slice_grant_data[s][8:0]};
+    // the slice field is the path's own number, so it is added after the registers
+    assign incoming = {slice_grant_data[s][31:12], slice_grant_data[s][8:0]};
 
     // output register at the east pins
     always_ff @(posedge core_clk) begin
@@ -47,7 +48,7 @@ module pol_grant_path #(
     end
 
     assign grant_valid[s] = output_valid;
-    assign grant_data[s] = output_data;
+    assign grant_data[s] = {output_data[28:9], 3'(s), output_data[8:0]};
 
     // skid entry
     always_ff @(posedge core_clk) begin

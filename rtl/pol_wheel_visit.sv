@@ -6,7 +6,6 @@ module pol_wheel_visit (
   input  logic [1023:0] occupancy,
   input  logic          wheel_write,
   input  logic [9:0]    write_slot,
-  input  logic [15:0]   write_entry,
   input  logic          held_write,
   input  logic [9:0]    held_slot,
   input  logic [15:0]   held_entry,
@@ -31,7 +30,6 @@ module pol_wheel_visit (
   logic [7:0]   write_lanes;
   logic [7:0]   held_lanes;
   logic [7:0]   bypass_lanes;
-  logic [15:0]  bypass_entry;
   logic [7:0]   held_bypass_lanes;
   logic [15:0]  held_bypass_entry;
   logic [7:0]   word_a;
@@ -106,12 +104,6 @@ module pol_wheel_visit (
   end
 
   always_ff @(posedge core_clk) begin
-    if (wheel_write) begin
-      bypass_entry <= write_entry;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
     if (held_write) begin
       held_bypass_entry <= held_entry;
     end
@@ -140,7 +132,8 @@ module pol_wheel_visit (
     end
 
     assign patch = bypass_lanes[j] || held_bypass_lanes[j];
-    assign lane_entry[j] = ({16{bypass_lanes[j]}} & bypass_entry)
+    // a new write's entry is the calendar's held entry by the time it is patched
+    assign lane_entry[j] = ({16{bypass_lanes[j]}} & held_entry)
                            | ({16{held_bypass_lanes[j]}} & held_bypass_entry)
                            | ({16{!patch}} & memory_entry);
     assign lane_flag[j] = window_flags[j] || patch;

@@ -85,3 +85,9 @@ min = 200
 [[goal]]
 figure = "bench_color_latency_cycles"
 max = 11
+
+# the outline that 54% partition utilization gives at RTL freeze: six slices in two rows of three around the
+# spine, 479.1 x 245.2 um core (118,583 um2 die); the margin admits the two channels widening to their 12 um limit
+[[goal]]
+figure = "die_area_um2"
+max = 119600

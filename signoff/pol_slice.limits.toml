@@ -1,4 +1,4 @@
-# pol_slice: the slice partition, hardened once and placed eight times
+# pol_slice: the slice partition, hardened once and placed at every slice position of the top
 kind = "block"
 kit = "asap7"
 cells = 44000                    # twice the specification's estimate of 22,000
@@ -33,3 +33,8 @@ min = 450
 [[goal]]
 figure = "bench_grant_gbps"
 min = 200
+
+# the outline that 54% partition utilization gives at RTL freeze: 147.6 x 98.3 um (14,658 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 14700
