@@ -1054,6 +1054,40 @@ module dalton_pol_tb;
       model.fail($sformatf("latency: %0d of %0d lone descriptors met the uncontended rule", model.latency_count, sent));
     $display("FIGURE color_latency_cycles %0d", model.latency_max);
     revolution_all();
+    revolution_parity();
+  endtask
+
+  // every slice: a parked entry placed and found an odd number of cycles apart (1,031 slots at 7 cycles). The
+  // interval-one service is fed so that it is due in every slot and the window rule never serves the entry early.
+  task automatic revolution_parity();
+    longint first;
+    int service[8];
+
+    for (int j = 0; j < 8; j++) pulse_period[j] = 0;
+    for (int j = 0; j < num_slices; j++) begin
+      service[j] = 150 + 7 * j;
+      configure(j, service[j], param_word(16'hFFFF, 16'h0000, 8'hFF, 8'h00, interval_field(1031.0)));
+      feed(j, 100 + 37 * j, j, 1500, 6000);
+    end
+    feed_on = 1'b1;
+    wait_cycles(200);
+    for (int j = 0; j < num_slices; j++) send(j, j, service[j], 384, 0);
+    wait_cycles(40);
+    first = pulses_sent[0];
+    pulses_all(7);
+    while (pulses_sent[0] < first + 1050) wait_cycles(70);
+    wait_cycles(40);
+
+    for (int j = 0; j < num_slices; j++) begin
+      service_state s;
+      s = model.svc[j][service[j]];
+      if (s.visits.size() != 2)
+        model.fail($sformatf("revolution parity: slice %0d service %03h granted %0d times in 1,050 slots, expected 2", j, j * 512 + service[j], s.visits.size()));
+      else if (s.visits[1] - s.visits[0] != 1031)
+        model.fail($sformatf("revolution parity: slice %0d service %03h granted %0d slots apart, expected 1031", j, j * 512 + service[j], s.visits[1] - s.visits[0]));
+    end
+    $display("revolution parity: parked entries found at 7-cycle slot pulses on every slice");
+    drain(20000);
   endtask
 
   // every slice: a parked entry in word 0 found from word 255, an interval-one service in every slot of a
@@ -1209,6 +1243,27 @@ module dalton_pol_tb;
       wait_cycles(30);
     end
     pulses_all(6);
+    drain(20000);
+    smallest_units();
+  endtask
+
+  // every slice: lengths from 4,096 and 8,192 bytes are over 65,535 tokens at burst exponents 0 and 1
+  task automatic smallest_units();
+    int lengths[6];
+
+    lengths = '{4096, 4127, 8192, 8255, 31, 62};
+    for (int j = 0; j < num_slices; j++) begin
+      configure(j, 24, param_word(16'hFFFF, 16'hFFFF, 8'h0F, 8'h1F, 16'h0100));
+      configure(j, 25, param_word(16'hFFFF, 16'hFFFF, 8'h1F, 8'h0F, 16'h0100));
+    end
+    wait_cycles(100);
+    foreach (lengths[n])
+      for (int pre = 0; pre < 2; pre++)
+        for (int k = 0; k < 2; k++) begin
+          for (int j = 0; j < num_slices; j++) send(j, j, 24 + k, lengths[n], pre);
+          wait_cycles(4);
+        end
+    settle_ports();
     drain(20000);
   endtask
 
@@ -1636,6 +1691,29 @@ module dalton_pol_tb;
       wait_cycles(6 * 300);
     end
     $display("service groups: %0d grants on slice 0", model.grants[0]);
+    service_partners();
+  endtask
+
+  // every slice: one service in each of the 32 groups of 16, with the same low bits. The groups of even parity
+  // empty while their neighbours one group bit away still hold backlog, then the other way round.
+  task automatic service_partners();
+    logic [63:0] word;
+
+    word = param_word(16'hFFFF, 16'hFFFF, 8'hFF, 8'hFF, interval_field(40.0));
+    for (int j = 0; j < 8; j++) pulse_period[j] = 0;
+    for (int j = 0; j < num_slices; j++)
+      for (int group = 0; group < 32; group++) configure(j, 16 * group + 5 + j, word);
+    wait_cycles(100);
+
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int j = 0; j < num_slices; j++)
+        for (int group = 0; group < 32; group++)
+          send((j + group) % 8, j, 16 * group + 5 + j, ($countones(group) % 2 == parity) ? 100 : 1200, 0);
+      pulses_all(6);
+      drain(20000);
+      wait_cycles(6 * 100);
+    end
+    $display("service partners: %0d grants on slice 0", model.grants[0]);
   endtask
 
   task automatic test_malformed();
@@ -1774,6 +1852,87 @@ module dalton_pol_tb;
     $display("contention: %0d of 24 pulse offsets delayed a lone descriptor behind the debit", slow);
     if (slow != 1) model.fail($sformatf("a debit delayed lone descriptors at %0d pulse offsets, expected exactly one", slow));
     drain(30000);
+    idle_boundary();
+  endtask
+
+  // every slice: a descriptor for an IDLE service at each lead before the slot pulse of its next visit. A pulse
+  // sampled in cycle P is taken in V0 = P + 3 and a color in cycle c left E in c - 2. The entry stays when the
+  // descriptor left E by V1 of the visit, else the service is dropped and granted from a new entry one visit later.
+  task automatic idle_boundary();
+    int service[8];
+    int kept[8];
+    int granted[8];
+    longint pulse_cycle[8];
+
+    for (int j = 0; j < 8; j++) pulse_period[j] = 0;
+    for (int j = 0; j < num_slices; j++) begin
+      service[j] = 240 + 13 * j;
+      kept[j] = 0;
+      configure(j, service[j], param_word(16'hFFFF, 16'h0000, 8'hFF, 8'h00, 16'h0100));
+    end
+    wait_cycles(100);
+
+    for (int lead = -1; lead <= 6; lead++) begin
+      // one grant, then a debit that finds no backlog, leaves the service IDLE with its entry in the next slot
+      for (int j = 0; j < num_slices; j++) begin
+        granted[j] = model.svc[j][service[j]].visits.size();
+        send(j, j, service[j], 100, 0);
+      end
+      wait_cycles(40);
+      for (int j = 0; j < num_slices; j++) pulse_once[j] = 2;
+      wait_cycles(60);
+      for (int j = 0; j < num_slices; j++)
+        if (model.svc[j][service[j]].visits.size() != granted[j] + 1)
+          model.fail($sformatf("idle boundary: slice %0d service %03h not granted at the first visit of its new entry", j, j * 512 + service[j]));
+
+      // the descriptor, then the pulse
+      if (lead >= 0) begin
+        for (int j = 0; j < num_slices; j++) send(j, j, service[j], 100, 0);
+        wait_cycles(lead);
+        for (int j = 0; j < num_slices; j++) pulse_once[j] = 1;
+      end else begin
+        for (int j = 0; j < num_slices; j++) pulse_once[j] = 1;
+        wait_cycles(-lead);
+        for (int j = 0; j < num_slices; j++) send(j, j, service[j], 100, 0);
+      end
+      wait_cycles(30);
+      for (int j = 0; j < num_slices; j++) pulse_cycle[j] = pulse_last[j];
+      for (int j = 0; j < num_slices; j++) pulse_once[j] = 3;
+      wait_cycles(60);
+
+      for (int j = 0; j < num_slices; j++) begin
+        service_state s;
+        longint accepted;
+        longint colored;
+        longint expected;
+        bit stays;
+        string outcome;
+        s = model.svc[j][service[j]];
+        accepted = model.port_cycle[j][model.port_cycle[j].size() - 1];
+        colored = accepted + model.port_raw[j][model.port_raw[j].size() - 1];
+        stays = (colored - 2 <= pulse_cycle[j] + 4);
+        outcome = stays ? "the entry stays" : "a drop and a new entry";
+        if (stays) kept[j]++;
+        if (accepted - pulse_cycle[j] != -lead)
+          model.fail($sformatf("idle boundary: slice %0d descriptor sampled %0d cycles before the pulse, expected %0d",
+                               j, pulse_cycle[j] - accepted, lead));
+        if (s.visits.size() != granted[j] + 2) begin
+          model.fail($sformatf("idle boundary: slice %0d service %03h granted %0d times for a descriptor %0d cycles ahead of the pulse, expected once",
+                               j, j * 512 + service[j], s.visits.size() - granted[j] - 1, lead));
+          continue;
+        end
+        expected = s.visits[granted[j]] + (stays ? 2 : 3);
+        if (s.visits[granted[j] + 1] != expected)
+          model.fail($sformatf("idle boundary: slice %0d service %03h, descriptor %0d cycles ahead of the pulse left E in cycle %0d, V1 of the visit in cycle %0d: granted at visit %0d, expected %0d (%s)",
+                               j, j * 512 + service[j], lead, colored - 2, pulse_cycle[j] + 4, s.visits[granted[j] + 1], expected, outcome));
+      end
+    end
+
+    $display("idle boundary: the entry stayed at %0d of 8 leads on slice 0", kept[0]);
+    for (int j = 0; j < num_slices; j++)
+      if (kept[j] == 0 || kept[j] == 8)
+        model.fail($sformatf("idle boundary: slice %0d kept the entry at %0d of 8 leads, so the sweep missed the drop check", j, kept[j]));
+    drain(20000);
   endtask
 
   // reset runs
@@ -2179,7 +2338,7 @@ module dalton_pol_tb;
         test_calendar_hazards();
       end
       "registers": begin
-        watchdog_cycles = 130000;
+        watchdog_cycles = 180000;
         test_registers();
       end
       "malformed": begin
