@@ -73,7 +73,9 @@ top-synth: $(TOP_DIR)/1_synth.v
 SLICE_UTILIZATION := 54
 SLICE_PLACE_GROWTH := 0.09
 SLICE_MACRO_HALO := 1.0
-SLICE_CHANNEL_TRACK_USE := 0.70
+# global route finds about 76% of a channel gcell's tracks free of vias and
+# blockages (run S9), and pin access near the memory corners takes more
+SLICE_CHANNEL_TRACK_USE := 0.60
 TOP_SLICE_CHANNEL := 10
 TOP_SPINE := 36
 
@@ -98,7 +100,7 @@ space := $(empty) $(empty)
 stage_name = $(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1))))
 stage_script = $(firstword $(wildcard flow/$(1)_$(call stage_name,$(2)).tcl) flow/$(call stage_name,$(2)).tcl)
 
-FLOW_SHARED := flow/common.tcl flow/slice_geometry.tcl flow/netlist_trace.tcl
+FLOW_SHARED := flow/common.tcl flow/slice_geometry.tcl flow/netlist_trace.tcl flow/clock_levelling.tcl flow/scan_order.tcl
 
 # $(1) level, $(2) stage, $(3) previous checkpoint, $(4) other inputs
 define stage_rules
@@ -124,7 +126,9 @@ $(eval $(call stage_rules,$(SLICE),3_4_detail_place,$(SLICE_DIR)/3_3_resize.odb)
 $(eval $(call stage_rules,$(SLICE),4_1_cts,$(SLICE_DIR)/3_4_detail_place.odb))
 $(eval $(call stage_rules,$(SLICE),5_1_global_route,$(SLICE_DIR)/4_1_cts.odb))
 $(eval $(call stage_rules,$(SLICE),5_2_detail_route,$(SLICE_DIR)/5_1_global_route.odb))
-$(eval $(call stage_rules,$(SLICE),5_3_fill,$(SLICE_DIR)/5_2_detail_route.odb))
+$(eval $(call stage_rules,$(SLICE),5_3_repair,$(SLICE_DIR)/5_2_detail_route.odb,$(SLICE_DIR)/5_2_detail_route.spef))
+$(eval $(call stage_rules,$(SLICE),5_4_reroute,$(SLICE_DIR)/5_3_repair.odb))
+$(eval $(call stage_rules,$(SLICE),5_5_fill,$(SLICE_DIR)/5_4_reroute.odb))
 
 SLICE_VIEW_FILES := $(SLICE_DIR)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_DIR)/$(SLICE)_$(corner).lib)
 
@@ -140,11 +144,18 @@ $(eval $(call stage_rules,$(TOP),3_4_detail_place,$(TOP_DIR)/3_3_resize.odb))
 $(eval $(call stage_rules,$(TOP),4_1_cts,$(TOP_DIR)/3_4_detail_place.odb))
 $(eval $(call stage_rules,$(TOP),5_1_global_route,$(TOP_DIR)/4_1_cts.odb))
 $(eval $(call stage_rules,$(TOP),5_2_detail_route,$(TOP_DIR)/5_1_global_route.odb))
-$(eval $(call stage_rules,$(TOP),5_3_fill,$(TOP_DIR)/5_2_detail_route.odb))
+$(eval $(call stage_rules,$(TOP),5_3_repair,$(TOP_DIR)/5_2_detail_route.odb,$(TOP_DIR)/5_2_detail_route.spef))
+$(eval $(call stage_rules,$(TOP),5_4_reroute,$(TOP_DIR)/5_3_repair.odb))
+$(eval $(call stage_rules,$(TOP),5_5_fill,$(TOP_DIR)/5_4_reroute.odb))
+
+# the routed design's parasitics, for the repair stage
+build/%/5_2_detail_route.spef: build/%/5_2_detail_route.odb flow/extract.tcl
+	$(call level_env,$*) INPUT=$< OUTPUT=$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/5_2_extract.log flow/extract.tcl > /dev/null
 
 # database, netlists and parasitics, written before extraction drops the
 # router's patches
-build/%/6_final.odb: build/%/5_3_fill.odb flow/finish.tcl
+build/%/6_final.odb: build/%/5_5_fill.odb flow/finish.tcl
 	$(call level_env,$*) INPUT=$< \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/6_final.log flow/finish.tcl > /dev/null
 
@@ -189,14 +200,14 @@ build/%/reports/final.png: build/%/6_final.odb flow/image_shapes.tcl flow/image.
 slice-floorplan: $(SLICE_DIR)/2_5_pdn.odb
 slice-place: $(SLICE_DIR)/3_4_detail_place.odb
 slice-cts: $(SLICE_DIR)/4_1_cts.odb
-slice-route: $(SLICE_DIR)/5_2_detail_route.odb
+slice-route: $(SLICE_DIR)/5_4_reroute.odb
 slice-finish: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
 slice-views: $(SLICE_VIEW_FILES)
 slice: slice-finish slice-views
 top-floorplan: $(TOP_DIR)/2_5_pdn.odb
 top-place: $(TOP_DIR)/3_4_detail_place.odb
 top-cts: $(TOP_DIR)/4_1_cts.odb
-top-route: $(TOP_DIR)/5_2_detail_route.odb
+top-route: $(TOP_DIR)/5_4_reroute.odb
 top-finish: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 top: top-finish
 flow: slice top

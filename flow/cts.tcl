@@ -1,6 +1,9 @@
 source flow/common.tcl
 source flow/report.tcl
 source flow/slice_geometry.tcl
+source flow/clock_levelling.tcl
+source flow/netlist_trace.tcl
+source flow/scan_order.tcl
 load_checkpoint {SS FF}
 estimate_parasitics -placement
 
@@ -83,6 +86,66 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_tree clock_tree_built
+
+# leaf levelling
+# The builder delays the free registers' tree to the latest gated branch, which left the memories and most
+# gated registers 35 ps ahead of the free ones in run S9. Each leaf net below the registers' median, and each
+# memory gate, gets delay cells up to it. A memory's delay goes ahead of its gate, so that the gate still
+# drives the long channel net.
+set delay_cell [lindex $clock_buffers 0]
+set leaf_nets [dict create]
+set memory_gates {}
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $memory_masters} {
+    foreach iterm [$inst getITerms] {
+      if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          lappend memory_gates [list [$driver getInst] [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    continue
+  }
+  if {![regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  dict lappend leaf_nets [[$iterm getNet] getName] [$inst getName]/CLK
+}
+set registers [concat {*}[dict values $leaf_nets]]
+set sorted [lsort -real [lmap pin $registers {late_arrival $pin}]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+puts [format "cts: %d registers on %d leaf nets, %.1f to %.1f ps, median %.1f ps" \
+  [llength $registers] [dict size $leaf_nets] [lindex $sorted 0] [lindex $sorted end] $median]
+
+set groups {}
+dict for {net pins} $leaf_nets {
+  if {[arrival_middle $pins] >= $median} continue
+  set xs [lmap pin $pins {microns [[[[block] findInst [file dirname $pin]] getBBox] xMin]}]
+  set ys [lmap pin $pins {microns [[[[block] findInst [file dirname $pin]] getBBox] yMin]}]
+  set x [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}]
+  set y [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]
+  lappend groups [list clock_leaf_delay_[llength $groups] $pins $pins $x $y]
+}
+foreach gate $memory_gates {
+  lassign $gate inst pin
+  if {[late_arrival $pin] >= $median} continue
+  set box [$inst getBBox]
+  lappend groups [list clock_memory_delay_[llength $groups] [list [$inst getName]/CLK] [list $pin] \
+    [microns [$box xMin]] [microns [$box yMin]]]
+}
+set counts [level_groups $groups $median]
+set memory_pins [lmap gate $memory_gates {lindex $gate 1}]
+lassign [arrival_range $registers] early late
+lassign [arrival_range $memory_pins] memory_early memory_late
+puts [format "cts: %d delay cells on %d groups, registers %.1f to %.1f ps, memories %.1f to %.1f ps" \
+  [tcl::mathop::+ 0 {*}[dict values $counts]] [llength $groups] $early $late $memory_early $memory_late]
+
+order_scan_chains 0 4 scan_chains.txt
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree clock_tree_levelled
 
 # setup, then hold at both corners; the margin covers the step from placement
 # parasitics to extracted ones and the few ps that flat timing adds

@@ -3,19 +3,9 @@ source flow/report.tcl
 load_checkpoint {SS FF}
 estimate_parasitics -placement
 
-proc late_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc arrival_range {pins} {
-  set arrivals [lmap pin $pins {late_arrival $pin}]
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-proc arrival_middle {pins} {
-  lassign [arrival_range $pins] early late
-  return [expr {($early + $late) / 2.0}]
-}
+source flow/clock_levelling.tcl
+source flow/netlist_trace.tcl
+source flow/scan_order.tcl
 
 proc place_clock_buffer {name cell x y input output} {
   set master [[ord::get_db] findMaster $cell]
@@ -31,65 +21,6 @@ proc clock_net {name} {
   set net [odb::dbNet_create [block] $name]
   $net setSigType CLOCK
   return $net
-}
-
-# Each group is {prefix load_pins watch_pins x y}. In every round each group
-# still below the target gets one delay cell in front of its load pins, and
-# after one parasitic estimate a cell is kept only if it brought the middle
-# of the group's arrivals closer to the target.
-proc level_groups {groups target} {
-  global delay_cell
-  set counts [dict create]
-  set middles [dict create]
-  foreach group $groups {
-    set prefix [lindex $group 0]
-    dict set counts $prefix 0
-    dict set middles $prefix [arrival_middle [lindex $group 2]]
-  }
-  set active $groups
-  while {[llength $active]} {
-    set trials {}
-    foreach group $active {
-      lassign $group prefix load_pins watch_pins x y
-      if {[dict get $middles $prefix] >= $target} continue
-      set count [dict get $counts $prefix]
-      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [lmap pin $load_pins {get_pins $pin}] \
-        -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count]
-      lappend trials [list $group [sta::sta_to_db_inst $buffer]]
-    }
-    estimate_parasitics -placement
-    set active {}
-    set removed 0
-    foreach trial $trials {
-      lassign $trial group inst
-      set prefix [lindex $group 0]
-      set middle [arrival_middle [lindex $group 2]]
-      if {abs($target - $middle) >= abs($target - [dict get $middles $prefix])} {
-        remove_delay_cell $inst
-        incr removed
-      } else {
-        dict incr counts $prefix
-        dict set middles $prefix $middle
-        lappend active $group
-      }
-    }
-    if {$removed} {
-      estimate_parasitics -placement
-    }
-  }
-  return $counts
-}
-
-proc remove_delay_cell {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 
 # the trunk and the top's tree use SLVT buffers, which took about 45 ps off
@@ -184,6 +115,30 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -no_insertion_delay \
   -repair_clock_nets
+
+# ring_clk buffers
+# The builder's H-tree for the 65 ring_clk registers put leaf buffers in the slice channels, up to 40 um from
+# their loads, which gave 179 ps of clock slew at TT in run T6. Each buffer moves to the middle of its loads,
+# leaves first.
+set ring_buffers {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^clkbuf_(\d+)_.*ring_clk} [$inst getName]  -> level]} {
+    lappend ring_buffers [list $level $inst]
+  }
+}
+foreach item [lsort -integer -decreasing -index 0 $ring_buffers] {
+  set inst [lindex $item 1]
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set iterm
+  }]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+puts "cts: [llength $ring_buffers] ring_clk buffers moved to their loads"
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -316,6 +271,7 @@ foreach pin [concat clock_entry/A clock_entry/Y clock_spine_root/Y \
   puts [format "cts: trunk %s %.1f ps" $pin [late_arrival $pin]]
 }
 
+order_scan_chains 32 4 scan_chains.txt
 detailed_placement
 global_connect
 
@@ -327,8 +283,7 @@ report_clock_tree clock_tree_built
 # setup, then hold at both corners
 repair_design
 repair_timing -setup -verbose
-# every scan hop between two leaf nets takes a hold buffer or two, which came
-# close to the default allowance of a fifth of the instances
+# a scan hop between two leaf nets can take a hold buffer or two
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose

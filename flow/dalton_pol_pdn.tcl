@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -24,9 +24,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# the M6 straps land on each slice's M5 straps
-define_pdn_grid -name slices -macro -cells $slice_master -halo {2.0 2.0 2.0 2.0}
+# slices
+# A slice's current enters the top grid on its M5 straps. Sign-off takes each slice's whole power at the
+# middle of those straps, so the top's own M6 and M7 are dense over the slices: at the core pitch the drop
+# was 6.9% on VDD, most of it on the 3.9 ohm/um M5 straps between that row and the nearest M6 strap.
+# Widths stay odd multiples of the layer's minimum, as the deck requires. The grid stops 1.5 um from the
+# slice, which keeps the spine's outer rails under the core M5 straps (at 2 um their vias were dropped,
+# PDN-0195, and the spine read 6.4% on VSS).
+define_pdn_grid -name slices -macro -cells $slice_master -halo {1.5 1.5 1.5 1.5}
+add_pdn_stripe -grid slices -layer M6 -width 0.544 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.192 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 

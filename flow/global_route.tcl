@@ -4,24 +4,25 @@ load_checkpoint {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# first route, judged before any repair
-# the calendar channel's mouth keeps about 20 overflowed gcells of its data nets, which are left to the detailed
-# router; the count stands in the log's congestion report
+# first route, judged before any repair; an overflow stops the run
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -allow_congestion -verbose
+global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
 estimate_parasitics -global_routing
 puts "global route: before repair"
 report_corners
 
 # repair at global-route parasitics; only the nets that moved are routed again
-repair_design
+# slews are repaired to 20% below the kit's limit, which sign-off also reads, so that extraction keeps margin
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -verbose
 # the tree stage held 15 ps of hold margin on placement parasitics; here the
 # wires are known, and 6 ps covers the step to extraction and to flat timing
 repair_timing -hold -hold_margin 6 -verbose
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion_repaired.rpt]
+# repair_design can drop a buffer on a long net over the parameter memories, more than the default
+# 100 rows from a free site (DPL-0036 in run S10)
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt]
 global_connect
 
 estimate_parasitics -global_routing

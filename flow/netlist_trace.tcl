@@ -131,3 +131,36 @@ proc reached_loads {net} {
   }
   return [list $pins $ports]
 }
+
+# scan units: a synchronizer's stages, in order, or one flop
+proc scan_units {flops domain_of} {
+  set unit_of {}
+  set units {}
+  foreach inst $flops {
+    set source [flop_behind [$inst findITerm D]]
+    if {$source eq "NULL"} continue
+    if {[dict exists $domain_of $source]} {
+      set source_domain [dict get $domain_of $source]
+    } else {
+      set source_domain [clock_source [$source findITerm CLK]]
+    }
+    if {$source_domain eq [dict get $domain_of $inst]} continue
+    set members [list $inst]
+    set next [only_flop_after $inst]
+    while {$next ne "NULL" && [dict exists $domain_of $next] && ![dict exists $unit_of $next] && $next ni $members} {
+      lappend members $next
+      set next [only_flop_after $next]
+    }
+    foreach member $members {
+      dict set unit_of $member [llength $units]
+    }
+    lappend units $members
+  }
+  foreach inst $flops {
+    if {![dict exists $unit_of $inst]} {
+      dict set unit_of $inst [llength $units]
+      lappend units [list $inst]
+    }
+  }
+  return $units
+}

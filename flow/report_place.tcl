@@ -55,4 +55,4 @@ dict for {vt count} $counts {
 }
 
 # trial global route for congestion; the result is not kept
-global_route -verbose -allow_congestion -congestion_report_file [report_file place_congestion.rpt]
+global_route -verbose -congestion_report_file [report_file place_congestion.rpt]

@@ -20,34 +20,7 @@ if {![llength $flops]} {
 
 # a synchronizer's stages stay together and in order, so that no chain ends
 # on a first stage and no first stage feeds anything but the next stage
-set unit_of {}
-set units {}
-foreach inst $flops {
-  set source [flop_behind [$inst findITerm D]]
-  if {$source eq "NULL"} continue
-  if {[dict exists $domain_of $source]} {
-    set source_domain [dict get $domain_of $source]
-  } else {
-    set source_domain [clock_source [$source findITerm CLK]]
-  }
-  if {$source_domain eq [dict get $domain_of $inst]} continue
-  set members [list $inst]
-  set next [only_flop_after $inst]
-  while {$next ne "NULL" && [dict exists $domain_of $next] && ![dict exists $unit_of $next] && $next ni $members} {
-    lappend members $next
-    set next [only_flop_after $next]
-  }
-  foreach member $members {
-    dict set unit_of $member [llength $units]
-  }
-  lappend units $members
-}
-foreach inst $flops {
-  if {![dict exists $unit_of $inst]} {
-    dict set unit_of $inst [llength $units]
-    lappend units [list $inst]
-  }
-}
+set units [scan_units $flops $domain_of]
 puts "scan stitch: [llength $flops] flops, [llength $units] units"
 
 # units by clock domain; the largest domain takes the first chains
@@ -210,7 +183,12 @@ foreach entry $allotted {
   foreach order [order_chains [dict get $domains $domain] $share $port_x $port_y] {
     set scan_in "scan_in\[$chain\]"
     set scan_out "scan_out\[$chain\]"
-    set previous [port_net $scan_in]
+    set input_buffer [odb::dbInst_create [block] $buffer_master "scan_in_buffer_$chain"]
+    [$input_buffer findITerm A] connect [port_net $scan_in]
+    set previous [net_of [$input_buffer findITerm Y] "scan_in_buffer_${chain}_out"]
+    set box [[lindex [[[block] findBTerm $scan_in] getBPins] 0] getBBox]
+    $input_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $input_buffer setPlacementStatus PLACED
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_q"]

@@ -116,9 +116,15 @@ proc slice_row_plan {} {
   set facing [expr {int(ceil($parameter_nets * $register_height / $parameter_height))}]
   set parameter_channel [channel_width $facing]
 
+  # A masked pair's write data and masks branch to every lane of both memories, so their trees cross the
+  # channel many times. Such a pair is sized for each memory's nets on its own, the shared ones twice.
   set pairs {}
   foreach pair [register_file_pairs] {
-    set nets [llength [signal_nets $pair]]
+    if {[uses_masks $pair]} {
+      set nets [tcl::mathop::+ {*}[lmap inst $pair {llength [signal_nets [list $inst]]}]]
+    } else {
+      set nets [llength [signal_nets $pair]]
+    }
     lappend pairs [list $pair $nets [channel_width $nets]]
   }
   set gap [expr {2 * $::env(MACRO_HALO)}]
