@@ -114,7 +114,8 @@ the flow run that covers it, and the run records give the results.
    * - S4
      - Intervals rounded down overbook the wheel: 130 and 70 Gb/s sharing 200 Gb/s get 100 each.
      - serious
-     - Interval with 8 fraction bits and a golden-ratio dither, so each average matches its rate.
+     - Interval with 8 fraction bits, rounded up at each reschedule with the probability of its fraction from a
+       free-running LFSR (row D1), so each average matches its rate.
      - ``calendar_rates``
    * - S5
      - A word-by-word free-slot search needs about 23,000 reads when 512 services wake together.
