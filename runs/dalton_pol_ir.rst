@@ -75,5 +75,6 @@ allowed and trial bandf, with 0.544 um, is the grid in flow/dalton_pol_pdn.tcl. 
 of bandf (over slice 1, at its corner, in the spine) and of run T6. Beyond the rules that sign-off counts as stock,
 bandf added only via width markers on the window edges, where the clip cuts the via arrays.
 
-Over the slices M6 is now about half and M7 about 40% supply metal. The top routes nothing across the slices but
-the wires to its own pins, so this was judged at global route of run T7.
+Over the slices M6 is now about half and M7 about 40% supply metal. Across the slices the top routes only the
+wires from its north pins (ring, time and test) down to the spine, which run on M7, so the cost in tracks was judged
+at global route of run T7.
