@@ -17,6 +17,9 @@ export THREADS PLATFORM_DIR
 
 all: flow
 
+# keep every file made on the way (the DEF, the layer file) for the views and the hand-off
+.SECONDARY:
+
 # kit, unpacked for yosys and abc
 VT_NAMES := LVT RVT SLVT
 LIB_GROUPS := AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120
@@ -291,9 +294,14 @@ reset-xcheck:
 
 own-checks: level-targets clock-insertion flat-timing scan-sim reset-xcheck
 
-# both levels to GDS, then the sign-off command and the own checks; the slice runs first, since the top needs it
-.PHONY: signoff
-signoff: flow
-	signoff run signoff/pol_slice.toml -j $(THREADS)
-	signoff run signoff/dalton_pol.toml -j $(THREADS)
+# both levels to GDS, then the sign-off command and the own checks; the slice's run needs only the
+# slice, so under make -j2 it goes on while the top is built, and the top's run follows it, since its
+# levels check reads the slice's verdict
+.PHONY: signoff signoff-slice signoff-top
+SIGNOFF_JOBS ?= 6
+signoff-slice: slice
+	signoff run signoff/pol_slice.toml -j $(SIGNOFF_JOBS) --record
+signoff-top: top signoff-slice
+	signoff run signoff/dalton_pol.toml -j $(SIGNOFF_JOBS) --record
+signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks
