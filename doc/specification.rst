@@ -737,3 +737,27 @@ and is recorded with that reason. At freeze the levels measure as follows (runs 
 
 The outline that 54% utilization gives is the slice's 147.6 x 98.3 um and the die's 479.1 x 245.2 um, and these are the
 figures for the limits.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Two changes were made after freeze, both in commit 2cca967 and both because the sign-off command's rtl check found
+RTL registers without a partner in the netlist, which start apart in its random runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - report
+     - change
+   * - ``pol_wheel_visit``
+     - rtl check of run S9: the visit's bypass entry and the calendar's held wheel entry are one register, which
+       synthesis merged, so 57 RTL registers had no partner
+     - the visit reads the calendar's held entry, and the bypass register is gone
+   * - ``pol_grant_path``
+     - rtl check of run T5: the slice field of each grant is a register that synthesis turns into a constant, so
+       16 RTL registers had no partner
+     - the grant path registers 29 bits, and the slice field is added as the constant slice number after the
+       registers
+
+The testbench, coverage and mutant runs were repeated on the changed RTL (commits 3739539 and 0af7332).
