@@ -1,0 +1,327 @@
+Dalton-POL integration notes
+============================
+
+Dalton-POL is delivered to chip integration as one hardened block, ``dalton_pol``, which contains six placements
+of the hardened slice ``pol_slice`` (``u_slice0`` to ``u_slice5``) and the spine logic between them. The block
+takes descriptors from the packet switch on its west edge, returns a color for each one on the same edge, and
+sends OSU payload-block grants to the mapper on its east edge. Register access is over the register ring on the
+north edge. What the ports and registers do is defined in the Dalton-POL interface document, and the internal
+structure in the Dalton-POL specification. These notes give what the chip level needs to place, connect, time,
+test and power the block.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels for the installed kit under ``build/handoff/installed``, from the
+frozen databases. ``make handoff-updated`` writes the same set for the updated kit under ``build/handoff/updated``,
+from the ECO'd databases. Each level has its own folder with these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - final layout; the top's GDS contains the slice layout, and the memories are empty cells
+   * - ``LEVEL.v``
+     - final netlist without tap and filler cells
+   * - ``LEVEL_physical.v``
+     - final netlist with every physical cell and the supply connections
+   * - ``LEVEL.lef``
+     - abstract, with the obstructions bloated over every occupied layer
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views, one corner each
+   * - ``LEVEL.spef``
+     - parasitics extracted from the final layout
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, written out with the reference registers resolved
+   * - ``LEVEL_scan_chains.txt``
+     - scan chain definition
+   * - ``LEVEL_pins.txt``
+     - pin order by edge, with layer and position, then the supply pins
+
+``manifest.txt`` in each kit's folder lists every view with its size and SHA-256, and the databases that the views
+come from. ``insertion.txt`` holds the clock insertion read from the timing views (see Clock insertion). None of
+these files is kept in the repository.
+
+The timing views are written from the functional constraints without their ``set_driving_cell``, because
+``write_timing_model`` would otherwise count the driver of the clock port into every arc. The views of one corner are
+written in a session with only that corner loaded.
+
+Outline and pins
+----------------
+
+The block's outline and pin positions are the same in every view. Pins are placed on the routing tracks of their
+layer and spread evenly over their span. Every bus is placed in bit order, bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - edge
+     - layer
+     - order
+     - span
+   * - west
+     - M6
+     - per slice j from 0 to 7, north to south: ``desc_valid[j]``, ``desc_ready[j]``, ``desc_data[48j+47:48j]``,
+       ``color_valid[j]``, ``color_data[22j+21:22j]``; 584 pins
+     - from 4 um below the north-west corner to 4 um above the south-west corner
+   * - east
+     - M6
+     - per slice j from 0 to 7, north to south: ``slot_pulse[j]``, ``grant_ready[j]``, ``grant_valid[j]``,
+       ``grant_data[32j+31:32j]``; 280 pins
+     - as on the west edge
+   * - north, west half
+     - M7
+     - west to east: ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``, ``time_value``, ``core_rst_n``; 69 pins
+     - from a quarter of the width to 2 um west of the centre
+   * - north, centre
+     - M7
+     - ``core_clk``
+     - the centre of the edge
+   * - north, east half
+     - M7
+     - west to east: ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``; 74 pins
+     - from 2 um east of the centre to three quarters of the width
+   * - south
+     -
+     - no pins
+     -
+
+The pins of slices 6 and 7 are placed in the six-slice build too, at the south end of the west and east edges.
+
+The slice has all its pins on the edge that faces the spine, on M5. In the slice's own view this is the south
+edge. The north row of the block places the slice unmirrored and the south row mirrored about the x axis. From west
+to east the slice's pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - pins, in order
+     - span, in fractions of the slice width
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``, ``color_valid``, ``color_data``
+     - 0.04 to 0.30
+   * - ``reg_req_valid``, ``reg_req_write``, ``reg_req_addr``, ``reg_req_wdata``, ``time_now``, ``core_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``
+     - 0.34 to 1 um west of the centre
+   * - ``core_clk``
+     - the centre
+   * - ``scan_out``, ``reg_resp_valid``, ``reg_resp_rdata``, ``reg_ready``
+     - 1 um east of the centre to 0.66
+   * - ``slot_pulse``, ``grant_ready``, ``grant_valid``, ``grant_data``
+     - 0.70 to 0.96
+
+The block routes signals on M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry only the supply grid.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - frequency
+     - sinks
+   * - ``core_clk``
+     - north centre
+     - 900 MHz (1.111 ns); 100 MHz in ``shift``
+     - every register of the slices and the spine, and the 48 memories
+   * - ``ring_clk``
+     - north, west half
+     - 100 MHz, asynchronous to ``core_clk``
+     - the ring side of the ring controller
+
+``core_clk`` is buffered at its pin and runs down to a root buffer at the centre of the spine. The root drives one
+tap for each column of slices, which feeds the clock pins of the north and south slice of that column, and the root
+of the tree of the spine's own registers. The taps are delayed so that the registers inside the slices arrive with
+the spine's registers. The two clocks meet only in synchronizers and Gray-pointer FIFOs.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The clock insertion that the packet switch and OSU mapper trees balance to is the delay from the ``core_clk`` pin of
+the block to its clock sinks: every register and memory clock pin, inside the slices too. The specification limits it
+to 600 ps at SS with 5% OCV. It is read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of
+``core_clk`` in the timing views themselves, by ``scripts/clock_pin_insertion.py``, which also applies the 5% late
+derate to the latest figure. The tables are without derates.
+
+``write_timing_model`` gives a level that contains hardened blocks only the arrival at each block's clock pin, so at
+the top level the tables are written again by ``scripts/handoff_timing.tcl``. It times every sink of ``core_clk`` on
+the extracted top, adds to each slice clock pin the slice's own tree from the slice's view of the same corner, and
+writes the earliest and latest figure into the view.
+
+The figures per corner and level are not yet read: the frozen levels of the release run are still being built.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the top's registers, which the constraints resolve to the register
+nearest that mean (``-reference_pin`` in the written SDC). Every register on a port path is placed near that mean.
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF. Minimum delays are 0 ps. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports
+     - clock
+     - ``func`` in / out
+     - ``shift`` in / out
+     - remark
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - ``core_clk``
+     - 500 / 500
+     - 4,000 / 4,000
+     - packet switch
+   * - ``color_valid``, ``color_data``
+     - ``core_clk``
+     - out 500
+     - out 4,000
+     - packet switch
+   * - ``slot_pulse``, ``grant_ready``
+     - ``core_clk``
+     - in 555
+     - in 4,000
+     - OSU mapper
+   * - ``grant_valid``, ``grant_data``
+     - ``core_clk``
+     - out 445
+     - out 4,000
+     - OSU mapper
+   * - ``time_value``
+     - ``core_clk``
+     - out 500
+     - out 4,000
+     -
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 4,000 / 4,000
+     - 4,000 / 4,000
+     - register ring
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``core_clk``
+     - 555 / 500
+     - 4,000 / 4,000
+     -
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``ring_clk``
+     - 555 / 500
+     - 4,000 / 4,000
+     -
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - held at 0
+     - held at 1
+     - static in each mode
+   * - ``core_rst_n``, ``ring_rst_n``
+     - own domain
+     - at most 1,111 from the pin
+     - at most 1,111
+     - no hold check
+
+In ``shift`` every clock runs at 100 MHz. The resets are asserted asynchronously and released through a
+synchronizer in their own domain, so they are bounded to one core period without a hold check. The paths between
+``core_clk`` and ``ring_clk`` are bounded to one core period in both directions.
+
+Resets and test mode
+--------------------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Their minimum lengths and their effect are given in the
+Dalton-POL interface document (Resets). Either reset can be asserted alone while the other domain runs. After
+``core_rst_n`` is released each slice clears its memories, and ``desc_ready`` and the ring's acceptance of
+requests follow when that ends, so the packet switch must wait for ``desc_ready``. ``time_value`` restarts from zero.
+
+``test_mode`` is static: 0 in functional operation, 1 for scan test. With ``test_mode`` high every clock gate is
+open and both resets are taken straight from their pins, past the synchronizers. ``scan_en`` selects shift and is
+0 in functional operation.
+
+Scan
+----
+
+Every flop but the reset synchronizers is a scan flop. The chains are stitched by location after placement and
+ordered by clock leaf after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - chains
+     - clock
+     - registers
+   * - 0 to 23
+     - ``core_clk``
+     - slice j on chains 4j to 4j + 3
+   * - 24 to 31
+     - 
+     - unused in the six-slice build: ``scan_in`` is not read and ``scan_out`` is tied low
+   * - 32 to 34
+     - ``core_clk``
+     - the spine's registers
+   * - 35
+     - ``ring_clk``
+     - the ring side of the ring controller
+
+Each scan flop passes its inverted output (``QN``) to the next, so a chain inverts once per flop. Chains are shifted
+at 100 MHz with ``scan_en`` and ``test_mode`` high. The flops of each chain are listed in order from ``scan_in`` in
+``LEVEL_scan_chains.txt``, and the top's file lists for each slice chain the slice instance and its chain number in
+the slice's file.
+
+Register ring
+-------------
+
+The block is one node of the register ring and is addressed by ``RING_ID``, 5 unless the parameter is overridden.
+A message is six 16-bit flits on consecutive cycles of ``ring_clk``, followed by at least one idle cycle. Messages
+for other blocks, and every response, are forwarded to ``ring_out`` two ``ring_clk`` cycles after they arrive. A
+request for the block is answered with one response message. The ring master must keep at most one request
+outstanding on the whole ring, and must retry a request answered as not accepted, which happens while the core
+domain is in reset or clearing its memories. The message format and every case of the protocol are in the
+Dalton-POL interface document (Register ring).
+
+Supplies and power
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+     - layer
+   * - ``dalton_pol``
+     - ``VDD``, ``VSS``, straps 1.6 um wide at a pitch of 21.6 um
+     - M9
+   * - ``pol_slice``
+     - ``VDD``, ``VSS``, straps 0.12 um wide at a pitch of 5.4 um
+     - M5
+
+The block has one supply at 0.63 V (SS) and no power domains. The top's grid lands on each slice's M5 straps from
+M6, with denser M6 and M7 over the slices.
+
+Each memory is taken to draw 4 mW (``fakeregfile_128x64``) or 3 mW (``fakeram_256x64``) at 900 MHz (Dalton-POL
+specification, Floorplan). A slice has six and two of them, 30 mW, and the block 180 mW.
+
+The static IR-drop limit of 3% per rail is shared as 2.0% for the top (from its M9 pins to each slice's M5 straps
+and to its own cells) and 1.0% inside the slice.
+
+The block power at the sign-off workload and the IR figures of the release levels are not yet read.
+
+Eight-slice build
+-----------------
+
+``NUM_SLICES`` selects six slices (the delivered build) or eight, through the macro ``DALTON_POL_NUM_SLICES``.
+The ports and the pin order are the same in both builds. An eight-slice build adds ``u_slice6`` and ``u_slice7``
+and 16 memories, brings the ports of slices 6 and 7 into use (colors, grants, slot pulses and chains 24 to 31),
+and reads 8 in ``BUILD``. Descriptors for slices 6 and 7 are then policed instead of colored red and counted in
+``ERROR_COUNT``. It needs a new floorplan. With four slice columns by the same rule as the six-slice outline
+(147.6 um slices, 10 um channels, 8 um edge strips) the die becomes about 637 x 245.2 um, 2.6 to 1, and the
+north pins move with the centre of the edge. The eight-slice build has passed the testbench runs ``malformed``,
+``latency`` and ``workload`` at commit 3739539, and it has not been laid out or signed off.
+
+Open items
+----------
+
+The release run's figures and verdicts are not yet read.
