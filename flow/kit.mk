@@ -21,3 +21,149 @@ kit-check: $(KIT_STAMP) scripts/kit_check.py
 	@$(PYTHON) scripts/kit_check.py --kit $(KIT_DIR) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --layer-rc $(PLATFORM_DIR)/setRC.tcl $(KIT_SOURCES) > $(KIT_DIR)/kit_check.txt; \
 	  status=$$?; tail -3 $(KIT_DIR)/kit_check.txt; exit $$status
+
+# ECO of each frozen level onto the updated kit
+SLICE_FROZEN ?= build/pol_slice
+TOP_FROZEN ?= build/dalton_pol
+SLICE_ECO := build/$(SLICE)_eco
+TOP_ECO := build/$(TOP)_eco
+ECO_THREADS := 4
+ECO_SHARED := flow/eco_common.tcl flow/common.tcl
+
+.PHONY: eco eco-slice eco-top eco-loops eco-before eco-count eco-scan eco-report FORCE
+
+eco_env = $(call level_env,$(1)) BUILD_DIR=build/$(1)_eco SLICE_VIEWS=$(SLICE_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(ECO_THREADS)
+eco_frozen = $(if $(filter $(TOP),$(1)),$(TOP_FROZEN),$(SLICE_FROZEN))
+
+# the frozen database is read, never made, so no rule here can rebuild a frozen level
+build/%_eco/frozen.inputs: FORCE
+	@test -f $(call eco_frozen,$*)/6_final.odb || { echo "no frozen database $(call eco_frozen,$*)/6_final.odb"; exit 1; }
+	$(call stamp,$@,$(call eco_frozen,$*)/6_final.odb,$(call eco_frozen,$*))
+
+# $(1) level, $(2) stage, $(3) script, $(4) input checkpoint, $(5) prerequisites in its place
+define eco_stage
+build/$(1)_eco/$(2).odb: $(if $(5),$(5),$(4)) $(3) $(ECO_SHARED) $(KIT_STAMP)
+	@mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports
+	$(call eco_env,$(1)) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) /usr/bin/time -f %e -o build/$(1)_eco/logs/$(2).seconds \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/$(2).log $(3) > /dev/null
+endef
+
+# The router can stop on a pin without an access point next to a moved cell (DRT-1231). The stage then
+# clears the wires of each such pin's net and routes again, three attempts at most.
+define eco_route_stage
+build/$(1)_eco/$(2).odb: $(3) flow/eco_route.tcl $(ECO_SHARED) $(KIT_STAMP)
+	@mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports
+	@test build/$(1)_eco/$(2)_unreached.txt -nt $(3) || rm -f build/$(1)_eco/$(2)_unreached.txt
+	@rm -f build/$(1)_eco/logs/$(2).seconds
+	@for attempt in 1 2 3; do \
+	  log=build/$(1)_eco/logs/$(2)_$$$$attempt.log; \
+	  $(call eco_env,$(1)) INPUT=$(3) OUTPUT=$$@ STAGE=$(2) /usr/bin/time -f %e -a -o build/$(1)_eco/logs/$(2).seconds \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $$$$log flow/eco_route.tcl > /dev/null && exit 0; \
+	  grep -o "Pin [^ ]* does not have access point" $$$$log | cut -d' ' -f2 > build/$(1)_eco/$(2)_new.txt; \
+	  test -s build/$(1)_eco/$(2)_new.txt || { tail -5 $$$$log; exit 1; }; \
+	  cat build/$(1)_eco/$(2)_new.txt >> build/$(1)_eco/$(2)_unreached.txt; \
+	done; exit 1
+endef
+
+# replace the banned cells, route, repair at the updated extraction, route again, fill
+define eco_level
+$$(eval $$(call eco_stage,$(1),1_replace,flow/eco_replace.tcl,$(call eco_frozen,$(1))/6_final.odb,build/$(1)_eco/frozen.inputs))
+$$(eval $$(call eco_route_stage,$(1),2_route,build/$(1)_eco/1_replace.odb))
+$$(eval $$(call eco_stage,$(1),3_repair,flow/eco_repair.tcl,build/$(1)_eco/2_route.odb,build/$(1)_eco/2_route.odb build/$(1)_eco/2_route.spef $(2)))
+$$(eval $$(call eco_route_stage,$(1),4_route,build/$(1)_eco/3_repair.odb))
+$$(eval $$(call eco_stage,$(1),5_fill,flow/fill.tcl,build/$(1)_eco/4_route.odb))
+
+# extraction in a session of its own, since it drops the router's patches from the database
+build/$(1)_eco/2_route.spef: build/$(1)_eco/2_route.odb flow/eco_extract.tcl $(KIT_STAMP)
+	$(call eco_env,$(1)) INPUT=$$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/2_extract.log flow/eco_extract.tcl > /dev/null
+
+build/$(1)_eco/6_final.odb: build/$(1)_eco/5_fill.odb flow/eco_finish.tcl $(ECO_SHARED)
+	$(call eco_env,$(1)) INPUT=$$< /usr/bin/time -f %e -o build/$(1)_eco/logs/6_final.seconds \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/6_final.log flow/eco_finish.tcl > /dev/null
+
+build/$(1)_eco/6_final.def build/$(1)_eco/6_final.v build/$(1)_eco/6_final.spef: build/$(1)_eco/6_final.odb
+	@test -f $$@
+
+build/$(1)_eco/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ --reference-dir build/$(1)_eco \
+	  --lef-files $(abspath $(TECH_LEFS)) $(if $(filter $(TOP),$(1)),$(abspath $(SLICE_ECO)/$(SLICE).lef))
+
+build/$(1)_eco/6_final.gds: build/$(1)_eco/6_final.def build/$(1)_eco/klayout.lyt $(CELL_GDS) $(if $(filter $(TOP),$(1)),$(SLICE_ECO)/6_final.gds)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$< \
+	  -rd in_files="$(CELL_GDS) $(if $(filter $(TOP),$(1)),$(SLICE_ECO)/6_final.gds)" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)_eco/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)_eco/logs/6_gds.log 2>&1 \
+	  || { tail -20 build/$(1)_eco/logs/6_gds.log; rm -f $$@; exit 1; }
+
+# timing at SS and FF in each mode, the two loops, and the cells and wires against the frozen level; the
+# func session also writes the [frozen] exceptions that the sign-off configuration includes
+build/$(1)_eco/reports/final.done: build/$(1)_eco/6_final.odb build/$(1)_eco/6_final.spef flow/eco_report.tcl $(2)
+	@for mode in func shift; do \
+	  $(call eco_env,$(1)) SDC_MODE=$$$$mode INPUT=$$< SPEF=build/$(1)_eco/6_final.spef FROZEN=$(call eco_frozen,$(1))/6_final.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/report_$$$$mode.log flow/eco_report.tcl > /dev/null \
+	  || exit 1; \
+	done
+	@grep -h "^eco against frozen" build/$(1)_eco/logs/report_func.log
+	touch $$@
+endef
+
+$(eval $(call eco_level,$(SLICE)))
+$(eval $(call eco_level,$(TOP),$(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib)))
+
+# slice views from the ECO'd slice, one corner a session, for every slice placement of the top
+$(SLICE_ECO)/$(SLICE).lef: $(SLICE_ECO)/6_final.odb flow/eco_abstract.tcl
+	$(call eco_env,$(SLICE)) INPUT=$< VIEW=lef \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(SLICE_ECO)/logs/abstract_lef.log flow/eco_abstract.tcl > /dev/null
+
+$(SLICE_ECO)/$(SLICE)_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/eco_abstract.tcl constraints/$(SLICE).sdc
+	$(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_ECO)/6_final.spef VIEW=lib CORNER=$* \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(SLICE_ECO)/logs/abstract_$*.log flow/eco_abstract.tcl > /dev/null
+
+eco-slice: $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib) $(SLICE_ECO)/reports/final.done
+eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/final.done
+
+# the frozen levels before any change, extracted with the installed and with the updated rules
+build/%_eco/before/installed.spef: build/%_eco/frozen.inputs flow/eco_extract.tcl
+	@mkdir -p $(@D) build/$*_eco/logs
+	$(call eco_env,$*) INPUT=$(call eco_frozen,$*)/6_final.odb RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$*_eco/logs/before_installed.log flow/eco_extract.tcl > /dev/null
+
+build/%_eco/before/updated.spef: build/%_eco/frozen.inputs flow/eco_extract.tcl $(KIT_STAMP)
+	@mkdir -p $(@D) build/$*_eco/logs
+	$(call eco_env,$*) INPUT=$(call eco_frozen,$*)/6_final.odb RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$*_eco/logs/before_updated.log flow/eco_extract.tcl > /dev/null
+
+# slack of the two loops on the frozen slice, at the installed and at the updated rules
+eco-loops: $(SLICE_ECO)/before/installed.spef $(SLICE_ECO)/before/updated.spef flow/eco_loops.tcl
+	@for rules in installed updated; do \
+	  $(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$(SLICE_FROZEN)/6_final.odb SPEF=$(SLICE_ECO)/before/$$rules.spef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(SLICE_ECO)/logs/loops_$$rules.log flow/eco_loops.tcl > /dev/null \
+	  || exit 1; \
+	  grep -E "^loops:|^loop |^worst|^tns|slack \(|^u_" $(SLICE_ECO)/logs/loops_$$rules.log; \
+	done
+
+# timing of each frozen level at the updated kit; the frozen top is timed with the frozen slice's views
+define eco_before
+build/$(1)_eco/reports/before.done: build/$(1)_eco/before/updated.spef flow/eco_report.tcl
+	@mkdir -p build/$(1)_eco/reports
+	$(call eco_env,$(1)) SDC_MODE=func SLICE_VIEWS=$(SLICE_FROZEN) INPUT=$(call eco_frozen,$(1))/6_final.odb SPEF=$$< \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/before_report.log flow/eco_report.tcl > /dev/null
+	touch $$@
+endef
+
+$(eval $(call eco_before,$(SLICE)))
+$(eval $(call eco_before,$(TOP)))
+
+eco-before: $(SLICE_ECO)/reports/before.done $(TOP_ECO)/reports/before.done
+
+# banned cells in the frozen netlists, which are expected to hold some, and in the ECO netlists, which must hold none
+eco-count: $(KIT_STAMP)
+	-$(PYTHON) scripts/banned_cells.py --dont-use $(KIT_STAMP) $(SLICE_FROZEN)/6_final.v $(TOP_FROZEN)/6_final.v
+
+eco-scan: $(KIT_STAMP) $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
+	$(PYTHON) scripts/banned_cells.py --dont-use $(KIT_STAMP) $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
+
+eco-report: $(SLICE_ECO)/reports/final.done $(TOP_ECO)/reports/final.done
+
+eco: eco-slice eco-top eco-scan eco-report

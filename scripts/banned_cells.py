@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -36,6 +37,10 @@ def main():
 
     failed = False
     for path in args.netlist:
+        if not os.path.isfile(path):
+            print(f"{path}: FAIL, no such netlist")
+            failed = True
+            continue
         modules, instances, found = scan(path, banned)
         if not modules or instances == 0:
             print(f"{path}: FAIL, no module or no instance read")

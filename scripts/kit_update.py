@@ -112,7 +112,7 @@ def main():
         if name.endswith(".gz"):
             name = name[:-3]
         removed = filter_liberty(source, os.path.join(lib_dir, name), banned)
-        print(f"{name}: removed {len(removed)} {' '.join(removed)}")
+        print(f"{name}: removed {len(removed)} {' '.join(removed)}".rstrip())
 
     rows = update_rules(args.rules, os.path.join(args.out, "rcx_patterns.rules"))
     print(f"rcx_patterns.rules: {rows} rows raised on M2 to M5")

@@ -1,0 +1,108 @@
+source flow/eco_common.tcl
+read_db $::env(INPUT)
+set_layers
+remove_fillers
+global_route -start_incremental
+
+set changed {}
+set nets {}
+set counts [dict create]
+
+# an XOR2 becomes NOR2 into AOI21, an XNOR2 NAND2 into OAI21, in the same Vt and row
+proc split_gate {inst name first second vt} {
+  global changed nets
+  set a [[$inst findITerm A] getNet]
+  set b [[$inst findITerm B] getNet]
+  set y [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x row_y
+  set orient [$inst getOrient]
+  lappend nets $a $b $y
+  odb::dbInst_destroy $inst
+
+  set middle [odb::dbNet_create [block] ${name}_mid]
+  set front [odb::dbInst_create [block] [[ord::get_db] findMaster ${first}_ASAP7_75t_$vt] ${name}_in]
+  set back [odb::dbInst_create [block] [[ord::get_db] findMaster ${second}_ASAP7_75t_$vt] ${name}_out]
+  [$front findITerm A] connect $a
+  [$front findITerm B] connect $b
+  [$front findITerm Y] connect $middle
+  [$back findITerm A1] connect $a
+  [$back findITerm A2] connect $b
+  [$back findITerm B] connect $middle
+  [$back findITerm Y] connect $y
+  $front setOrient $orient
+  $front setLocation $x $row_y
+  $back setOrient $orient
+  $back setLocation [expr {$x + [[$front getMaster] getWidth]}] $row_y
+  foreach part [list $front $back] {
+    $part setPlacementStatus PLACED
+    lappend changed $part
+  }
+}
+
+set index 0
+foreach inst [banned_instances] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> base vt]} {
+    error "eco replace: no rule for $master ([$inst getName])"
+  }
+  dict incr counts $master
+  incr index
+  switch -glob $base {
+    INV* {
+      foreach term {A Y} {
+        lappend nets [[$inst findITerm $term] getNet]
+      }
+      $inst swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_$vt]
+      lappend changed $inst
+    }
+    XOR2* {
+      split_gate $inst eco_xor$index NOR2x1 AOI21x1 $vt
+    }
+    XNOR2* {
+      split_gate $inst eco_xnor$index NAND2x1 OAI21x1 $vt
+    }
+    default {
+      error "eco replace: no rule for $master ([$inst getName])"
+    }
+  }
+}
+dict for {master count} $counts {
+  puts "eco replace: $master $count"
+}
+puts "eco replace: [llength $changed] cells placed or resized"
+
+# only the new and resized cells may move
+set moved [dict create]
+foreach inst $changed {
+  dict set moved [$inst getName] 1
+}
+set held {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement -max_displacement {1000 300}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set rerouted [dict create]
+foreach net $nets {
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $rerouted [$net getName]]} {
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco replace: [dict size $rerouted] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_replace_congestion.rpt]
+global_connect
+
+if {[llength [banned_instances]]} {
+  error "eco replace: [llength [banned_instances]] banned cells left"
+}
+save_checkpoint
