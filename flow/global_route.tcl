@@ -1,6 +1,9 @@
 source flow/common.tcl
 source flow/report.tcl
+source flow/netlist_trace.tcl
+source flow/scan_order.tcl
 load_checkpoint {SS FF}
+remove_unloaded_buffers
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

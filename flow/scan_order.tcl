@@ -47,24 +47,30 @@ proc chain_members {chain} {
   return $members
 }
 
-# buffers left without loads once their scan input moved
-proc drop_dead_buffers {net} {
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        return
+# Buffers left without loads once their scan input moved. They stay until the next stage's session, because
+# destroying a cell after the tree has been built leaves the resizer with stale drivers, and repair_design then
+# crashed (signal 11 in run S11's tree stage).
+proc remove_unloaded_buffers {} {
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [[block] getInsts] {
+      if {![is_buffer $inst] || [$inst isFixed]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      if {[llength [$net getITerms]] == 1} {
+        lappend dead $inst
       }
     }
-    set source [driver $net]
-    if {$source eq "NULL" || ![is_buffer [$source getInst]]} {
-      return
+    if {![llength $dead]} break
+    foreach inst $dead {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
     }
-    set inst [$source getInst]
-    set dead [$source getNet]
-    set net [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $dead
   }
+  puts "scan order: $removed unloaded buffers removed"
 }
 
 proc order_scan_chains {first chains report_name} {
@@ -146,18 +152,14 @@ proc order_scan_chains {first chains report_name} {
     set previous [[[[block] findInst scan_in_buffer_$chain] findITerm Y] getNet]
     foreach inst $ordered {
       set si [$inst findITerm SI]
-      set old [$si getNet]
       $si disconnect
       $si connect $previous
-      drop_dead_buffers $old
       set previous [[$inst findITerm QN] getNet]
     }
     set out_buffer [[block] findInst scan_out_buffer_$chain]
     set out_input [$out_buffer findITerm A]
-    set old [$out_input getNet]
     $out_input disconnect
     $out_input connect $previous
-    drop_dead_buffers $old
     lassign [inst_centre [lindex $ordered end]] x y
     $out_buffer setLocation $x $y
     for {set i 1} {$i < [llength $ordered]} {incr i} {
