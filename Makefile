@@ -200,6 +200,14 @@ build/%/reports/final.png: build/%/6_final.odb flow/image_shapes.tcl flow/image.
 	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/image_final.log flow/image_shapes.tcl > /dev/null
 	klayout -zz -r flow/image.py -rd shapes=build/$*/reports/final_shapes.txt -rd out=$@
 
+# congestion after global route and its repair, by gcell outside the macros
+build/%/reports/congestion.png: build/%/5_1_global_route.odb flow/congestion_map.tcl flow/congestion_image.py
+	@mkdir -p $(@D)
+	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/congestion_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/congestion_map.log flow/congestion_map.tcl > /dev/null
+	@grep "^congestion:" build/$*/logs/congestion_map.log
+	klayout -zz -r flow/congestion_image.py -rd shapes=build/$*/reports/congestion_shapes.txt -rd out=$@
+
 slice-floorplan: $(SLICE_DIR)/2_5_pdn.odb
 slice-place: $(SLICE_DIR)/3_4_detail_place.odb
 slice-cts: $(SLICE_DIR)/4_1_cts.odb
@@ -305,3 +313,7 @@ signoff-top: top signoff-slice
 	signoff run signoff/dalton_pol.toml -j $(SIGNOFF_JOBS) --record
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks
+
+# updated kit and its ECO, and the hand-off views
+-include flow/kit.mk
+-include flow/handoff.mk
