@@ -4,11 +4,13 @@ load_checkpoint {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Routed nets take the updated extraction, which make writes in a session of its own because extraction
-# drops the router's patches. Nets that the repair changes are estimated from placement.
+# The frozen level's wires, extracted with the updated rules, time every net that the replace stage left
+# alone. Its removed gates are missing from that file, which the reader reports for each of their pins.
+suppress_message STA 1648
+suppress_message STA 1650
 estimate_parasitics -placement
 foreach corner $::loaded_corners {
-  read_spef -corner $corner $build/2_route.spef
+  read_spef -corner $corner $::env(SPEF)
 }
 report_parasitic_annotation
 puts "eco repair: updated extraction, before repair"

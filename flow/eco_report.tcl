@@ -24,6 +24,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "eco report: violations slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
 report_design_area
 
+# cells by Vt, taps and fill aside
+set vt_counts [dict create L 0 R 0 SL 0]
+foreach inst [[block] getInsts] {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr vt_counts $vt
+  }
+}
+set vt_total [tcl::mathop::+ {*}[dict values $vt_counts]]
+puts [format "eco report: cells LVT %d RVT %d SLVT %d, SLVT share %.1f%%" [dict get $vt_counts L] [dict get $vt_counts R] \
+  [dict get $vt_counts SL] [expr {100.0 * [dict get $vt_counts SL] / $vt_total}]]
+
 # the two loops that the capacitance rise hits hardest, on the slice
 if {$design eq $slice_master} {
   set write_back [get_cells {u_bucket_pipe.wb_word*}]

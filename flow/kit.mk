@@ -44,7 +44,8 @@ build/%_eco/frozen.inputs: FORCE
 define eco_stage
 build/$(1)_eco/$(2).odb: $(if $(5),$(5),$(4)) $(3) $(ECO_SHARED) $(KIT_STAMP)
 	@mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports
-	$(call eco_env,$(1)) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) /usr/bin/time -f %e -o build/$(1)_eco/logs/$(2).seconds \
+	$(call eco_env,$(1)) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) SPEF=build/$(1)_eco/before/updated.spef \
+	/usr/bin/time -f %e -o build/$(1)_eco/logs/$(2).seconds \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/$(2).log $(3) > /dev/null
 endef
 
@@ -65,20 +66,16 @@ build/$(1)_eco/$(2).odb: $(3) flow/eco_route.tcl $(ECO_SHARED) $(KIT_STAMP)
 	done; exit 1
 endef
 
-# replace the banned cells, route, repair at the updated extraction, route again, fill
+# Replace the banned cells, repair at the updated extraction, route once, fill. A detailed route on this
+# database routes every net again (about an hour on four threads), so the repair is timed on the frozen
+# level's wires extracted with the updated rules, and the replaced cells' nets are routed with the repair's.
 define eco_level
 $$(eval $$(call eco_stage,$(1),1_replace,flow/eco_replace.tcl,$(call eco_frozen,$(1))/6_final.odb,build/$(1)_eco/frozen.inputs))
-$$(eval $$(call eco_route_stage,$(1),2_route,build/$(1)_eco/1_replace.odb))
-$$(eval $$(call eco_stage,$(1),3_repair,flow/eco_repair.tcl,build/$(1)_eco/2_route.odb,build/$(1)_eco/2_route.odb build/$(1)_eco/2_route.spef $(2)))
-$$(eval $$(call eco_route_stage,$(1),4_route,build/$(1)_eco/3_repair.odb))
-$$(eval $$(call eco_stage,$(1),5_fill,flow/fill.tcl,build/$(1)_eco/4_route.odb))
+$$(eval $$(call eco_stage,$(1),2_repair,flow/eco_repair.tcl,build/$(1)_eco/1_replace.odb,build/$(1)_eco/1_replace.odb build/$(1)_eco/before/updated.spef $(2)))
+$$(eval $$(call eco_route_stage,$(1),3_route,build/$(1)_eco/2_repair.odb))
+$$(eval $$(call eco_stage,$(1),4_fill,flow/fill.tcl,build/$(1)_eco/3_route.odb))
 
-# extraction in a session of its own, since it drops the router's patches from the database
-build/$(1)_eco/2_route.spef: build/$(1)_eco/2_route.odb flow/eco_extract.tcl $(KIT_STAMP)
-	$(call eco_env,$(1)) INPUT=$$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$$@ \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/2_extract.log flow/eco_extract.tcl > /dev/null
-
-build/$(1)_eco/6_final.odb: build/$(1)_eco/5_fill.odb flow/eco_finish.tcl $(ECO_SHARED)
+build/$(1)_eco/6_final.odb: build/$(1)_eco/4_fill.odb flow/eco_finish.tcl $(ECO_SHARED)
 	$(call eco_env,$(1)) INPUT=$$< /usr/bin/time -f %e -o build/$(1)_eco/logs/6_final.seconds \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/6_final.log flow/eco_finish.tcl > /dev/null
 
