@@ -27,7 +27,7 @@ from the ECO'd databases. Each level has its own folder with these files:
    * - ``LEVEL.v``
      - final netlist without tap and filler cells
    * - ``LEVEL_physical.v``
-     - final netlist with every physical cell and the supply connections
+     - final netlist with the physical cells and the supply connections
    * - ``LEVEL.lef``
      - abstract, with the obstructions bloated over every occupied layer
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
@@ -41,19 +41,20 @@ from the ECO'd databases. Each level has its own folder with these files:
    * - ``LEVEL_pins.txt``
      - pin order by edge, with layer and position, then the supply pins
 
-``manifest.txt`` in each kit's folder lists every view with its size and SHA-256, and the databases that the views
+``manifest.txt`` in each kit's folder lists each view with its size and SHA-256, and the databases that the views
 come from. ``insertion.txt`` holds the clock insertion read from the timing views (see Clock insertion). None of
 these files is kept in the repository.
 
 The timing views are written from the functional constraints without their ``set_driving_cell``, because
-``write_timing_model`` would otherwise count the driver of the clock port into every arc. The views of one corner are
+``write_timing_model`` would otherwise count the driver of the clock port into each arc. The views of one corner are
 written in a session with only that corner loaded.
 
 Outline and pins
 ----------------
 
-The block's outline and pin positions are the same in every view. Pins are placed on the routing tracks of their
-layer and spread evenly over their span. Every bus is placed in bit order, bit 0 first.
+The block's outline and pin positions are the same in all views, and ``LEVEL_pins.txt`` gives the position of each
+pin. Pins are placed on the routing tracks of their layer and spread evenly over their span. Buses are placed in
+bit order, bit 0 first.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +94,8 @@ layer and spread evenly over their span. Every bus is placed in bit order, bit 0
 
 The pins of slices 6 and 7 are placed in the six-slice build too, at the south end of the west and east edges.
 
-The slice has all its pins on the edge that faces the spine, on M5. In the slice's own view this is the south
-edge. The north row of the block places the slice unmirrored and the south row mirrored about the x axis. From west
+The slice is 149.148 x 98.28 um (run S11) and has all its 276 signal pins on the edge that faces the spine, on M5.
+In the slice's own view this is the south edge. The north row of the block places the slice unmirrored and the south row mirrored about the x axis. From west
 to east the slice's pins are:
 
 .. list-table::
@@ -130,7 +131,7 @@ Clocks
    * - ``core_clk``
      - north centre
      - 900 MHz (1.111 ns); 100 MHz in ``shift``
-     - every register of the slices and the spine, and the 48 memories
+     - the registers of the slices and the spine, and the 48 memories
    * - ``ring_clk``
      - north, west half
      - 100 MHz, asynchronous to ``core_clk``
@@ -151,17 +152,45 @@ to 600 ps at SS with 5% OCV. It is read from the ``min_clock_tree_path`` and ``m
 derate to the latest figure. The tables are without derates.
 
 ``write_timing_model`` gives a level that contains hardened blocks only the arrival at each block's clock pin, so at
-the top level the tables are written again by ``scripts/handoff_timing.tcl``. It times every sink of ``core_clk`` on
+the top level the tables are written again by ``scripts/handoff_timing.tcl``. It times each sink of ``core_clk`` on
 the extracted top, adds to each slice clock pin the slice's own tree from the slice's view of the same corner, and
 writes the earliest and latest figure into the view.
 
-The figures per corner and level are not yet read: the frozen levels of the release run are still being built.
+The figures below are read from the views of run S11 of the release build at commit e4d7259 (the hand-off run
+record gives the lines). Times are in ps, rise and fall, without derate, and the last column has the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - min
+     - max
+     - latest, derated
+   * - ``pol_slice``
+     - SS
+     - 205.4 / 224.3
+     - 258.3 / 284.6
+     - 298.8
+   * - ``pol_slice``
+     - TT
+     - 152.7 / 160.6
+     - 191.0 / 201.8
+     - 211.9
+   * - ``pol_slice``
+     - FF
+     - 122.6 / 125.6
+     - 154.3 / 159.5
+     - 167.4
+
+The top level's figures, which are the ones the packet switch and OSU mapper trees balance to, are not yet
+available, because the top of the release build (run T7) had not finished routing when these notes were written.
 
 Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the top's registers, which the constraints resolve to the register
-nearest that mean (``-reference_pin`` in the written SDC). Every register on a port path is placed near that mean.
+nearest that mean (``-reference_pin`` in the written SDC). The registers on port paths are placed near that mean.
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF. Minimum delays are 0 ps. Times are in ps.
 
 .. list-table::
@@ -224,7 +253,7 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF. Minimum del
      - at most 1,111
      - no hold check
 
-In ``shift`` every clock runs at 100 MHz. The resets are asserted asynchronously and released through a
+In ``shift`` both clocks run at 100 MHz. The resets are asserted asynchronously and released through a
 synchronizer in their own domain, so they are bounded to one core period without a hold check. The paths between
 ``core_clk`` and ``ring_clk`` are bounded to one core period in both directions.
 
@@ -266,7 +295,8 @@ ordered by clock leaf after the tree.
      - ``ring_clk``
      - the ring side of the ring controller
 
-Each scan flop passes its inverted output (``QN``) to the next, so a chain inverts once per flop. Chains are shifted
+A slice's chains hold 1,134, 1,133, 1,134 and 1,133 flops (run S11). Each scan flop passes its inverted output
+(``QN``) to the next, so a chain inverts once per flop. Chains are shifted
 at 100 MHz with ``scan_en`` and ``test_mode`` high. The flops of each chain are listed in order from ``scan_in`` in
 ``LEVEL_scan_chains.txt``, and the top's file lists for each slice chain the slice instance and its chain number in
 the slice's file.
@@ -276,10 +306,10 @@ Register ring
 
 The block is one node of the register ring and is addressed by ``RING_ID``, 5 unless the parameter is overridden.
 A message is six 16-bit flits on consecutive cycles of ``ring_clk``, followed by at least one idle cycle. Messages
-for other blocks, and every response, are forwarded to ``ring_out`` two ``ring_clk`` cycles after they arrive. A
+for other blocks, and all responses, are forwarded to ``ring_out`` two ``ring_clk`` cycles after they arrive. A
 request for the block is answered with one response message. The ring master must keep at most one request
 outstanding on the whole ring, and must retry a request answered as not accepted, which happens while the core
-domain is in reset or clearing its memories. The message format and every case of the protocol are in the
+domain is in reset or clearing its memories. The message format and the remaining cases of the protocol are in the
 Dalton-POL interface document (Register ring).
 
 Supplies and power
@@ -307,7 +337,10 @@ specification, Floorplan). A slice has six and two of them, 30 mW, and the block
 The static IR-drop limit of 3% per rail is shared as 2.0% for the top (from its M9 pins to each slice's M5 straps
 and to its own cells) and 1.0% inside the slice.
 
-The block power at the sign-off workload and the IR figures of the release levels are not yet read.
+At the sign-off workload (``+test=workload``, ``func`` mode, SS) one slice draws 40.17 mW, of which 34.57 mW is in
+its memories, and its static drop is 0.31% on ``VDD`` and 0.28% on ``VSS`` against its 1.0% (run S11). These are
+estimates, because the memories' power is only what their Liberty and the assumption above give. The top's own power,
+the block total and the top's drop come from run T7 and are not yet read.
 
 Eight-slice build
 -----------------
@@ -316,12 +349,32 @@ Eight-slice build
 The ports and the pin order are the same in both builds. An eight-slice build adds ``u_slice6`` and ``u_slice7``
 and 16 memories, brings the ports of slices 6 and 7 into use (colors, grants, slot pulses and chains 24 to 31),
 and reads 8 in ``BUILD``. Descriptors for slices 6 and 7 are then policed instead of colored red and counted in
-``ERROR_COUNT``. It needs a new floorplan. With four slice columns by the same rule as the six-slice outline
-(147.6 um slices, 10 um channels, 8 um edge strips) the die becomes about 637 x 245.2 um, 2.6 to 1, and the
-north pins move with the centre of the edge. The eight-slice build has passed the testbench runs ``malformed``,
+``ERROR_COUNT``. It needs a new floorplan. With four columns of the run S11 slice (149.1 um wide), 10 um channels
+and 8 um edge strips, the die becomes about 643 um wide at the same height, about 2.6 to 1, and the north pins move
+with the centre of the edge. The eight-slice build has passed the testbench runs ``malformed``,
 ``latency`` and ``workload`` at commit 3739539, and it has not been laid out or signed off.
 
 Open items
 ----------
 
-The release run's figures and verdicts are not yet read.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - top-level views
+     - ``make handoff`` has written the slice's views only. The top's views, its clock insertion at the ``core_clk``
+       pin, the block's power and IR figures, and the manifest of both levels wait for run T7.
+   * - updated kit
+     - no ECO'd level has reached its final database, so ``make handoff-updated`` has not run and no view of the
+       updated kit exists.
+   * - slice sign-off
+     - run S11 ends FAIL: setup at SS misses by 35.3 ps on 490 of 9,881 endpoints, one M4 spacing marker remains
+       next to a parameter macro, and the rtl check finds 3,044 of 4,521 registers whose next state differs from
+       the RTL.
+   * - top-level path through the view script
+     - the step that writes the slices' trees into the top's view, and the mapping of slice chains to top scan
+       ports, have not yet run on a routed top.
+   * - eight-slice build
+     - not laid out or signed off.

@@ -1,0 +1,109 @@
+Hand-off views
+==============
+
+The hand-off views were written for the slice of the release run (run S11, the clean clone at commit e4d7259, built
+by ``make -j2 signoff``). The slice's targets of ``make handoff`` were run once run S11's sign-off had started, and
+the manifest's checksums show that the views come from the same ``6_final.odb`` and ``6_final.gds`` that run S11's
+``report.json`` lists as its inputs (SHA-256 6390cb20 and 97bdd56a). The top of the same run (run T7) was still in
+its reroute stage (``5_4_reroute``) at 09:00 UTC, the last time this record could wait for it, so none of the top's
+views, the top's insertion figures or the full manifest exists yet. No ECO'd level existed either, so
+``make handoff-updated`` was not run.
+
+How the insertion is read
+-------------------------
+
+Each timing view is written by ``write_timing_model`` in a session with one corner, on the final database and its
+extracted parasitics, from the functional constraints without ``set_driving_cell``. The clock insertion is then
+read from the view file itself: ``scripts/clock_pin_insertion.py`` takes the scalar ``cell_rise`` and ``cell_fall``
+values of the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups on pin ``core_clk``, multiplies the
+latest by the 5% late derate, and fails above 600 ps. It failed as it should on both inputs in ``tests/cases``::
+
+    clock pin insertion: FAIL tests/cases/insertion_missing_path.lib: no clock tree path on core_clk: max rise, max fall
+    clock pin insertion: FAIL insertion_over_limit core_clk min 501.2/512.4 max 583.7/590.1 ps (rise/fall),
+        619.6 ps with the 1.05 late derate, limit 600
+
+The tables carry no derate. ``scripts/handoff_timing.tcl`` also times every ``core_clk`` sink of the level with the
+derates removed, 4,534 register clock pins and the 14 memory clock pins of the slice, and the earliest and latest
+arrivals equal the view's tables at all three corners::
+
+    handoff: pol_slice SS core_clk over 4548 sinks, view min 205.4 max 258.3 ps, sinks min 205.4 max 258.3 ps
+    handoff: pol_slice TT core_clk over 4548 sinks, view min 152.7 max 191.0 ps, sinks min 152.7 max 191.0 ps
+    handoff: pol_slice FF core_clk over 4548 sinks, view min 122.6 max 154.3 ps, sinks min 122.6 max 154.3 ps
+
+At the top, the same sweep adds each slice's tables to the arrival at that slice's clock pin and writes the result
+into the top's view, because ``write_timing_model`` stops at the clock pin of a hardened block. That step has not
+yet run on a routed top.
+
+Figures
+-------
+
+Clock insertion at the ``core_clk`` pin of ``pol_slice``, run S11, installed kit, from the views (ps, rise and fall):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - min
+     - max
+     - latest with 5% late derate
+     - limit
+   * - SS
+     - 205.4 / 224.3
+     - 258.3 / 284.6
+     - 298.8
+     - 600
+   * - TT
+     - 152.7 / 160.6
+     - 191.0 / 201.8
+     - 211.9
+     - 600
+   * - FF
+     - 122.6 / 125.6
+     - 154.3 / 159.5
+     - 167.4
+     - 600
+
+Other figures of the slice views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - outline
+     - 149.148 x 98.28 um
+   * - signal pins
+     - 276, all on the south edge on M5, ``core_clk`` 171st from the west at x = 74.556 um
+   * - supply pins
+     - 27 M5 straps each of ``VDD`` and ``VSS``
+   * - scan chains
+     - 4 on ``core_clk``, 1,134, 1,133, 1,134 and 1,133 flops
+   * - driving cells removed for the timing views
+     - 149 ``set_driving_cell`` commands
+   * - views and sizes
+     - 12 files, 265.4 MB, with GDS 65.4 MB and SPEF 73.3 MB
+
+The manifest of the slice's views was written with ``scripts/handoff_manifest.py`` by hand into
+``build/handoff/installed/work/pol_slice/manifest.txt``, because the make target writes one manifest for both levels.
+
+Sign-off of the source level
+----------------------------
+
+Run S11's own sign-off ends FAIL on three checks, so the slice views are views of a level that is not signed off::
+
+    slack    setup/func/SS  -0.035306 ns, 490 of 9881 endpoints miss
+    routing  rules/Metal_Spacing/M4  1 marker at 17.788 55.224 um, next to a parameter macro
+    rtl      registers  3044 of 4521 registers' next states differ from the RTL
+
+Its power at the sign-off workload is 40.17 mW at SS (34.57 mW of it in the memories), and its static drop is
+0.31% on ``VDD`` and 0.28% on ``VSS`` against the slice's 1.0%.
+
+Not done
+--------
+
+- The top's views, its insertion at the ``core_clk`` pin and the full manifest (``make handoff``), because run T7
+  had not finished routing by 09:00 UTC.
+- Every view for the updated kit (``make handoff-updated``), because neither ECO'd level had reached its final
+  database.
+- The top-level branch of ``scripts/handoff_timing.tcl`` and the chain mapping of ``scripts/handoff_views.tcl`` have
+  not yet run on any database.
