@@ -1,0 +1,243 @@
+Kit update by ECO
+=================
+
+The late kit release bans the XOR2 and XNOR2 families and the inverters below x2 in every Vt, and raises the
+capacitance of M2 to M5 by 10%. ``make kit-update`` builds that kit under ``build/kit`` from the installed one, and
+``make kit-check`` compares the two. The ECO then takes each frozen routed level onto it with ``make eco-slice`` and
+``make eco-top``, and each result has its own sign-off configuration (``signoff/pol_slice_eco.toml``,
+``signoff/dalton_pol_eco.toml``) with the level's locked limits, the updated corners and a ``[frozen]`` table.
+
+Updated kit (run K0)
+--------------------
+
+Run K0 is ``make kit-update`` and ``make kit-check`` at commit fd78012. The script reads the 45 Liberty files that
+the flow reads (AO, INVBUF, OA, SIMPLE and SEQ, at SS, TT and FF, for LVT, RVT and SLVT), the extraction rules and
+the platform's layer RC file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file group, each Vt and corner
+     - cells before
+     - cells after
+     - removed
+   * - INVBUF
+     - 37
+     - 34
+     - ``INVx1``, ``INVxp33``, ``INVxp67``
+   * - SIMPLE
+     - 56
+     - 50
+     - ``XOR2xp5``, ``XOR2x1``, ``XOR2x2``, ``XNOR2xp5``, ``XNOR2x1``, ``XNOR2x2``
+   * - AO, OA, SEQ
+     - 42, 34, 33
+     - unchanged
+     - none
+
+Every kept cell is equal, line for line, to the installed one. In the extraction rules the coupling and fringe
+capacitance of every row of a wire on M2 to M5 is multiplied by 1.1 (1,240 rows: 244 on M2, 304 on M3, 340 on M4,
+352 on M5), and distances, resistances and the rows of other layers are unchanged. For example, M3 over M2 at the
+smallest spacing goes from 8.9604e-05 to 9.85644e-05 (coupling) and from 1.92767e-05 to 2.12044e-05 (fringe). The
+layer RC file that the flow's estimates read changes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacitance before
+     - capacitance after
+   * - M2
+     - 0.184542
+     - 0.202996
+   * - M3
+     - 0.153955
+     - 0.16935
+   * - M4
+     - 0.189434
+     - 0.208377
+   * - M5
+     - 0.171593
+     - 0.188752
+
+M1, M6 and M7, every resistance and the via lines are unchanged. The file's average wire values
+(``set_wire_rc -signal`` and ``-clock``) are not layer entries and stay as installed, so a net that the ECO repair
+estimates from placement is about 10% light. Its routed nets are timed on the updated extraction. The kit check
+printed ``kit check: PASS``. On the committed bad inputs it fails as it should: with an ``INVx1`` left in the Liberty
+(``tests/cases/kit_banned_left``, one fault) and with M6 raised in both the rules and the layer RC file
+(``tests/cases/kit_m6_raised``, two faults). The netlist scan ``scripts/banned_cells.py`` fails on
+``tests/cases/banned_one.v``, which holds one ``XOR2x2``.
+
+Frozen slice
+------------
+
+The slice ECO starts from ``build/pol_slice/6_final.odb`` of the release run at commit 2fcc972, whose sign-off run
+(``build/signoff/pol_slice``) ended FAIL on three checks: setup in ``func`` at SS (-35.3 ps, 490 endpoints, TNS
+-6.779 ns, from ``u_calendar.u_search.place_valid`` to ``u_calendar.occupancy[371]``), one M4 spacing fault beside
+a parameter memory, and the RTL comparison (3,044 of 4,521 registers). ``make eco-count`` found these banned cells in
+its netlist (34,208 instances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - LVT
+     - RVT
+     - SLVT
+   * - ``INVx1``
+     - 4
+     - 2,349
+     - 103
+   * - ``XNOR2x2``
+     - 0
+     - 1,208
+     - 52
+   * - ``XOR2x2``
+     - 0
+     - 510
+     - 11
+
+That is 4,237 banned cells, 12% of the slice. No ``INVxp33``, ``INVxp67``, x1 or xp5 XOR2 and XNOR2 occur, because
+the flow's own don't-use list already holds every ``xp`` cell. The top's netlist did not exist yet.
+
+The two loops before the change
+-------------------------------
+
+``make eco-loops`` times the frozen slice at SS in ``func`` mode on its own extraction, once with the installed
+rules and once with the updated ones. With the installed rules it gives the sign-off run's worst setup slack to the
+tenth of a picosecond (-35.3 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, setup at SS
+     - installed rules (ps)
+     - updated rules (ps)
+   * - bucket pipe, E stage into ``u_bucket_pipe.wb_word``
+     - +22.7
+     - +11.3
+   * - bucket pipe, ``wb_word`` through the forward back into ``wb_word``
+     - +63.3
+     - +58.8
+   * - calendar, ``u_calendar.u_search`` into the held wheel write (``held_entry``)
+     - -17.1
+     - -32.7
+   * - calendar, ``u_calendar.u_search`` to any endpoint (``occupancy``)
+     - -35.3
+     - -53.7
+   * - whole slice, WNS and TNS
+     - -35.3 and -6,779
+     - -53.7 and -21,219
+
+The capacitance rise costs the E stage into the write-back word 11.4 ps and the search-to-write path 15.6 to
+18.4 ps. The calendar search was already the slice's worst path before the kit changed.
+
+Slice ECO (run K1)
+------------------
+
+Run K1 is ``make eco-slice`` at commit f1b62d5 on four threads. Its stages are scripts on the frozen database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - result
+   * - ``1_replace``
+     - each ``INVx1`` becomes an ``INVx2`` of its Vt, each XOR2 a ``NOR2x1`` into an ``AOI21x1``, each XNOR2 a
+       ``NAND2x1`` into an ``OAI21x1``, and only these cells are legalized
+     - 2,456 inverters resized, 1,781 gates replaced by 3,562 (``eco_xor*``, ``eco_xnor*``), largest move 2.2 um,
+       8,286 nets to route, 6 s
+   * - ``2_repair``
+     - slew, then setup by sizing, then hold at a 6 ps margin, on the frozen wires extracted with the updated rules
+     - setup -51.0 ps (TNS -19,923 ps) before, +0.3 ps after; 20 slew buffers on 17 nets, 112 cells resized (96 of
+       them to a faster Vt), no hold endpoint under the margin, 86 s
+   * - ``3_route``
+     - detailed route with the flow's settings
+     - the first attempt stopped after 37 minutes, in its third iteration with 902 violations, on ``DRT-1231`` at
+       ``u_calendar.u_state.has_entry[403]/SI``, and the second attempt had not ended when this record was written
+   * - ``4_fill``, ``6_final``
+     - fillers, database, netlists, extraction with the updated rules
+     - not reached
+
+Setup is repaired by sizing alone, because the resizer rebuffers along the global routes of a routed database
+and can stop (``RSZ-0074``) on a net whose cells the replace stage moved. Pin swaps and buffer removal stay off,
+as in the frozen flow, because they change the nets of cells that keep their place. The repair's slack rests on the
+frozen wires for every net that kept its pins, and on placement estimates for the nets of new cells, so it is an
+estimate until the routed design is extracted.
+
+Route once (run K1a)
+--------------------
+
+The stages first routed after the replace stage too, and repaired on that route's extraction. Run K1a tried this
+order at commit fd78012 on a stand-in for the frozen slice, taken before the frozen slice existed. The stand-in was
+the release run's detailed route (commit 2fcc972) before its repair, filled and finished in a scratch folder, with
+the same 4,237 banned cells. The
+replace stage ran as in run K1. The detailed route then stopped once at pin access::
+
+    [ERROR DRT-1231] Pin u_desc_fifo.entries\[0\]\[1\]$_DFF_P_/SE does not have access point
+
+and on the second attempt, with that net's wires removed, it assigned tracks to every net and was at half of its
+first iteration after 5.5 minutes, with 3,529 violations. A detailed route of this database therefore costs about
+as much as the flow's own (50 minutes on six threads), however few nets changed. Run K1a was stopped there, and the
+ECO now routes once, after the repair (commit f1b62d5). On the same stand-in that repair took setup at the updated
+kit from -49.2 ps to +0.5 ps with 147 cells resized.
+
+Frozen and ECO slice compared
+-----------------------------
+
+Run K1 did not reach a routed database, so its column gives the repaired database before the route
+(``build/pol_slice_eco/2_repair.odb``), compared with the frozen one by the report stage's own comparison, and the
+repair stage's timing. That timing is an estimate (frozen wires at the updated rules, placement estimates for new
+nets) and is no sign-off figure. The frozen column is the release run's sign-off, with insertion and skew from
+``scripts/clock_insertion.tcl`` on its extraction and the SLVT share counted in its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen (release run)
+     - ECO (run K1, before its route)
+   * - banned cells
+     - 4,237
+     - 0 in the database (the replace stage checks), netlist scan not run
+   * - cells added, removed, resized, moved
+     -
+     - 3,582, 1,781, 2,514, 972
+   * - nets whose wires differ from the frozen ones
+     -
+     - 10,275 (the route then routes every net)
+   * - setup WNS at SS, ``func`` (ps)
+     - -35.3
+     - +0.3 (estimate)
+   * - setup WNS at FF, ``func`` (ps)
+     - +140.9
+     - not measured
+   * - hold WNS at SS and FF (ps)
+     - +33.0 and +11.2
+     - no endpoint under the 6 ps margin (estimate)
+   * - worst slew, SS (ns, limit 0.32)
+     - 0.256, no pin over
+     - 17 nets over the repair's 20% slew margin, buffered
+   * - clock insertion and skew, SS (ps)
+     - 271.3 and 44.3
+     - not measured; no cell on the 478 clock nets changed
+   * - SLVT share
+     - 5.3% (1,810 of 34,200 cells)
+     - 5.4% (1,962 of 36,001 cells)
+   * - bucket E stage into ``wb_word``, setup at SS (ps)
+     - +22.7 (+11.3 at the updated rules)
+     - not reported separately; no setup endpoint under 0
+   * - calendar search into the held write, setup at SS (ps)
+     - -17.1 (-32.7 at the updated rules)
+     - not reported separately; no setup endpoint under 0
+
+Not run
+-------
+
+- The sign-off run of ``signoff/pol_slice_eco.toml`` was not made, so the slice ECO has no verdict. Its ``[frozen]``
+  exceptions (``build/pol_slice_eco/frozen_except.toml``) are written by the report stage.
+- The top ECO (run K2) was not run, because the frozen top was not built in time. Its banned cells are not counted.
+- The own checks on the ECO'd levels (flat timing, scan flush, the level targets) were not run. IR drop was not
+  read for the ECO.
+- Run K1's route, fill, final extraction, GDS, slice views (LEF, Liberty at SS, TT and FF) and report had not ended,
+  so setup and hold at the updated extraction, slew, insertion, skew and the loops after the ECO are not measured.
