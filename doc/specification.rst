@@ -26,7 +26,7 @@ Levels, clocks and modes
    * - partition
      - ``pol_slice``, the south row mirrored about the x axis
    * - ``NUM_SLICES``
-     - 8 in the delivered build; 6 is supported
+     - 6 in the delivered build (see Sizing); 8 is supported
    * - ``core_clk``
      - 900 MHz (1.111 ns), both levels
    * - ``ring_clk``
@@ -653,7 +653,7 @@ Floorplan
      - about 3,800 um2 placed
      - 31,800 cells at first synthesis, with scan flops and repair
    * - slice outline
-     - 147.6 x 98.3 um
+     - 149.1 x 98.3 um
      - 54% utilization of memories and cells; the height is the parameter column (2 x 42.0 um) and a 10 um pin
        strip on the M4 grid, the width follows from the area
    * - die
@@ -723,7 +723,7 @@ and is recorded with that reason. At freeze the levels measure as follows (runs 
      - ``pol_slice``
      - ``dalton_pol``
    * - outline (um)
-     - 147.636 x 98.28 (14,658 um2), core 14,128.5 um2
+     - 149.148 x 98.28 (14,658 um2), core 14,128.5 um2
      - 479.1 x 245.2, six slices in two rows
    * - memory area (um2)
      - 3,089.9 (six 8.36 x 33.6 and two 16.72 x 42.0)
@@ -735,7 +735,7 @@ and is recorded with that reason. At freeze the levels measure as follows (runs 
      - 56.4% routed (54% placed)
      - 
 
-The outline that 54% utilization gives is the slice's 147.6 x 98.3 um and the die's 479.1 x 245.2 um, and these are the
+The outline that 54% utilization gives is the slice's 149.1 x 98.3 um and the die's 479.1 x 245.2 um, and these are the
 figures for the limits.
 
 Changes after freeze

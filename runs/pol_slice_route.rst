@@ -81,3 +81,72 @@ are bucket bank 2's read address pins, at the end of a 49.7 fF net through the c
 
     load_slew11526/Y (BUFx16f_ASAP7_75t_R)   49.69 fF
     u_bucket_pipe.g_bucket_bank[2].u_bucket_bank.u_macro/raddr_in[0]   404.29 slew  179.43 delay   -104.9 slack
+
+Mouth, leaves and chain order (runs S10 and S11)
+------------------------------------------------
+
+Run S9 left four classes of miss at the slice: overflow at the calendar pair's mouth, setup on the memory address
+nets through the channels, slew on the same nets, and a tree whose gated and memory branches ran about 35 ps early
+against the registers, with 2,875 hold buffers. The fixes below went into run S10, whose logs were lost with its
+machine, and run S11 repeats them on the final RTL as the first stages of the release run.
+
+- Each 1R1W pair's channel is sized from the nets of one memory of the pair, since the two memories' read data
+  leave the channel on opposite sides, and from 60% of a channel gcell's tracks. The calendar channel grew from
+  5.2 to 7.03 um and the bucket channels to 14.43 um, inside the outline.
+- Global route stops on an overflow (``-allow_congestion`` is gone from the route and the placement report).
+- Global route repairs slew to 20% under the kit's limit, and a repair stage on the extracted parasitics of the
+  routed design sizes and buffers the last endpoints before an incremental route.
+- After the tree, leaf nets and memory gates whose arrival is under the registers' median get delay cells.
+- The scan chains are walked again after the tree, each flop followed by the nearest one on its own leaf net, so
+  that shift paths stay inside a leaf.
+
+Run S10 routed globally with no overflow. Its first global route stopped with ``DPL-0036`` on two slew buffers
+over the parameter memories, which legalization now allows to move 300 rows. The first tree stage of run S11 then
+crashed (signal 11) in ``repair_design`` once the chain walk had destroyed 12 buffers that it left without loads,
+because the resizer still held them as drivers. Those buffers are now left in place and removed at the start of
+the global-route session (13 there, one of them behind another).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run S9
+     - run S11
+   * - register clock arrivals after the tree (ps, SS)
+     - 
+     - 290.1 to 327.7
+   * - memory clock arrivals after the tree (ps, SS)
+     - 
+     - 299.3 to 321.2
+   * - leaf net changes along the chains
+     - 
+     - 3,342 before the walk, 331 after
+   * - hold buffers at the tree stage
+     - 2,875
+     - 900 (578 functional, 291 scan shift, 31 both)
+   * - global route overflow
+     - 28 gcells, with ``-allow_congestion``
+     - 0
+   * - global route, worst setup before and after repair (ps)
+     - 
+     - -79.8 and -0.3
+   * - extracted setup before and after the repair stage (ps)
+     - 
+     - -23.1 (90 endpoints) and +1.1 in the repair's own view
+   * - router markers after the last route
+     - 1 (M4 spacing)
+     - 1 (the same M4 spacing)
+
+The S10 figures (2,809 hold buffers, 2,172 of them on shift paths) came from the same tree without the chain walk.
+The hold buffers are counted by ``scripts/hold_buffers.tcl`` on the tree-stage database. The congestion map of run
+S11 after global route (``make build/pol_slice/reports/congestion.png``) has no gcell over capacity:
+
+.. image:: pol_slice_congestion.png
+
+The incremental route after the repair stage stopped twice on pins without an access point
+(``u_desc_fifo.entries[0][1]`` SE, then ``u_regs.reg_resp_rdata[48]`` SI), both on nets that the repair did not
+touch. Each time the pin's net lost its wires, and the third attempt routed.
+
+The one marker left is the M4 spacing at (17.78, 55.20) um. The two parameter memories were stacked flush, and the
+kit draws each memory's lowest pin 48 nm above its edge, so ``read_data[0]`` of bank 0 lies closer than the M4
+spacing to bank 1's obstruction whatever the router does. The memories are now placed two rows apart.

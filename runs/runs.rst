@@ -121,6 +121,36 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 1 (M4 spacing)
      - 7,963 (56%), cells 4,818.8
      - :doc:`pol_slice_route`
+   * - S10
+     - ``pol_slice``
+     - global route, calendar channel 7.03 um, levelled leaves
+     - met
+     - 
+     - met
+     - 0
+     - not run
+     - 
+     - :doc:`pol_slice_route`
+   * - S11
+     - ``pol_slice``
+     - routed, repaired on extraction, filled (sign-off run, commit 2fcc972)
+     - -35.3
+     - -6,779
+     - 11.2 at FF
+     - 0
+     - 1 (M4 spacing)
+     - 7,716 (55.0%), cells 4,626.0
+     - :doc:`pol_slice_route`
+   * - S12
+     - ``pol_slice``
+     - detailed route, parameter memories 2.16 um apart
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`pol_slice_route`
    * - T1
      - ``dalton_pol``
      - detailed placement, chains in strips
@@ -185,6 +215,7 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.
 
-From run S4 on, the slice is 147.6 x 98.3 um and the die 479.1 x 245.2 um. Timing at global route is read with the
+From run S4 on, the slice is 147.6 x 98.3 um and the die 479.1 x 245.2 um. The sign-off runs S9 and S11 read the
+slice as 149.148 x 98.28 um (14,658 um2). Timing at global route is read with the
 tree built and propagated, at SS and FF in the flow's own mode, with parasitics estimated from the global route. Hold
 in those rows is the worse of the two corners.
