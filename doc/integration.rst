@@ -156,7 +156,7 @@ the top level the tables are written again by ``scripts/handoff_timing.tcl``. It
 the extracted top, adds to each slice clock pin the slice's own tree from the slice's view of the same corner, and
 writes the earliest and latest figure into the view.
 
-The figures below are read from the views of run S11 of the release build at commit e4d7259 (the hand-off run
+The figures below are read from the views of run S11 of the release build at commit 2fcc972 (the hand-off run
 record gives the lines). Times are in ps, rise and fall, without derate, and the last column has the 5% late derate.
 
 .. list-table::

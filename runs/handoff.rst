@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The hand-off views were written for the slice of the release run (run S11, the clean clone at commit e4d7259, built
+The hand-off views were written for the slice of the release run (run S11, the clean clone at commit 2fcc972, built
 by ``make -j2 signoff``). The slice's targets of ``make handoff`` were run once run S11's sign-off had started, and
 the manifest's checksums show that the views come from the same ``6_final.odb`` and ``6_final.gds`` that run S11's
 ``report.json`` lists as its inputs (SHA-256 6390cb20 and 97bdd56a). The top of the same run (run T7) was still in

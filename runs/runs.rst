@@ -212,6 +212,9 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 
      - :doc:`dalton_pol_route`
 
+The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed) and K1a (an ECO that routed twice,
+stopped) are recorded in :doc:`kit_eco`, and the hand-off views of run S11 in :doc:`handoff`.
+
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.
 
