@@ -208,6 +208,15 @@ build/%/reports/congestion.png: build/%/5_1_global_route.odb flow/congestion_map
 	@grep "^congestion:" build/$*/logs/congestion_map.log
 	klayout -zz -r flow/congestion_image.py -rd shapes=build/$*/reports/congestion_shapes.txt -rd out=$@
 
+# static drop by 4 um tile from the sign-off run's voltage files
+build/%/reports/ir_vdd.png: build/signoff/%/ir/VDD.voltage.csv flow/ir_image.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/ir_image.py -rd voltages=$< -rd out=$@
+
+build/%/reports/ir_vss.png: build/signoff/%/ir/VSS.voltage.csv flow/ir_image.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/ir_image.py -rd voltages=$< -rd ground=1 -rd out=$@
+
 slice-floorplan: $(SLICE_DIR)/2_5_pdn.odb
 slice-place: $(SLICE_DIR)/3_4_detail_place.odb
 slice-cts: $(SLICE_DIR)/4_1_cts.odb

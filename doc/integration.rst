@@ -183,8 +183,32 @@ record gives the lines). Times are in ps, rise and fall, without derate, and the
      - 154.3 / 159.5
      - 167.4
 
-The top level's figures, which are the ones the packet switch and OSU mapper trees balance to, are not yet
-available, because the top of the release build (run T7) had not finished routing when these notes were written.
+The top level's figures are the ones the packet switch and OSU mapper trees balance to. They are read the same way
+from the top's views of run T7 (same build, same commit), in which every sink of the six slices is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - min
+     - max
+     - latest, derated
+   * - ``dalton_pol``
+     - SS
+     - 342.1 / 365.4
+     - 428.6 / 471.1
+     - 494.7
+   * - ``dalton_pol``
+     - TT
+     - 270.8 / 284.0
+     - 337.1 / 358.8
+     - 376.7
+   * - ``dalton_pol``
+     - FF
+     - 231.7 / 238.2
+     - 290.8 / 305.7
+     - 321.0
 
 Port budgets
 ------------
@@ -364,8 +388,8 @@ Open items
    * - item
      - state
    * - top-level views
-     - ``make handoff`` has written the slice's views only. The top's views, its clock insertion at the ``core_clk``
-       pin, the block's power and IR figures, and the manifest of both levels wait for run T7.
+     - ``make handoff`` has written the views of both levels for the installed kit (runs S11 and T7), 25 views with
+       their manifest.
    * - updated kit
      - no ECO'd level has reached its final database, so ``make handoff-updated`` has not run and no view of the
        updated kit exists.
@@ -374,7 +398,7 @@ Open items
        next to a parameter macro, and the rtl check finds 3,044 of 4,521 registers whose next state differs from
        the RTL.
    * - top-level path through the view script
-     - the step that writes the slices' trees into the top's view, and the mapping of slice chains to top scan
-       ports, have not yet run on a routed top.
+     - the step that writes the slices' trees into the top's view has run on run T7. The views' other figures (the
+       scan chain file and pin order of the top) were written but not read against the netlist.
    * - eight-slice build
      - not laid out or signed off.

@@ -29,11 +29,17 @@ proc keep_channel_clear {left right bottom top} {
 }
 
 # parameter memories in a column on the west edge, pins facing east
+# the kit draws each memory's lowest pin 48 nm above its edge, so a memory stacked flush under another leaves
+# that pin closer than the M4 spacing to the lower one's obstruction (run S11's one routing marker). The gap is
+# 2.16 um, a whole number of rows and of M4 tracks, since 0.54 um took the lower memory's pins off the tracks
+# and left 261 markers along its edge (run S12).
 set parameter_height [dict get $plan parameter_height]
+set parameter_gap 2.16
 set y $core_top
 foreach inst [instances_of $parameter_master] {
   set y [expr {$y - $parameter_height}]
   place_memory $inst $core_left $y MY
+  set y [expr {$y - $parameter_gap}]
 }
 set parameter_right [expr {$core_left + [dict get $plan parameter_width]}]
 

@@ -78,3 +78,20 @@ bandf added only via width markers on the window edges, where the clip cuts the 
 Over the slices M6 is now about half and M7 about 40% supply metal. Across the slices the top routes only the
 wires from its north pins (ring, time and test) down to the spine, which run on M7, so the cost in tracks was judged
 at global route of run T7.
+
+Result (run T7)
+---------------
+
+The top of the release run (run T7, commit 2fcc972) was built with grid bandf and routed globally with no overflow
+on M2 to M7. Its sign-off run passed the ir check on both rails with the slices' own power::
+
+    VDD  Worstcase IR drop: 7.42e-03 V   Percentage drop  : 1.18 %
+    VSS  Worstcase IR drop: 8.55e-03 V   Percentage drop  : 1.36 %
+
+The maps show the worst drop of each 4 um tile from the run's voltage files (``flow/ir_image.py``, also
+``make build/dalton_pol/reports/ir_vss.png``), blue under a quarter of the 2% budget, light blue to a half and
+green to three quarters. The slices' own cells are not in the files, and each slice shows only its centre tile,
+where the check injects the slice's current. On VSS, 1,884 of 1,958 tiles are under a quarter and none is above
+three quarters; the worst tiles are at the spine's west and east ends and at the slices' centres.
+
+.. image:: dalton_pol_ir_vss.png

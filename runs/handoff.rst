@@ -107,3 +107,18 @@ Not done
   database.
 - The top-level branch of ``scripts/handoff_timing.tcl`` and the chain mapping of ``scripts/handoff_views.tcl`` have
   not yet run on any database.
+
+Top views (run T7)
+------------------
+
+Once run T7 had finished, ``make handoff`` wrote the top's views the same way (the slice's views were written again,
+since the view scripts had changed, from the same database). The top's tables count every sink of the six slices,
+and the insertion check passed on all six views::
+
+    clock pin insertion: pass dalton_pol_SS core_clk min 342.1/365.4 max 428.6/471.1 ps (rise/fall), 494.7 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_TT core_clk min 270.8/284.0 max 337.1/358.8 ps (rise/fall), 376.7 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_FF core_clk min 231.7/238.2 max 290.8/305.7 ps (rise/fall), 321.0 ps with the 1.05 late derate, limit 600
+    handoff manifest: 25 views and 2 sources in build/handoff/installed/manifest.txt
+
+The own check's flat insertion at SS (466.0 ps, rising edges with 5% OCV) lies between the view's latest rise
+figure (428.6 ps) and its derated latest (494.7 ps). The updated kit's views are not written, because no ECO'd level is final.

@@ -149,4 +149,9 @@ touch. Each time the pin's net lost its wires, and the third attempt routed.
 
 The one marker left is the M4 spacing at (17.78, 55.20) um. The two parameter memories were stacked flush, and the
 kit draws each memory's lowest pin 48 nm above its edge, so ``read_data[0]`` of bank 0 lies closer than the M4
-spacing to bank 1's obstruction whatever the router does. The memories are now placed two rows apart.
+spacing to bank 1's obstruction whatever the router does. Run S12 placed them 0.54 um (two rows) apart. That took
+bank 1's pins off the M4 tracks, and its detailed route kept 261 markers along bank 1's edge (x 17.797 um, y 45 to
+52 um), so it was stopped. The gap is now 2.16 um, a whole number of rows (8) and of M2 and M4 tracks (60 and 45),
+which keeps every pin of bank 1 on its track. The floorplan checks pass on it (run S12b through placement, 53.7%
+utilization), and its detailed route had 3,129 markers after the first iteration against run S11's 2,877 when this
+record was written. It had not finished, so the marker is still open.

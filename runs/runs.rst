@@ -143,13 +143,23 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - :doc:`pol_slice_route`
    * - S12
      - ``pol_slice``
-     - detailed route, parameter memories 2.16 um apart
+     - detailed route, parameter memories 0.54 um apart, stopped
      - 
      - 
      - 
+     - 0
+     - 261 router markers
+     - 
+     - :doc:`pol_slice_route`
+   * - S12b
+     - ``pol_slice``
+     - detailed route, parameter memories 2.16 um apart, not finished
      - 
      - 
      - 
+     - 0
+     - 
+     - 53.7% placed
      - :doc:`pol_slice_route`
    * - T1
      - ``dalton_pol``
