@@ -363,8 +363,9 @@ and to its own cells) and 1.0% inside the slice.
 
 At the sign-off workload (``+test=workload``, ``func`` mode, SS) one slice draws 40.17 mW, of which 34.57 mW is in
 its memories, and its static drop is 0.31% on ``VDD`` and 0.28% on ``VSS`` against its 1.0% (run S11). These are
-estimates, because the memories' power is only what their Liberty and the assumption above give. The top's own power,
-the block total and the top's drop come from run T7 and are not yet read.
+estimates, because the memories' power is only what their Liberty and the assumption above give. The block draws
+245.6 mW at the same workload, 241.0 mW of it in the six slices, and the top's static drop is 1.18% on ``VDD`` and
+1.36% on ``VSS`` against its 2.0% (run T7).
 
 Eight-slice build
 -----------------

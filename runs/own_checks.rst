@@ -74,3 +74,39 @@ corner with ``-path``, the slice's parasitics were left off most slice drivers. 
 corners, since one extraction serves both, and then failed with ``12 drivers without parasitics``, the twelve input
 ports of the two slices that are not built. Those are now left out by name only when nothing reads them. The scan
 flush first stopped because its cell models lacked the x4 clock gate that the slice's tree step uses.
+
+Own checks on the release run (runs S11 and T7)
+-----------------------------------------------
+
+``make own-checks`` was run on the final databases, netlists and extracted parasitics of the release run (slice
+S11, top T7, commit 2fcc972). It stopped at the flat timing script, so the scan and reset checks were then run with
+``make scan-sim reset-xcheck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - result
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 5.3/7.4/5.4%, utilization 55.0%, widest channel 10.02 um`` (220,844 cells with six slices)
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 271.3 ps, skew 44.3 ps``; top ``pass, flat insertion 466.0 ps, skew
+       73.6 ps`` (the top's own 2,607 sinks 392.4 to 461.2 ps, the slice pins 185.9 to 194.7 ps)
+   * - ``scripts/flat_timing.tcl``
+     - ``FAIL SS func setup WNS -35.3 TNS -40884.9 hold WNS 26.2``, ``pass FF func setup WNS 212.5 hold WNS 3.5``,
+       ``FAIL SS shift setup WNS -11.9 TNS -22.4 hold WNS 22.9``, ``pass FF shift setup WNS 405.2 hold WNS 7.7``
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1133 to 1134 flops, 4534 in all)``; top ``pass, 28 of 28 chains flushed (482 to 1134 flops, 30289 in all)``
+   * - ``scripts/reset_xcheck``
+     - ``pass, 0 unknown samples of 25 control bits over 2000 cycles after both resets at minimum length``, on the
+       synthesized netlists (the data outputs stay unknown in all 2,000 cycles, which the script does not judge)
+
+The flat setup miss in ``func`` is the slice's own (run S11, six copies). Flat hold now passes at FF in both modes,
+where runs S9 and T5 had -23.4 ps, because the slice's tree no longer runs late on its gated branches and the top's
+tree was built on the routed slice's views. The ``shift`` miss at SS is the reset input ``core_rst_n`` into
+``u_grant.g_slice[2].skid_valid``, timed against the 1,111 ps maximum delay that the constraints give the reset in
+every mode, through a chain of slew buffers (arrival 1,093.1 ps against 1,081.2 ps). The flat script refers the
+input's delay to the propagated clock (452.2 ps). The top's own sign-off run T7 passed every slack item, so the two
+set this input's delay differently, and which of them the integration needs has not yet been worked out. The path
+is open.

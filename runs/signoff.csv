@@ -3,32 +3,32 @@ dalton_pol,bench_color_latency_cycles,9
 dalton_pol,bench_cycles,15891
 dalton_pol,bench_desc_rate_mps,450
 dalton_pol,bench_grant_gbps,230.4
-dalton_pol,cell_area_um2,2524.35
+dalton_pol,cell_area_um2,2344.29
 dalton_pol,core_area_um2,117009
 dalton_pol,die_area_um2,118583
 dalton_pol,excepted_endpoints,3178
 dalton_pol,exceptions,10
-dalton_pol,hold_slack_ns,-0.019422
+dalton_pol,hold_slack_ns,0.005281
 dalton_pol,max_delays_ns,1.111
 dalton_pol,period_ns,1.111
-dalton_pol,power_mw,4.53966
-dalton_pol,setup_slack_ns,0.024638
-dalton_pol,synth_cells,11291
+dalton_pol,power_mw,245.601
+dalton_pol,setup_slack_ns,0.010348
+dalton_pol,synth_cells,11276
 dalton_pol,timed_endpoints,15060
-dalton_pol,wire_length_um,374295
+dalton_pol,wire_length_um,347303
 pol_slice,bench_color_latency_cycles,9
 pol_slice,bench_cycles,15891
 pol_slice,bench_desc_rate_mps,450
 pol_slice,bench_grant_gbps,230.4
-pol_slice,cell_area_um2,4818.82
+pol_slice,cell_area_um2,4626.03
 pol_slice,core_area_um2,14128.5
 pol_slice,die_area_um2,14658.3
 pol_slice,excepted_endpoints,0
 pol_slice,exceptions,4
-pol_slice,hold_slack_ns,0.003165
+pol_slice,hold_slack_ns,0.011197
 pol_slice,period_ns,1.111
-pol_slice,power_mw,40.4017
-pol_slice,setup_slack_ns,-0.037618
-pol_slice,synth_cells,32068
+pol_slice,power_mw,40.1735
+pol_slice,setup_slack_ns,-0.035306
+pol_slice,synth_cells,32164
 pol_slice,timed_endpoints,20010
-pol_slice,wire_length_um,292997
+pol_slice,wire_length_um,253251
