@@ -72,7 +72,7 @@ shorts and the LEF differences are gone, and hold misses only on ``scan_in[34]``
     clock insertion: pass flat insertion           469.3 ps, limit 600
     clock insertion: pass flat skew                82.3 ps, limit 100
 
-The layout picture below is from run T5.
+The layout picture below is from run T7 (commit 2fcc972), the top of the release run, which replaced run T5's.
 
 .. image:: dalton_pol_routed.png
    :width: 480

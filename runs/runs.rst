@@ -221,6 +221,16 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 0 from the router, LVS clean
      - 
      - :doc:`dalton_pol_route`
+   * - T7
+     - ``dalton_pol``
+     - routed on run S11's views, repaired on extraction, filled (sign-off run, commit 2fcc972)
+     - +10.3
+     - 0.0
+     - +5.3 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 118,583 die, cells 2,344.3
+     - :doc:`dalton_pol_ir`, :doc:`own_checks`
 
 The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed) and K1a (an ECO that routed twice,
 stopped) are recorded in :doc:`kit_eco`, and the hand-off views of run S11 in :doc:`handoff`.
