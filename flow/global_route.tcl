@@ -17,7 +17,9 @@ report_corners
 # repair at global-route parasitics; only the nets that moved are routed again
 # slews are repaired to 20% below the kit's limit, which sign-off also reads, so that extraction keeps margin
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -verbose
+# setup is repaired 20 ps past the period: legalising the new buffers and routing their nets moved the
+# calendar's occupancy loop by 12 to 30 ps after the repair had met it in its own view (runs S11, S12b)
+repair_timing -setup -setup_margin 20 -verbose
 # the tree stage held 15 ps of hold margin on placement parasitics; here the
 # wires are known, and 6 ps covers the step to extraction and to flat timing
 repair_timing -hold -hold_margin 6 -verbose

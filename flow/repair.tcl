@@ -23,7 +23,10 @@ foreach inst [[block] getInsts] {
 # gate cells are on the don't-use list.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+# setup is repaired 20 ps past the period, since the nets of new buffers are estimated until they are
+# routed: in run S11 a slew buffer met the calendar's occupancy loop here (+1.1 ps) and carried 41.9 fF
+# once routed, and sign-off read -35.3 ps
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 4 -skip_pin_swap -skip_buffer_removal -verbose
 
 # legalise the new and resized cells around the others

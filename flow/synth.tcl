@@ -40,14 +40,18 @@ synth -flatten -top $design -booth -extra-map +/choices/kogge-stone.v -noabc
 dffunmap -ce-only w:u_grant.g_slice*.output_* w:u_grant.g_slice*.skid_data %u %ci1
 
 # yosys ties the test enable of the gates it infers low; every gate must open
-# in test mode, so those are moved to test_mode like the gates of the RTL
+# while the chains shift, so those are moved to scan_en. The RTL holds these
+# registers with an enable, which a gate opened by test_mode alone would not do
+# in a capture cycle; on scan_en the netlist keeps the RTL's function whenever
+# scan_en is low (the rtl check of run S11 found the gates opened by test_mode).
+# The gates of the RTL's clock_gate wrapper keep test_mode as their test enable.
 select -set explicit_gates t:ICGx1_ASAP7_75t_R
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 set inferred_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R @explicit_gates %d]
 yosys cd $design
 foreach gate $inferred_gates {
   set name [string range $gate [string length "$design/"] end]
-  yosys connect -port [string map {\\ \\\\} $name] SE test_mode
+  yosys connect -port [string map {\\ \\\\} $name] SE scan_en
 }
 yosys cd
 log "synth: [llength $inferred_gates] clock gates inferred"

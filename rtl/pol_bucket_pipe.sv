@@ -28,6 +28,7 @@ module pol_bucket_pipe (
   output logic [9:0]  grant_bytes,
   output logic        empty_debit,
   output logic        param_read_valid,
+  output logic        desc_last,
   output logic [63:0] param_read_data,
   output logic        reg_op_done,
   output logic [63:0] bucket_read_data,
@@ -110,12 +111,14 @@ module pol_bucket_pipe (
   logic [16:0] e_committed_shortfall;
   logic [15:0] e_committed_saturation;
   logic [15:0] e_committed_burst;
+  logic [3:0]  e_committed_burst_mantissa;
   logic [15:0] e_committed_burst_less_length;
   logic        e_committed_length_fits;
   logic [15:0] e_excess_fill;
   logic [16:0] e_excess_shortfall;
   logic [15:0] e_excess_saturation;
   logic [15:0] e_excess_burst;
+  logic [3:0]  e_excess_burst_mantissa;
   logic [15:0] e_excess_burst_less_length;
   logic        e_excess_length_fits;
   logic        e_debit_live;
@@ -209,6 +212,7 @@ module pol_bucket_pipe (
   assign r_param_word = param_rdata[r_service[8]];
   assign debit_interval = r_param_word[63:48];
   assign param_read_valid = r_kind[PARAM_READ];
+  assign desc_last = r_kind[DESC];
   assign param_read_data = r_param_word;
 
   // last update from the newest operation in flight
@@ -361,13 +365,13 @@ module pol_bucket_pipe (
       e_committed_fill <= committed_fill;
       e_committed_shortfall <= committed_shortfall;
       e_committed_saturation <= committed_saturation;
-      e_committed_burst <= committed_burst;
+      e_committed_burst_mantissa <= committed_burst[14:11];
       e_committed_burst_less_length <= committed_burst_less_length;
       e_committed_length_fits <= committed_length_fits;
       e_excess_fill <= excess_fill;
       e_excess_shortfall <= excess_shortfall;
       e_excess_saturation <= excess_saturation;
-      e_excess_burst <= excess_burst;
+      e_excess_burst_mantissa <= excess_burst[14:11];
       e_excess_burst_less_length <= excess_burst_less_length;
       e_excess_length_fits <= excess_length_fits;
     end
@@ -379,6 +383,11 @@ module pol_bucket_pipe (
   // which keeps the one-cycle loop down to one adder and the final multiplexer
   assign decide_state[0] = {wb_word[63:44], wb_word[31:0]};
   assign decide_state[1] = e_state;
+
+  // a burst is the refill's {1, mantissa, 11 zeros}: only the mantissa is held, so that the register and the
+  // constant bits are the same in the RTL and the netlist
+  assign e_committed_burst = {1'b1, e_committed_burst_mantissa, 11'd0};
+  assign e_excess_burst = {1'b1, e_excess_burst_mantissa, 11'd0};
 
   for (genvar i = 0; i < 2; i++) begin : g_source
     pol_bucket_decide u_decide (

@@ -41,6 +41,8 @@ module pol_calendar (
   logic          due_v3;
   logic [10:0]   nominal_offset;
   logic [10:0]   nominal_offset_next;
+  logic [6:0]    nominal_offset_low;
+  logic [6:0]    nominal_offset_next_low;
   logic [9:0]    nominal_slot;
   logic [9:0]    nominal_slot_next;
   logic [15:0]   dither;
@@ -103,7 +105,6 @@ module pol_calendar (
   logic [31:0]   clear_low;
   logic [1023:0] flag_set;
   logic [1023:0] flag_clear;
-  logic          served_valid;
   logic [9:0]    served_slot;
 
   function automatic logic [9:0] displacement_slots(input logic [5:0] code);
@@ -268,12 +269,17 @@ module pol_calendar (
 
   always_ff @(posedge core_clk) begin
     if (debit_request) begin
-      nominal_offset <= {8'd0, visit_offset} - {1'b0, visit_displacement};
-      nominal_offset_next <= {8'd0, visit_offset} + 11'd1 - {1'b0, visit_displacement};
+      nominal_offset_low <= {4'd0, visit_offset} - visit_displacement[6:0];
+      nominal_offset_next_low <= {4'd0, visit_offset} + 7'd1 - visit_displacement[6:0];
       nominal_slot <= visit_slot + {7'd0, visit_offset} - visit_displacement;
       nominal_slot_next <= visit_slot + {7'd0, visit_offset} + 10'd1 - visit_displacement;
     end
   end
+
+  // the displacement is at most 63 slots and the offset at most 7, so both offsets lie in -63 to 8 and bits 10 to
+  // 6 are copies of the sign; only bits 6 to 0 are held, since synthesis merges the copies into one register
+  assign nominal_offset = {{4{nominal_offset_low[6]}}, nominal_offset_low};
+  assign nominal_offset_next = {{4{nominal_offset_next_low[6]}}, nominal_offset_next_low};
 
   // v3 step from the interval, dithered over the fraction
   // the sums are formed for both roundings, because the dither compare settles last
@@ -401,15 +407,8 @@ module pol_calendar (
 
   // served slot freed in v2
   // the decode into 1,024 flags does not fit behind the v1 selection, and the slot may stay occupied one more
-  // cycle because no search can place into it and no visit reads it before the next pulse
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      served_valid <= 1'b0;
-    end else begin
-      served_valid <= select_valid;
-    end
-  end
-
+  // cycle because no search can place into it and no visit reads it before the next pulse. The served slot is
+  // valid when the debit request is, which is the one register of that function
   always_ff @(posedge core_clk) begin
     if (select_valid) begin
       served_slot <= select_slot;
@@ -421,7 +420,7 @@ module pol_calendar (
   for (genvar h = 0; h < 32; h++) begin : g_flag_decode
     assign set_high[h] = !reset && place_valid && (place_slot[9:5] == 5'(h));
     assign set_low[h] = place_slot[4:0] == 5'(h);
-    assign clear_high[h] = reset || (served_valid && (served_slot[9:5] == 5'(h)));
+    assign clear_high[h] = reset || (debit_request && (served_slot[9:5] == 5'(h)));
     assign clear_low[h] = reset || (served_slot[4:0] == 5'(h));
   end
 

@@ -14,7 +14,9 @@ module pol_desc_fifo (
 
   logic        port_valid;
   logic [44:0] port_data;
-  logic [44:0] entries [DEPTH];
+  // a packed array, so that synthesis keeps the read pointer as the one register that the RTL has: as a memory,
+  // yosys copied the pointer into the read port, and the copy has no partner in the RTL
+  logic [DEPTH-1:0][44:0] entries;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;

@@ -3,6 +3,9 @@ module pol_op_arbiter (
   input  logic        reset,
   input  logic        clear_done,
   input  logic        debit_request,
+  // a descriptor was issued in the previous cycle: the bucket pipe's descriptor stage flag, the one register
+  // of that function
+  input  logic        desc_last,
   input  logic [8:0]  debit_service,
   input  logic [9:0]  debit_slot,
   input  logic        head_valid,
@@ -19,7 +22,6 @@ module pol_op_arbiter (
   output logic [35:0] issue_payload
 );
 
-  logic       desc_last;
   logic [5:0] refresh_timer;
   logic       refresh_pending;
   logic [8:0] refresh_service;
@@ -44,14 +46,6 @@ module pol_op_arbiter (
     end else if (reg_op_take) begin
       issue_service = reg_op_service;
       issue_payload = {4'd0, reg_op_tokens};
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      desc_last <= 1'b0;
-    end else begin
-      desc_last <= issue_desc;
     end
   end
 

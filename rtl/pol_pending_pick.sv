@@ -13,6 +13,7 @@ module pol_pending_pick
   logic [4:0]   last_group;
   logic [31:0]  group_above;
   logic [31:0]  group_at;
+  logic [31:1]  group_at_upper;
   logic [15:0]  last_group_pending;
   logic [15:0]  index_above;
   logic [31:0]  pending_any;
@@ -27,6 +28,10 @@ module pol_pending_pick
   logic [8:0]   chosen_service;
 
   assign pending_group = pending;
+
+  // the last group, decoded: group_above[1] is set exactly when the last group is group 0, which is what
+  // group_at[0] says, so one register holds both (synthesis merges them)
+  assign group_at = {group_at_upper, group_above[1]};
 
   // first pending service of each group
   for (genvar g = 0; g < 32; g++) begin : g_group
@@ -64,7 +69,7 @@ module pol_pending_pick
       pick_valid <= 1'b0;
       pick_service <= 9'd0;
       last_group <= 5'd31;
-      group_at <= 32'h80000000;
+      group_at_upper <= 31'h40000000;
       group_above <= 32'h00000000;
       index_above <= 16'h0000;
     end else begin
@@ -72,7 +77,7 @@ module pol_pending_pick
       pick_service <= chosen_service;
       if (take) begin
         last_group <= pick_service[8:4];
-        group_at <= 32'h00000001 << pick_service[8:4];
+        group_at_upper <= 31'(32'h00000001 << pick_service[8:4] >> 1);
         group_above <= 32'hfffffffe << pick_service[8:4];
         index_above <= 16'hfffe << pick_service[3:0];
       end

@@ -53,6 +53,7 @@ module pol_slice (
 
   logic        issue_debit;
   logic        issue_desc;
+  logic        desc_last;
   logic        issue_refresh;
   logic [8:0]  issue_service;
   logic [35:0] issue_payload;
@@ -146,6 +147,7 @@ module pol_slice (
     .reset           (reset),
     .clear_done      (clear_done),
     .debit_request   (debit_request),
+    .desc_last       (desc_last),
     .debit_service   (debit_service),
     .debit_slot      (debit_slot),
     .head_valid      (head_valid),
@@ -192,6 +194,7 @@ module pol_slice (
     .grant_bytes      (grant_bytes),
     .empty_debit      (empty_debit),
     .param_read_valid (param_read_valid),
+    .desc_last        (desc_last),
     .param_read_data  (param_read_data),
     .reg_op_done      (reg_op_done),
     .bucket_read_data (bucket_read_data),
