@@ -1,5 +1,12 @@
 import csv
+import os
+import sys
+
 import pya
+
+# klayout -r leaves the script's folder off the module path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import new_layout, save_view
 
 # worst drop in each tile of the sign-off run's voltage file, against the top's 2% budget
 tile = float(globals().get("tile", 4.0))
@@ -15,10 +22,7 @@ with open(voltages) as file:
 
 bounds = [0.25, 0.5, 0.75, 1.0]
 colours = [0x2040c0, 0x40b0e0, 0x60d060, 0xf0d020, 0xe02020]
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("ir")
-layers = [layout.layer(index, 0) for index in range(len(colours))]
+layout, top, layers = new_layout("ir", len(colours))
 budget = 0.02 * nominal
 counts = [0] * len(colours)
 for (i, j), drop in drops.items():
@@ -29,19 +33,5 @@ worst = max(drops.values())
 print(f"ir map: {len(drops)} tiles of {tile} um, worst {1000 * worst:.2f} mV ({100 * worst / nominal:.2f}%), "
       f"tiles by quarter of the budget {counts}")
 
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-for index, colour in enumerate(colours):
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{index}/0"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    properties.width = 0
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_fit()
-view.save_image(out, int(globals().get("width", 960)), int(globals().get("height", 520)))
+save_view(layout, [{"fill": colour} for colour in colours], out,
+          int(globals().get("width", 960)), int(globals().get("height", 520)))
