@@ -2086,6 +2086,7 @@ module dalton_pol_tb;
     ring_chatter = 1'b0;
     $display("reset run: first accesses done by cycle %0d", cycle);
     if (do_core) stale_after_reset();
+    if (do_core && !do_ring) occupied_wheel_reset();
     drain(30000);
   endtask
 
@@ -2121,6 +2122,79 @@ module dalton_pol_tb;
       send(j, j, 0, 1, 0);
     end
     settle_ports();
+  endtask
+
+  // a core reset over a wheel with one entry in every group of 32 slots, then service 0 alone from slot 0. An
+  // occupancy flag that outlives the reset lies over a cleared word, which reads as a due entry of service 0, so
+  // service 0 would gain a grant there in the first revolution. One slice only, for the run time.
+  task automatic occupied_wheel_reset();
+    logic [63:0] fast;
+    logic [63:0] data;
+    int slice;
+    longint first_visit;
+
+    slice = 1;
+    fast = param_word(16'hFFFF, 16'hFFFF, 8'hFF, 8'hFF, 16'h0000);
+    traffic_off();
+    settle_ports();
+    for (int j = 0; j < 8; j++) begin
+      pulse_period[j] = 0;
+      ready_percent[j] = 100;
+    end
+    feed_slice.delete();
+    feed_service.delete();
+    feed_port.delete();
+    feed_length.delete();
+    feed_level.delete();
+
+    // one parked entry per group
+    for (int k = 0; k < 32; k++) configure(slice, 16 * k + 3, {interval_field(2048.0), fast[47:0]});
+    wait_cycles(50);
+    for (int k = 0; k < 32; k++) begin
+      send(k % 8, slice, 16 * k + 3, 1000, 0);
+      wait_cycles(40);
+      pulse_once[slice] = 32;
+      while (pulse_once[slice] > 0) wait_cycles(6);
+    end
+    wait_cycles(40);
+
+    first_visit = -1;
+    for (int k = 0; k < 32; k++) begin
+      service_state s;
+      s = model.svc[slice][16 * k + 3];
+      if (s.visits.size() != 1) begin
+        model.fail($sformatf("occupied wheel: service %03h granted %0d times before the reset, expected once", slice * 512 + 16 * k + 3,
+                             s.visits.size()));
+        continue;
+      end
+      if (first_visit < 0) first_visit = s.visits[0];
+      if (s.visits[0] != first_visit + 32 * k)
+        model.fail($sformatf("occupied wheel: service %03h granted at visit %0d, expected %0d", slice * 512 + 16 * k + 3, s.visits[0],
+                             first_visit + 32 * k));
+    end
+    reg_read(16'(slice * 4096 + 12'h200 + 3), data);
+    if (data[63:44] == 20'd0 || data[31:0] == 32'd0)
+      model.fail($sformatf("occupied wheel: bucket %03h reads %016h before the reset, expected backlog and tokens", slice * 512 + 3, data));
+
+    core_reset(32);
+    for (int p = 0; p < 8; p++) port_queue[p].delete();
+    wait_core_ready();
+
+    configure(slice, 0, {interval_field(64.0), fast[47:0]});
+    feed(slice, 0, 0, 1500, 3000);
+    feed_on = 1'b1;
+    wait_cycles(200);
+    pulses(slice, 6);
+
+    // cleared words, both parameter banks and all bucket banks
+    for (int k = 0; k < 32; k += 5) begin
+      reg_read(16'(slice * 4096 + 16 * k + 3), data);
+      reg_read(16'(slice * 4096 + 12'h200 + 16 * k + 3), data);
+    end
+
+    while (pulses_sent[slice] < 1024 + 64) wait_cycles(6);
+    feed_on = 1'b0;
+    check_drift("interval 64 after a reset over a full wheel", slice, 0, 64, 0, 7, 0, 0);
   endtask
 
   task automatic test_ring();
