@@ -194,14 +194,14 @@ build/%/reports/final.done: build/%/6_final.odb build/%/6_final.spef flow/report
 	touch $@
 
 # picture of the final layout
-build/%/reports/final.png: build/%/6_final.odb flow/image_shapes.tcl flow/image.py
+build/%/reports/final.png: build/%/6_final.odb flow/image_shapes.tcl flow/image.py flow/picture.py
 	@mkdir -p $(@D)
 	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/final_shapes.txt \
 	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/image_final.log flow/image_shapes.tcl > /dev/null
 	klayout -zz -r flow/image.py -rd shapes=build/$*/reports/final_shapes.txt -rd out=$@
 
 # congestion after global route and its repair, by gcell outside the macros
-build/%/reports/congestion.png: build/%/5_1_global_route.odb flow/congestion_map.tcl flow/congestion_image.py
+build/%/reports/congestion.png: build/%/5_1_global_route.odb flow/congestion_map.tcl flow/congestion_image.py flow/picture.py
 	@mkdir -p $(@D)
 	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/congestion_shapes.txt \
 	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/congestion_map.log flow/congestion_map.tcl > /dev/null
@@ -209,11 +209,11 @@ build/%/reports/congestion.png: build/%/5_1_global_route.odb flow/congestion_map
 	klayout -zz -r flow/congestion_image.py -rd shapes=build/$*/reports/congestion_shapes.txt -rd out=$@
 
 # static drop by 4 um tile from the sign-off run's voltage files
-build/%/reports/ir_vdd.png: build/signoff/%/ir/VDD.voltage.csv flow/ir_image.py
+build/%/reports/ir_vdd.png: build/signoff/%/ir/VDD.voltage.csv flow/ir_image.py flow/picture.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/ir_image.py -rd voltages=$< -rd out=$@
 
-build/%/reports/ir_vss.png: build/signoff/%/ir/VSS.voltage.csv flow/ir_image.py
+build/%/reports/ir_vss.png: build/signoff/%/ir/VSS.voltage.csv flow/ir_image.py flow/picture.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/ir_image.py -rd voltages=$< -rd ground=1 -rd out=$@
 
@@ -235,7 +235,7 @@ slice-final-report: $(SLICE_DIR)/reports/final.done
 top-final-report: $(TOP_DIR)/reports/final.done
 
 # reports on a placed level: timing in func mode, trial global route, picture
-build/%/reports/place.done: build/%/3_4_detail_place.odb flow/report_place.tcl flow/image_shapes.tcl flow/image.py
+build/%/reports/place.done: build/%/3_4_detail_place.odb flow/report_place.tcl flow/image_shapes.tcl flow/image.py flow/picture.py
 	$(call level_env,$*) SDC_MODE=func INPUT=$< \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/report_place.log flow/report_place.tcl > /dev/null
 	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/placed_shapes.txt \
