@@ -289,9 +289,11 @@ Dalton-POL interface document (Resets). Either reset can be asserted alone while
 ``core_rst_n`` is released each slice clears its memories, and ``desc_ready`` and the ring's acceptance of
 requests follow when that ends, so the packet switch must wait for ``desc_ready``. ``time_value`` restarts from zero.
 
-``test_mode`` is static: 0 in functional operation, 1 for scan test. With ``test_mode`` high every clock gate is
-open and both resets are taken straight from their pins, past the synchronizers. ``scan_en`` selects shift and is
-0 in functional operation.
+``test_mode`` is static: 0 in functional operation, 1 for scan test. With ``test_mode`` high the memory and
+pipeline clock gates of the RTL are open, and both resets are taken straight from their pins, past the
+synchronizers. ``scan_en`` selects shift and is 0 in functional operation; it also opens the clock gates that
+synthesis infers from register enables, so that in a capture cycle (``scan_en`` low) those registers keep their
+enables, as in the RTL. Every clock gate is open while the chains shift.
 
 Scan
 ----

@@ -761,3 +761,39 @@ RTL registers without a partner in the netlist, which start apart in its random 
        registers
 
 The testbench, coverage and mutant runs were repeated on the changed RTL (commits 3739539 and 0af7332).
+
+A second set of changes was made in commit 3135a60, again because the rtl check (run S11) found RTL registers
+without a partner: 41 in the RTL and 33 in the netlist, which start apart in the random runs and carried 3,044
+registers' differences with them. Each RTL register below is now held once, as synthesis keeps it. A probe of the
+rtl check on the synthesized netlist of that commit passes, with 74 multiplier points resting on its random runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - report
+     - change
+   * - ``pol_bucket_pipe``
+     - the refill's burst is {1, mantissa, 11 zeros}; synthesis turns the held burst's top bit into a constant 1
+     - only the 4-bit mantissa is held, and the constant bits are added after the register
+   * - ``pol_calendar``
+     - the nominal offsets lie in -63 to 8, so bits 10 to 6 are copies of the sign, which synthesis merges
+     - bits 6 to 0 are held and sign-extended
+   * - ``pol_calendar``
+     - the served flag and the debit request are one register (both the selection's valid, reset to 0)
+     - the occupancy clear uses the debit request, and the served flag is gone
+   * - ``pol_op_arbiter``, ``pol_bucket_pipe``
+     - the arbiter's descriptor-last flag and the bucket pipe's descriptor stage flag are one register
+     - the arbiter reads the bucket pipe's flag (a new internal port ``desc_last``), and its own register is gone
+   * - ``pol_desc_fifo``
+     - as a memory, the FIFO's store made synthesis copy the read pointer into the read port, a register that the
+       RTL does not have
+     - the store is a packed array of 16 entries, read by a multiplexer, with the same function
+   * - ``pol_pending_pick``
+     - group_at[0] (the last group is group 0) and group_above[1] are one register, which synthesis merges
+     - group_at[0] is read from group_above[1], and group_at holds bits 31 to 1
+
+The same commit moves the test enable of the clock gates that synthesis infers from ``test_mode`` to ``scan_en``.
+Those registers have an enable in the RTL; a gate opened by ``test_mode`` alone loaded them in a capture cycle with
+``scan_en`` low, which the rtl check counted as a difference. The gates of the ``clock_gate`` wrapper keep
+``test_mode``. In both sign-off modes ``scan_en`` and ``test_mode`` are equal, so timing is unchanged.
