@@ -28,7 +28,7 @@ foreach inst [[block] getInsts] {
 # the resizer rebuffers along global routes and stops (RSZ-0074) on a net that the replace stage moved.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
 repair_timing -hold -hold_margin 6 -skip_pin_swap -skip_buffer_removal -verbose
 
 # only the new and resized cells may move
