@@ -155,3 +155,48 @@ bank 1's pins off the M4 tracks, and its detailed route kept 261 markers along b
 which keeps every pin of bank 1 on its track. The floorplan checks pass on it (run S12b through placement, 53.7%
 utilization), and its detailed route had 3,129 markers after the first iteration against run S11's 2,877 when this
 record was written. It had not finished, so the marker is still open.
+
+Run S14
+-------
+
+Run S14 is the slice at commit 3135a60, with the RTL changes for the rtl check (recorded in the specification) and
+setup repaired 20 ps past the period at global route and after routing. In runs S11 and S12b the repair had met
+the occupancy loop in its own view, and the loop then lost 12 to 30 ps once the new buffers were legalised and
+routed. With the margin, global route after repair reads +15.1 ps, extraction after detailed routing -5.3 ps (S11:
+-23.1 ps), and the repair stage +23.0 ps in its own view. The parameter memories are 2.16 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S11
+     - S14
+   * - hold buffers at the tree stage
+     - 900
+     - 997
+   * - global route overflow
+     - 0
+     - 0
+   * - global route, worst setup after repair (ps)
+     - -0.3
+     - +15.1
+   * - router markers after detailed routing
+     - 1 (M4 spacing)
+     - 0, after 5 iterations
+   * - extracted setup before the repair stage (ps)
+     - -23.1
+     - -5.3
+   * - cells changed by the repair stage, nets routed again
+     - 
+     - 24 and 50, one route attempt (21.7 min)
+   * - sign-off setup and hold (ps)
+     - -35.3 and +11.2
+     - +22.9 and +4.3
+   * - sign-off routing, rtl
+     - one M4 spacing, rtl failed
+     - both passed
+
+The sign-off run of S14 passed every check but three, and each of those three failed only because the pending list
+still named the slice's setup, its M4 spacing and its rtl check, which no longer failed. The list was emptied of them
+and the run repeated.
+

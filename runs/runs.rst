@@ -161,6 +161,26 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 
      - 53.7% placed
      - :doc:`pol_slice_route`
+   * - S13
+     - ``pol_slice``
+     - run S12b's tree stage, global route with 20 ps setup margin, stopped in detailed route because the RTL changed
+     - -0.1 at global route
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`pol_slice_route`
+   * - S14
+     - ``pol_slice``
+     - RTL of commit 3135a60, routed, repaired on extraction with 20 ps setup margin, filled (sign-off run)
+     - +22.9
+     - 0.0
+     - +4.3 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 14,664 die, cells 4,648.6
+     - :doc:`pol_slice_route`, :doc:`rtl_check`
    * - T1
      - ``dalton_pol``
      - detailed placement, chains in strips
