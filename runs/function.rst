@@ -119,6 +119,19 @@ The four runs grew from 148,286 to 202,954 cycles together (``latency`` 30,455 t
 ended FAIL in this run only because the pending list still holds its row ``pol_slice:mutants:all``, which nothing
 fails under any more. Gate-level simulation was not run again with the longer runs.
 
+RTL changes of commit 3135a60
+-----------------------------
+
+The changes for the rtl check (specification, Changes after freeze) move the draw. On that RTL the slice caught
+28 of 30 (20 of 20 in the control draw), with survivors 15 and 24 (out folder ``build/exp/slice_rtlchecks``).
+Mutant 24 sticks the reset term of the occupancy clear at 0, so a core reset leaves the calendar's flags set. The
+``reset_core`` run now resets the core over a full wheel (32 services parked one in each group of 32 slots on slice
+1), then feeds service 0 at an interval of 64 slots and checks its grants against the nominal slots (none late, at
+most 7 early), and reads back seven services' parameter and bucket words against the cleared model. With mutant 24
+it reports 22 grants at a deviation of -260 to 0 slots and fails; without, 18 grants at -4 to 0. Sign-off run S14
+(commit f7274fb) catches 29 of 30, with survivor 15. The top's draw is unchanged at 27 of 30 (19 of 20), with the
+survivors listed below, and its twelve runs took 30.1 s together on a loaded machine.
+
 Survivors that remain, and why
 ------------------------------
 
