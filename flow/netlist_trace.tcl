@@ -59,13 +59,42 @@ proc flop_behind {iterm} {
   return NULL
 }
 
+# a load on the scan path: an SI pin, or inverters and buffers (hold and port buffers) that lead only to SI pins
+# and scan-out ports
+proc scan_path_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![is_inverter_or_buffer $inst]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && ![scan_path_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # the only flop that a flop's output feeds, through inverters and buffers
+# The scan path is left out: once the chains are stitched it loads every flop, and the reorder after the tree
+# then split the top's ready synchronizer and ended chain 35 on its first stage (run T8).
 proc only_flop_after {inst} {
   set net [[$inst findITerm QN] getNet]
   while {$net ne "NULL"} {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
+      if {![$iterm isOutputSignal] && ![scan_path_only $iterm]} {
         lappend loads $iterm
       }
     }
