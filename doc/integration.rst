@@ -94,7 +94,7 @@ bit order, bit 0 first.
 
 The pins of slices 6 and 7 are placed in the six-slice build too, at the south end of the west and east edges.
 
-The slice is 149.148 x 98.28 um (run S11) and has all its 276 signal pins on the edge that faces the spine, on M5.
+The slice is 149.148 x 98.28 um (runs S11 and S14) and has all its 276 signal pins on the edge that faces the spine, on M5.
 In the slice's own view this is the south edge. The north row of the block places the slice unmirrored and the south row mirrored about the x axis. From west
 to east the slice's pins are:
 
@@ -156,8 +156,8 @@ the top level the tables are written again by ``scripts/handoff_timing.tcl``. It
 the extracted top, adds to each slice clock pin the slice's own tree from the slice's view of the same corner, and
 writes the earliest and latest figure into the view.
 
-The figures below are read from the views of run S11 of the release build at commit 2fcc972 (the hand-off run
-record gives the lines). Times are in ps, rise and fall, without derate, and the last column has the 5% late derate.
+The figures below are read from the views of run S14 (RTL and flow of commit 3135a60; the hand-off run record
+gives the lines). Times are in ps, rise and fall, without derate, and the last column has the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -169,22 +169,22 @@ record gives the lines). Times are in ps, rise and fall, without derate, and the
      - latest, derated
    * - ``pol_slice``
      - SS
-     - 205.4 / 224.3
-     - 258.3 / 284.6
-     - 298.8
+     - 189.2 / 204.0
+     - 255.9 / 276.9
+     - 290.7
    * - ``pol_slice``
      - TT
-     - 152.7 / 160.6
-     - 191.0 / 201.8
-     - 211.9
+     - 141.3 / 148.1
+     - 188.8 / 198.5
+     - 208.4
    * - ``pol_slice``
      - FF
-     - 122.6 / 125.6
-     - 154.3 / 159.5
-     - 167.4
+     - 114.0 / 117.1
+     - 150.8 / 155.1
+     - 162.9
 
 The top level's figures are the ones the packet switch and OSU mapper trees balance to. They are read the same way
-from the top's views of run T7 (same build, same commit), in which every sink of the six slices is counted.
+from the top's views of run T8 (same build, same commit), in which every sink of the six slices is counted.
 
 .. list-table::
    :header-rows: 1
@@ -196,19 +196,19 @@ from the top's views of run T7 (same build, same commit), in which every sink of
      - latest, derated
    * - ``dalton_pol``
      - SS
-     - 342.1 / 365.4
-     - 428.6 / 471.1
-     - 494.7
+     - 330.6 / 357.6
+     - 418.0 / 455.2
+     - 477.9
    * - ``dalton_pol``
      - TT
-     - 270.8 / 284.0
-     - 337.1 / 358.8
-     - 376.7
+     - 258.1 / 273.7
+     - 324.4 / 346.1
+     - 363.4
    * - ``dalton_pol``
      - FF
-     - 231.7 / 238.2
-     - 290.8 / 305.7
-     - 321.0
+     - 217.5 / 227.3
+     - 279.0 / 293.3
+     - 307.9
 
 Port budgets
 ------------
@@ -321,7 +321,7 @@ ordered by clock leaf after the tree.
      - ``ring_clk``
      - the ring side of the ring controller
 
-A slice's chains hold 1,134, 1,133, 1,134 and 1,133 flops (run S11). Each scan flop passes its inverted output
+A slice's chains hold 1,133, 1,132, 1,133 and 1,132 flops (run S14). Each scan flop passes its inverted output
 (``QN``) to the next, so a chain inverts once per flop. Chains are shifted
 at 100 MHz with ``scan_en`` and ``test_mode`` high. The flops of each chain are listed in order from ``scan_in`` in
 ``LEVEL_scan_chains.txt``, and the top's file lists for each slice chain the slice instance and its chain number in
@@ -363,8 +363,8 @@ specification, Floorplan). A slice has six and two of them, 30 mW, and the block
 The static IR-drop limit of 3% per rail is shared as 2.0% for the top (from its M9 pins to each slice's M5 straps
 and to its own cells) and 1.0% inside the slice.
 
-At the sign-off workload (``+test=workload``, ``func`` mode, SS) one slice draws 40.17 mW, of which 34.57 mW is in
-its memories, and its static drop is 0.31% on ``VDD`` and 0.28% on ``VSS`` against its 1.0% (run S11). These are
+At the sign-off workload (``+test=workload``, ``func`` mode, SS) one slice draws 40.24 mW, of which 34.57 mW is in
+its memories, and its static drop is 0.32% on ``VDD`` and 0.29% on ``VSS`` against its 1.0% (run S14). These are
 estimates, because the memories' power is only what their Liberty and the assumption above give. The block draws
 245.6 mW at the same workload, 241.0 mW of it in the six slices, and the top's static drop is 1.18% on ``VDD`` and
 1.36% on ``VSS`` against its 2.0% (run T7).
@@ -376,7 +376,7 @@ Eight-slice build
 The ports and the pin order are the same in both builds. An eight-slice build adds ``u_slice6`` and ``u_slice7``
 and 16 memories, brings the ports of slices 6 and 7 into use (colors, grants, slot pulses and chains 24 to 31),
 and reads 8 in ``BUILD``. Descriptors for slices 6 and 7 are then policed instead of colored red and counted in
-``ERROR_COUNT``. It needs a new floorplan. With four columns of the run S11 slice (149.1 um wide), 10 um channels
+``ERROR_COUNT``. It needs a new floorplan. With four columns of the slice (149.1 um wide), 10 um channels
 and 8 um edge strips, the die becomes about 643 um wide at the same height, about 2.6 to 1, and the north pins move
 with the centre of the edge. The eight-slice build has passed the testbench runs ``malformed``,
 ``latency`` and ``workload`` at commit 3739539, and it has not been laid out or signed off.
@@ -391,17 +391,17 @@ Open items
    * - item
      - state
    * - top-level views
-     - ``make handoff`` has written the views of both levels for the installed kit (runs S11 and T7), 25 views with
+     - ``make handoff`` has written the views of both levels for the installed kit (runs S14 and T8), 25 views with
        their manifest.
    * - updated kit
-     - no ECO'd level has reached its final database, so ``make handoff-updated`` has not run and no view of the
-       updated kit exists.
-   * - slice sign-off
-     - run S11 ends FAIL: setup at SS misses by 35.3 ps on 490 of 9,881 endpoints, one M4 spacing marker remains
-       next to a parameter macro, and the rtl check finds 3,044 of 4,521 registers whose next state differs from
-       the RTL.
+     - the slice ECO (run K1b) has replaced every banned cell and routed, but misses setup by 488.9 ps at SS with
+       199 slew violations, so ``make handoff-updated`` has not run and no view of the updated kit exists.
+   * - top sign-off
+     - run T8 passes every check but crossings: scan chain 35 ends on the first stage of the ring's ready
+       synchronizer, which then also drives ``scan_out[35]``. The chain walk is corrected, and the levels are to be
+       built again with it.
    * - top-level path through the view script
-     - the step that writes the slices' trees into the top's view has run on run T7. The views' other figures (the
-       scan chain file and pin order of the top) were written but not read against the netlist.
+     - the step that writes the slices' trees into the top's view has run on runs T7 and T8. The views' other
+       figures (the scan chain file and pin order of the top) were written but not read against the netlist.
    * - eight-slice build
      - not laid out or signed off.

@@ -72,7 +72,25 @@ shorts and the LEF differences are gone, and hold misses only on ``scan_in[34]``
     clock insertion: pass flat insertion           469.3 ps, limit 600
     clock insertion: pass flat skew                82.3 ps, limit 100
 
-The layout picture below is from run T7 (commit 2fcc972), the top of the release run, which replaced run T5's.
+Route on run S14's views (run T8)
+---------------------------------
+
+Run T8 is ``make top`` on the views of the signed-off slice S14, with the flow and RTL of commit 3135a60 (inferred
+clock gates on ``scan_en``, setup repaired with 20 ps of margin at global route and after routing). Global route had
+no overflow and read +20.8 ps setup and +5.9 ps hold after repair, whose worst endpoint was the reset path into
+``u_grant.g_slice[2].skid_valid`` that the flat check had failed in run T7. Detailed route took 36 minutes and ended
+with no violation. Extraction read +29.8 ps setup and +0.2 ps hold at FF before the repair stage, which resized or
+added 78 cells and routed 152 nets again. The incremental route stopped once on a pin without access point and
+routed on its second attempt.
+
+The sign-off run passed 27 checks, setup +29.8 ps and hold +3.8 ps at every corner and mode, rtl and levels among
+them. It failed crossings: chain 35 ends on the ready synchronizer's first stage (``u_ring.u_ready_sync.first``),
+which then also drives ``scan_out[35]``. The chain walk after the tree had not kept any of the top's 13
+synchronizers together, because the stitched scan path loaded every stage's output; in run T7 no first stage
+happened to end a chain. The trace is corrected (commit 73d75c9), and on T8's tree-stage database it finds all 13
+units, where the old one found none. T8 itself was not built again with it.
+
+The layout picture below is from run T8.
 
 .. image:: dalton_pol_routed.png
    :width: 480

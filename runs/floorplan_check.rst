@@ -16,3 +16,11 @@ all 19 checks pass.
 
 An earlier ``ci-flow`` on an interim netlist failed its supply check on 53 cells that timing repair had added without
 supply connections, and the stages that add cells now end with ``global_connect``.
+
+The clock gate item now wants the RTL's ``clock_gate`` wrappers (``u_icg``) on ``test_mode`` and the gates that
+synthesis infers on ``scan_en`` (commit 3135a60 moved them). On the placed slice of run S14 it reads ``pass
+clock gate test 57 gates, 40 inferred, 0 on the wrong test enable``, and on the top of run T8 ``49 gates, 49
+inferred, 0 on the wrong test enable``. On the placed slice of run S11, whose inferred gates are still on
+``test_mode``, it fails::
+
+    check: FAIL clock gate test        57 gates, 40 inferred, 40 on the wrong test enable _58158_ _58159_ _58160_

@@ -122,3 +122,20 @@ and the insertion check passed on all six views::
 
 The own check's flat insertion at SS (466.0 ps, rising edges with 5% OCV) lies between the view's latest rise
 figure (428.6 ps) and its derated latest (494.7 ps). The updated kit's views are not written, because no ECO'd level is final.
+
+Views of runs S14 and T8
+------------------------
+
+``make handoff`` wrote the views of both levels again from runs S14 and T8 (25 views and 2 sources in the
+manifest). The insertion check passed on all six views::
+
+    clock pin insertion: pass pol_slice_SS core_clk min 189.2/204.0 max 255.9/276.9 ps (rise/fall), 290.7 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass pol_slice_TT core_clk min 141.3/148.1 max 188.8/198.5 ps (rise/fall), 208.4 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass pol_slice_FF core_clk min 114.0/117.1 max 150.8/155.1 ps (rise/fall), 162.9 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_SS core_clk min 330.6/357.6 max 418.0/455.2 ps (rise/fall), 477.9 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_TT core_clk min 258.1/273.7 max 324.4/346.1 ps (rise/fall), 363.4 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_FF core_clk min 217.5/227.3 max 279.0/293.3 ps (rise/fall), 307.9 ps with the 1.05 late derate, limit 600
+
+The own check's flat insertion at SS (454.8 ps) again lies between the top view's latest rise figure (418.0 ps) and
+its derated latest (477.9 ps). No view of the updated kit is written, because the slice ECO of run K1b is not yet
+repaired (see the kit update record) and the top ECO has not been run on T8.

@@ -241,3 +241,72 @@ Not run
   read for the ECO.
 - Run K1's route, fill, final extraction, GDS, slice views (LEF, Liberty at SS, TT and FF) and report had not ended,
   so setup and hold at the updated extraction, slew, insertion, skew and the loops after the ECO are not measured.
+
+Slice ECO on run S14 (run K1b)
+------------------------------
+
+Run K1b is ``make eco-slice eco-loops`` on four threads, from the signed-off slice of run S14 (commit 3135a60),
+with the setup repair given the frozen flow's 20 ps margin (commit 65585ee). The banned cells counted by
+``scripts/banned_cells.py`` in the frozen netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - INVx1
+     - XNOR2x2
+     - XOR2x2
+     - in all
+   * - ``pol_slice``, run S14
+     - 2,545
+     - 1,301
+     - 436
+     - 4,282 of 34,413 instances
+   * - ``dalton_pol``, run T8
+     - 1,303
+     - 12
+     - 27
+     - 1,342 of 15,387 instances
+
+The two loops on S14 before any change, from the frozen wires extracted with each kit's rules (``eco-loops``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, setup at SS (ps)
+     - installed kit
+     - updated kit
+   * - bucket E stage into ``wb_word``
+     - +35.6
+     - +23.6
+   * - ``wb_word`` to itself
+     - +48.8
+     - +33.7
+   * - calendar search into the held write
+     - +42.3
+     - +26.3
+   * - calendar search to any endpoint
+     - +39.6
+     - +18.9
+   * - worst setup of the slice
+     - +22.9
+     - +2.8
+
+So the frozen slice of run S14 still meets setup at the updated rules by 2.8 ps before any cell is replaced.
+
+The stages ran to the end. The repair met setup at +20.0 ps in its own view, on the frozen wires extracted with the
+updated rules. The route stopped after 39 minutes on a pin without access point (``DRT-1231``), and the second
+attempt routed in 62 minutes with no marker. The scan of the final netlist finds no banned cell (36,177 instances),
+and the report against the frozen slice gives 3,501 cells added, 1,737 removed, 2,592 resized and 1,018 moved, with
+10,386 nets routed again.
+
+The final extraction does not meet timing: setup is -488.9 ps at SS (TNS -8,807 ps, endpoint
+``u_calendar.visit_offset[2]``) and -0.9 ps at FF, hold is +7.1 ps, and 199 pins break the slew limit, the worst at
+949 ps. Most of the worst slews are on nets that feed the two new cells of a decomposed XOR or XNOR (``eco_xor*_in``
+and ``eco_xor*_out``), which now load each input net twice where the frozen gate loaded it once. The repair timed those nets
+on estimates, and sizing alone (the repair does not buffer on a routed database) left them weak once they were
+routed. A second repair round on the ECO's own extraction, with buffering allowed on the replaced cells' nets, is
+the next step. The SLVT share after the ECO is 6.7%.
+
+Not run on K1b: its sign-off run (started and stopped to free the cores for CI, since the timing above already
+fails), the own checks, IR drop and the top ECO (run K2) on T8.

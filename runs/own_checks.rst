@@ -110,3 +110,34 @@ every mode, through a chain of slew buffers (arrival 1,093.1 ps against 1,081.2 
 input's delay to the propagated clock (452.2 ps). The top's own sign-off run T7 passed every slack item, so the two
 set this input's delay differently, and which of them the integration needs has not yet been worked out. The path
 is open.
+
+Own checks on runs S14 and T8
+-----------------------------
+
+``make own-checks`` was run on the final databases, netlists and extracted parasitics of slice run S14 and top run
+T8 (RTL and flow of commit 3135a60). Every script passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - result
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 6.6/7.3/6.6%, utilization 55.1%, widest channel 10.01 um`` (221,811 cells with six slices)
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 268.7 ps, skew 59.3 ps``; top ``pass, flat insertion 454.8 ps, skew
+       77.8 ps`` (the top's own 2,607 sinks 384.7 to 443.1 ps, the slice pins 167.5 to 186.1 ps)
+   * - ``scripts/flat_timing.tcl``
+     - ``pass SS func setup WNS 22.0 hold WNS 29.3``, ``pass FF func setup WNS 203.7 hold WNS 2.0``, ``pass SS
+       shift setup WNS 101.1 hold WNS 19.5``, ``pass FF shift setup WNS 458.9 hold WNS 7.4``
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1132 to 1133 flops, 4530 in all)``; top ``pass, 28 of 28 chains
+       flushed (482 to 1133 flops, 30265 in all)``
+   * - ``scripts/reset_xcheck``
+     - ``pass, 0 unknown samples of 25 control bits over 2000 cycles after both resets at minimum length``
+
+The shift-mode reset path of run T7 now has 101.1 ps, because both levels repair setup with 20 ps of margin and
+the top's global-route repair took the path ``core_rst_n`` to ``u_grant.g_slice[2].skid_valid`` as its worst
+endpoint. Flat hold at FF in ``func`` is +2.0 ps, 2.3 ps less than the slice's own sign-off figure. The slice's skew rose from 44.3 ps (S11) to 59.3 ps and the flat skew from 73.6 to
+77.8 ps, still under the 100 ps limit.

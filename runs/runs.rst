@@ -251,9 +251,20 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 0 (DRC, routing and LVS passed)
      - 118,583 die, cells 2,344.3
      - :doc:`dalton_pol_ir`, :doc:`own_checks`
+   * - T8
+     - ``dalton_pol``
+     - routed on run S14's views, repaired on extraction with 20 ps setup margin, filled (sign-off run)
+     - +29.8
+     - 0.0
+     - +3.8 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 118,580 die, cells 2,316.4
+     - :doc:`dalton_pol_route`, :doc:`own_checks`
 
-The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed) and K1a (an ECO that routed twice,
-stopped) are recorded in :doc:`kit_eco`, and the hand-off views of run S11 in :doc:`handoff`.
+The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed), K1a (an ECO that routed twice,
+stopped) and K1b (the slice ECO on run S14, routed, setup not met) are recorded in :doc:`kit_eco`, and the hand-off
+views of runs S11, T7, S14 and T8 in :doc:`handoff`.
 
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.

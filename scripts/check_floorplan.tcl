@@ -300,17 +300,25 @@ foreach inst [[block] getInsts] {
 verdict "scan swap" [expr {!$leftover && [dict size $flops]}] "[dict size $flops] scan flops, $leftover DFFHQN left"
 verdict "scan enable" [expr {!$wrong_enable}] "$wrong_enable scan flops off scan_en"
 
+# the RTL's clock_gate wrappers open on test_mode, the gates that synthesis infers on scan_en
 set gates 0
+set inferred 0
 set wrong_gates {}
 foreach inst [[block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     incr gates
-    if {[source_net [[$inst findITerm SE] getNet]] ne $test_mode} {
+    set wanted $test_mode
+    if {![string match *u_icg [$inst getName]]} {
+      incr inferred
+      set wanted $scan_enable
+    }
+    if {[source_net [[$inst findITerm SE] getNet]] ne $wanted} {
       lappend wrong_gates [$inst getName]
     }
   }
 }
-verdict "clock gate test" [expr {![llength $wrong_gates]}] "$gates gates, [llength $wrong_gates] not on test_mode [lrange $wrong_gates 0 2]"
+verdict "clock gate test" [expr {$gates && ![llength $wrong_gates]}] \
+  "$gates gates, $inferred inferred, [llength $wrong_gates] on the wrong test enable [lrange $wrong_gates 0 2]"
 
 set lengths {}
 set wrong {}
