@@ -366,8 +366,8 @@ and to its own cells) and 1.0% inside the slice.
 At the sign-off workload (``+test=workload``, ``func`` mode, SS) one slice draws 40.24 mW, of which 34.57 mW is in
 its memories, and its static drop is 0.32% on ``VDD`` and 0.29% on ``VSS`` against its 1.0% (run S14). These are
 estimates, because the memories' power is only what their Liberty and the assumption above give. The block draws
-245.6 mW at the same workload, 241.0 mW of it in the six slices, and the top's static drop is 1.18% on ``VDD`` and
-1.36% on ``VSS`` against its 2.0% (run T7).
+245.9 mW at the same workload, 241.4 mW of it in the six slices, and the top's static drop is 1.18% on ``VDD`` and
+1.36% on ``VSS`` against its 2.0% (run T8).
 
 Eight-slice build
 -----------------

@@ -46,7 +46,7 @@ corrected chain walk rebuilds both levels (about four hours). The die is 479.1 x
 | clock insertion at the block clock pin, views | at most 600 ps | 477.9 ps at SS with 5% late derate | `make handoff`, runs S14 and T8 |
 | scan chains flushed | every chain | slice 4 of 4, top 28 of 28 (482 to 1,133 flops, 30,265 in all) | `scripts/scan_shift_sim`, runs S14 and T8 |
 | no unknown control output after reset | none | none of 25 control bits in 2,000 cycles | `scripts/reset_xcheck`, synthesized netlists of runs S14 and T8 |
-| static IR drop | 1.0% slice, 2.0% top | slice VDD 0.32%, VSS 0.29%; top TOP_IR | sign-off `ir`, runs S14 and T8 |
+| static IR drop | 1.0% slice, 2.0% top | slice VDD 0.32%, VSS 0.29%; top VDD 1.18%, VSS 1.36% | sign-off `ir`, runs S14 and T8 |
 | DRC and LVS | clean | passed at both levels | runs S14 and T8 |
 | RTL against netlist | equal | rtl and equiv passed at both levels | runs S14 and T8 |
 | kit update by ECO | no banned cell, all targets | slice ECO: no banned cell, setup -488.9 ps and 199 slew pins at SS; top ECO not run | run K1b, run record Kit update by ECO |
@@ -55,6 +55,8 @@ The memories have only a typical Liberty view, so every slack through them is an
 slice's congestion map after global route and the top's IR map are in `runs/`, each named by its run.
 
 ![dalton_pol after detailed routing and fill, run T8](runs/dalton_pol_routed.png)
+
+![dalton_pol static VSS drop by 4 um tile, run T8](runs/dalton_pol_ir_vss.png)
 
 ## Layout of the repository
 
