@@ -98,4 +98,4 @@ three quarters; the worst tiles are at the spine's west and east ends and at the
 
 Run T8, on the views of run S14, reads the same drop (1.18% on VDD, 1.36% on VSS, 7.44 and 8.56 mV), and the maps
 above are drawn from its voltage files: on VSS 1,887 of 1,958 tiles are under a quarter of the budget and none is
-above half.
+above three quarters.
