@@ -10,8 +10,8 @@ and placed six times, and the top level `dalton_pol` with the crossbar, time bas
 
 The slice is signed off: its sign-off run on slice run S14 ends SIGNOFF PASS (28 checks, commit f7274fb, with the
 RTL and flow of commit 3135a60). The top is not yet: its sign-off run on top run T8, routed on S14's views, ends
-SIGNOFF OPEN (commit 43821b5). It passes every check but crossings, the levels, rtl, timing, IR drop, DRC and LVS
-checks among them, and the one open item is in `signoff/pending`. Scan chain 35 ends on the first stage of the ring's
+SIGNOFF OPEN (commit 43821b5). It passes every other check, levels, rtl, timing, IR drop, DRC and LVS among them,
+and fails one item of crossings, which is in `signoff/pending`. Scan chain 35 ends on the first stage of the ring's
 ready synchronizer, which then also drives `scan_out[35]`, because the chain walk after the clock tree did not keep
 synchronizer stages together. The walk is corrected in commit 73d75c9, and both levels are to be built again with it
 (a change to the shared flow scripts reruns every stage). The project's own checks pass on S14 and T8: flat timing
@@ -19,8 +19,8 @@ at SS and FF in both modes, flat insertion 454.8 ps and skew 77.8 ps, scan flush
 reset check and the level targets. The block draws 245.9 mW at the sign-off workload (run T8).
 
 The RTL changes of commit 3135a60, made after freeze, hold each register once as synthesis keeps it, so that the rtl
-check pairs every register (specification, Changes after freeze, and the run record RTL against netlist). The kit update is open: the slice ECO (run K1b)
-replaces every banned cell and routes, but misses setup by 488.9 ps at the updated extraction, and the top ECO is not
+check pairs every register (specification, Changes after freeze, and the run record RTL against netlist). The kit
+update is open: the slice ECO (run K1b) replaces every banned cell and routes, but misses setup by 488.9 ps at the updated extraction, and the top ECO is not
 run. Release 1.0 is not made, and `make signoff` has not been run from a clean checkout on this commit, because the
 corrected chain walk rebuilds both levels (about four hours). The die is 479.1 x 245.2 um (1.95 to 1) and a slice
 149.1 x 98.3 um.
