@@ -9,7 +9,8 @@ and placed six times, and the top level `dalton_pol` with the crossbar, time bas
 ![pol_slice after detailed routing and fill, run S14](runs/pol_slice_routed.png)
 
 The slice is signed off: its sign-off run on slice run S14 ends SIGNOFF PASS (28 checks, commit f7274fb, with the
-RTL and flow of commit 3135a60). The top is not yet: its sign-off run on top run T8, routed on S14's views, ends
+RTL and flow of commit 3135a60), and `signoff run --release` on the same build passes as well (29 checks, commit
+d1727d2, 9 min 56 s on ten cores). The top's release run was not made, since its sign-off run is open. The top is not yet: its sign-off run on top run T8, routed on S14's views, ends
 SIGNOFF OPEN (commit 43821b5). It passes every other check, levels, rtl, timing, IR drop, DRC and LVS among them,
 and fails one item of crossings, which is in `signoff/pending`. Scan chain 35 ends on the first stage of the ring's
 ready synchronizer, which then also drives `scan_out[35]`, because the chain walk after the clock tree did not keep
