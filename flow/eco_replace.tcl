@@ -2,21 +2,18 @@ source flow/eco_common.tcl
 read_db $::env(INPUT)
 set_layers
 remove_fillers
-global_route -start_incremental
 
 set changed {}
-set nets {}
 set counts [dict create]
 
 # an XOR2 becomes NOR2 into AOI21, an XNOR2 NAND2 into OAI21, in the same Vt and row
 proc split_gate {inst name first second vt} {
-  global changed nets
+  global changed
   set a [[$inst findITerm A] getNet]
   set b [[$inst findITerm B] getNet]
   set y [[$inst findITerm Y] getNet]
   lassign [$inst getLocation] x row_y
   set orient [$inst getOrient]
-  lappend nets $a $b $y
   odb::dbInst_destroy $inst
 
   set middle [odb::dbNet_create [block] ${name}_mid]
@@ -49,9 +46,6 @@ foreach inst [banned_instances] {
   incr index
   switch -glob $base {
     INV* {
-      foreach term {A Y} {
-        lappend nets [[$inst findITerm $term] getNet]
-      }
       $inst swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_$vt]
       lappend changed $inst
     }
@@ -89,17 +83,7 @@ foreach inst $held {
 }
 check_placement -verbose
 
-set rerouted [dict create]
-foreach net $nets {
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $rerouted [$net getName]]} {
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "eco replace: [dict size $rerouted] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_replace_congestion.rpt]
+# the next stage routes every net again from a clean start, so no wire is mended here
 global_connect
 
 if {[llength [banned_instances]]} {

@@ -27,12 +27,14 @@ SLICE_FROZEN ?= build/pol_slice
 TOP_FROZEN ?= build/dalton_pol
 SLICE_ECO := build/$(SLICE)_eco
 TOP_ECO := build/$(TOP)_eco
-ECO_THREADS := 4
+# threads, pinned for each level so that a rerun repeats; the top's route takes as long as the slice's on twice the threads
+ECO_THREADS_$(SLICE) := 4
+ECO_THREADS_$(TOP) := 8
 ECO_SHARED := flow/eco_common.tcl flow/common.tcl
 
 .PHONY: eco eco-slice eco-top eco-loops eco-before eco-count eco-scan eco-report FORCE
 
-eco_env = $(call level_env,$(1)) BUILD_DIR=build/$(1)_eco SLICE_VIEWS=$(SLICE_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(ECO_THREADS)
+eco_env = $(call level_env,$(1)) BUILD_DIR=build/$(1)_eco SLICE_VIEWS=$(SLICE_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(ECO_THREADS_$(1))
 eco_frozen = $(if $(filter $(TOP),$(1)),$(TOP_FROZEN),$(SLICE_FROZEN))
 
 # the frozen database is read, never made, so no rule here can rebuild a frozen level
@@ -40,13 +42,13 @@ build/%_eco/frozen.inputs: FORCE
 	@test -f $(call eco_frozen,$*)/6_final.odb || { echo "no frozen database $(call eco_frozen,$*)/6_final.odb"; exit 1; }
 	$(call stamp,$@,$(call eco_frozen,$*)/6_final.odb,$(call eco_frozen,$*))
 
-# $(1) level, $(2) stage, $(3) script, $(4) input checkpoint, $(5) prerequisites in its place
+# $(1) level, $(2) stage, $(3) script, $(4) input checkpoint, $(5) prerequisites in its place, $(6) more settings
 define eco_stage
 build/$(1)_eco/$(2).odb: $(if $(5),$(5),$(4)) $(3) $(ECO_SHARED) $(KIT_STAMP)
 	@mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports
-	$(call eco_env,$(1)) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) SPEF=build/$(1)_eco/before/updated.spef \
+	$(call eco_env,$(1)) $(6) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) \
 	/usr/bin/time -f %e -o build/$(1)_eco/logs/$(2).seconds \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/$(2).log $(3) > /dev/null
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/$(2).log $(3) > /dev/null
 endef
 
 # The router can stop on a pin without an access point next to a moved cell (DRT-1231). The stage then
@@ -59,25 +61,34 @@ build/$(1)_eco/$(2).odb: $(3) flow/eco_route.tcl $(ECO_SHARED) $(KIT_STAMP)
 	@for attempt in 1 2 3; do \
 	  log=build/$(1)_eco/logs/$(2)_$$$$attempt.log; \
 	  $(call eco_env,$(1)) INPUT=$(3) OUTPUT=$$@ STAGE=$(2) /usr/bin/time -f %e -a -o build/$(1)_eco/logs/$(2).seconds \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $$$$log flow/eco_route.tcl > /dev/null && exit 0; \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log $$$$log flow/eco_route.tcl > /dev/null && exit 0; \
 	  grep -o "Pin [^ ]* does not have access point" $$$$log | cut -d' ' -f2 > build/$(1)_eco/$(2)_new.txt; \
 	  test -s build/$(1)_eco/$(2)_new.txt || { tail -5 $$$$log; exit 1; }; \
 	  cat build/$(1)_eco/$(2)_new.txt >> build/$(1)_eco/$(2)_unreached.txt; \
 	done; exit 1
 endef
 
-# Replace the banned cells, repair at the updated extraction, route once, fill. A detailed route on this
-# database routes every net again (about an hour on four threads), so the repair is timed on the frozen
-# level's wires extracted with the updated rules, and the replaced cells' nets are routed with the repair's.
+# Replace the banned cells, then the frozen flow's route stages on the updated kit: a global route of every
+# net from a clean start with repair at its parasitics, a detailed route, repair at the ECO's own extraction
+# (the frozen flow's repair stage), a route of the repaired nets, fill. Only new, resized and repaired cells
+# move. The stage names are the frozen flow's, so that its repair stage finds the extraction.
 define eco_level
 $$(eval $$(call eco_stage,$(1),1_replace,flow/eco_replace.tcl,$(call eco_frozen,$(1))/6_final.odb,build/$(1)_eco/frozen.inputs))
-$$(eval $$(call eco_stage,$(1),2_repair,flow/eco_repair.tcl,build/$(1)_eco/1_replace.odb,build/$(1)_eco/1_replace.odb build/$(1)_eco/before/updated.spef $(2)))
-$$(eval $$(call eco_route_stage,$(1),3_route,build/$(1)_eco/2_repair.odb))
-$$(eval $$(call eco_stage,$(1),4_fill,flow/fill.tcl,build/$(1)_eco/3_route.odb))
+$$(eval $$(call eco_stage,$(1),5_1_global_route,flow/eco_global_route.tcl,build/$(1)_eco/1_replace.odb,build/$(1)_eco/1_replace.odb flow/report.tcl $(2)))
+$$(eval $$(call eco_route_stage,$(1),5_2_detail_route,build/$(1)_eco/5_1_global_route.odb))
 
-build/$(1)_eco/6_final.odb: build/$(1)_eco/4_fill.odb flow/eco_finish.tcl $(ECO_SHARED)
+build/$(1)_eco/5_2_detail_route.spef: build/$(1)_eco/5_2_detail_route.odb flow/eco_extract.tcl $(ECO_SHARED) $(KIT_STAMP)
+	$(call eco_env,$(1)) INPUT=$$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/5_2_extract.log flow/eco_extract.tcl > /dev/null
+
+$$(eval $$(call eco_stage,$(1),5_3_repair,flow/eco_frozen_stage.tcl,build/$(1)_eco/5_2_detail_route.odb,\
+  build/$(1)_eco/5_2_detail_route.odb build/$(1)_eco/5_2_detail_route.spef flow/repair.tcl flow/report.tcl $(2),FLOW_SCRIPT=flow/repair.tcl))
+$$(eval $$(call eco_route_stage,$(1),5_4_reroute,build/$(1)_eco/5_3_repair.odb))
+$$(eval $$(call eco_stage,$(1),5_5_fill,flow/fill.tcl,build/$(1)_eco/5_4_reroute.odb))
+
+build/$(1)_eco/6_final.odb: build/$(1)_eco/5_5_fill.odb flow/eco_finish.tcl $(ECO_SHARED)
 	$(call eco_env,$(1)) INPUT=$$< /usr/bin/time -f %e -o build/$(1)_eco/logs/6_final.seconds \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/6_final.log flow/eco_finish.tcl > /dev/null
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/6_final.log flow/eco_finish.tcl > /dev/null
 
 build/$(1)_eco/6_final.def build/$(1)_eco/6_final.v build/$(1)_eco/6_final.spef: build/$(1)_eco/6_final.odb
 	@test -f $$@
@@ -98,7 +109,7 @@ build/$(1)_eco/6_final.gds: build/$(1)_eco/6_final.def build/$(1)_eco/klayout.ly
 build/$(1)_eco/reports/final.done: build/$(1)_eco/6_final.odb build/$(1)_eco/6_final.spef flow/eco_report.tcl $(2)
 	@for mode in func shift; do \
 	  $(call eco_env,$(1)) SDC_MODE=$$$$mode INPUT=$$< SPEF=build/$(1)_eco/6_final.spef FROZEN=$(call eco_frozen,$(1))/6_final.odb \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/report_$$$$mode.log flow/eco_report.tcl > /dev/null \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/report_$$$$mode.log flow/eco_report.tcl > /dev/null \
 	  || exit 1; \
 	done
 	@grep -h "^eco against frozen" build/$(1)_eco/logs/report_func.log
@@ -111,11 +122,11 @@ $(eval $(call eco_level,$(TOP),$(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF 
 # slice views from the ECO'd slice, one corner a session, for every slice placement of the top
 $(SLICE_ECO)/$(SLICE).lef: $(SLICE_ECO)/6_final.odb flow/eco_abstract.tcl
 	$(call eco_env,$(SLICE)) INPUT=$< VIEW=lef \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(SLICE_ECO)/logs/abstract_lef.log flow/eco_abstract.tcl > /dev/null
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_lef.log flow/eco_abstract.tcl > /dev/null
 
 $(SLICE_ECO)/$(SLICE)_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/eco_abstract.tcl constraints/$(SLICE).sdc
 	$(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_ECO)/6_final.spef VIEW=lib CORNER=$* \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(SLICE_ECO)/logs/abstract_$*.log flow/eco_abstract.tcl > /dev/null
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_$*.log flow/eco_abstract.tcl > /dev/null
 
 eco-slice: $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib) $(SLICE_ECO)/reports/final.done
 eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/final.done
@@ -124,18 +135,18 @@ eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/final.done
 build/%_eco/before/installed.spef: build/%_eco/frozen.inputs flow/eco_extract.tcl
 	@mkdir -p $(@D) build/$*_eco/logs
 	$(call eco_env,$*) INPUT=$(call eco_frozen,$*)/6_final.odb RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$*_eco/logs/before_installed.log flow/eco_extract.tcl > /dev/null
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$*) -log build/$*_eco/logs/before_installed.log flow/eco_extract.tcl > /dev/null
 
 build/%_eco/before/updated.spef: build/%_eco/frozen.inputs flow/eco_extract.tcl $(KIT_STAMP)
 	@mkdir -p $(@D) build/$*_eco/logs
 	$(call eco_env,$*) INPUT=$(call eco_frozen,$*)/6_final.odb RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$@ \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$*_eco/logs/before_updated.log flow/eco_extract.tcl > /dev/null
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$*) -log build/$*_eco/logs/before_updated.log flow/eco_extract.tcl > /dev/null
 
 # slack of the two loops on the frozen slice, at the installed and at the updated rules
 eco-loops: $(SLICE_ECO)/before/installed.spef $(SLICE_ECO)/before/updated.spef flow/eco_loops.tcl
 	@for rules in installed updated; do \
 	  $(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$(SLICE_FROZEN)/6_final.odb SPEF=$(SLICE_ECO)/before/$$rules.spef \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(SLICE_ECO)/logs/loops_$$rules.log flow/eco_loops.tcl > /dev/null \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/loops_$$rules.log flow/eco_loops.tcl > /dev/null \
 	  || exit 1; \
 	  grep -E "^loops:|^loop |^worst|^tns|slack \(|^u_" $(SLICE_ECO)/logs/loops_$$rules.log; \
 	done
@@ -145,7 +156,7 @@ define eco_before
 build/$(1)_eco/reports/before.done: build/$(1)_eco/before/updated.spef flow/eco_report.tcl
 	@mkdir -p build/$(1)_eco/reports
 	$(call eco_env,$(1)) SDC_MODE=func SLICE_VIEWS=$(SLICE_FROZEN) INPUT=$(call eco_frozen,$(1))/6_final.odb SPEF=$$< \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) -log build/$(1)_eco/logs/before_report.log flow/eco_report.tcl > /dev/null
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/before_report.log flow/eco_report.tcl > /dev/null
 	touch $$@
 endef
 
@@ -164,3 +175,17 @@ eco-scan: $(KIT_STAMP) $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
 eco-report: $(SLICE_ECO)/reports/final.done $(TOP_ECO)/reports/final.done
 
 eco: eco-slice eco-top eco-scan eco-report
+
+# The own checks that the kit update's exit names, on the ECO'd levels: SLVT share and the level targets, clock
+# insertion and skew, flat timing, scan flush. They read the installed kit's Liberty, which is the updated kit's
+# for every cell that the ECO'd netlists hold, and the ECO's extraction with the updated rules. They write into
+# build/checks as the frozen levels' runs do, so run them after those.
+.PHONY: eco-own-checks
+eco-own-checks: $(SLICE_ECO)/6_final.odb $(TOP_ECO)/6_final.odb eco-scan
+	SLICE_DB=$(SLICE_ECO)/6_final.odb TOP_DB=$(TOP_ECO)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/level_targets.tcl
+	$(call eco_env,$(SLICE)) INPUT=$(SLICE_ECO)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
+	$(call eco_env,$(TOP)) INPUT=$(TOP_ECO)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
+	SLICE_NETLIST=$(SLICE_ECO)/6_final.v TOP_NETLIST=$(TOP_ECO)/6_final.v SLICE_SPEF=$(SLICE_ECO)/6_final.spef \
+	  TOP_SPEF=$(TOP_ECO)/6_final.spef sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	SLICE_DB=$(SLICE_ECO)/6_final.odb TOP_DB=$(TOP_ECO)/6_final.odb scripts/scan_shift_sim $(SLICE)
+	SLICE_DB=$(SLICE_ECO)/6_final.odb TOP_DB=$(TOP_ECO)/6_final.odb scripts/scan_shift_sim $(TOP)
