@@ -149,18 +149,29 @@ $(eval $(call stage_rules,$(TOP),5_1_global_route,$(TOP_DIR)/4_1_cts.odb))
 $(eval $(call stage_rules,$(TOP),5_2_detail_route,$(TOP_DIR)/5_1_global_route.odb))
 $(eval $(call stage_rules,$(TOP),5_3_repair,$(TOP_DIR)/5_2_detail_route.odb,$(TOP_DIR)/5_2_detail_route.spef))
 $(eval $(call stage_rules,$(TOP),5_4_reroute,$(TOP_DIR)/5_3_repair.odb))
-$(eval $(call stage_rules,$(TOP),5_5_fill,$(TOP_DIR)/5_4_reroute.odb))
+# the top takes a last hold repair on the rerouted design's extraction, and routes again only if it changed a net
+$(eval $(call stage_rules,$(TOP),5_5_hold,$(TOP_DIR)/5_4_reroute.odb,$(TOP_DIR)/5_4_reroute.spef))
+$(eval $(call stage_rules,$(TOP),5_6_hold_route,$(TOP_DIR)/5_5_hold.odb))
+$(eval $(call stage_rules,$(TOP),5_7_fill,$(TOP_DIR)/5_6_hold_route.odb))
 
-# the routed design's parasitics, for the repair stage
+# the routed design's parasitics, for the repair stage, and the rerouted top's, for its hold stage
 build/%/5_2_detail_route.spef: build/%/5_2_detail_route.odb flow/extract.tcl
 	$(call level_env,$*) INPUT=$< OUTPUT=$@ \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/5_2_extract.log flow/extract.tcl > /dev/null
 
+build/%/5_4_reroute.spef: build/%/5_4_reroute.odb flow/extract.tcl
+	$(call level_env,$*) INPUT=$< OUTPUT=$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/5_4_extract.log flow/extract.tcl > /dev/null
+
 # database, netlists and parasitics, written before extraction drops the
 # router's patches
-build/%/6_final.odb: build/%/5_5_fill.odb flow/finish.tcl
-	$(call level_env,$*) INPUT=$< \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/6_final.log flow/finish.tcl > /dev/null
+define finish_rule
+build/$(1)/6_final.odb: build/$(1)/$(2).odb flow/finish.tcl
+	$(call level_env,$(1)) INPUT=$$< \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/6_final.log flow/finish.tcl > /dev/null
+endef
+$(eval $(call finish_rule,$(SLICE),5_5_fill))
+$(eval $(call finish_rule,$(TOP),5_7_fill))
 
 build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb
 	@test -f $@
