@@ -17,6 +17,20 @@ $(KIT_STAMP): scripts/kit_update.py $(KIT_SOURCES) $(PLATFORM_DIR)/rcx_patterns.
 
 kit-update: $(KIT_STAMP)
 
+# the installed kit's models of the banned cells, for the checks that read the frozen synthesized netlist (the
+# ECO sign-off configurations give them as extra_lib); no flow stage reads them
+KIT_BANNED_DIR := $(KIT_DIR)/banned
+KIT_BANNED_SOURCES := $(foreach file,$(KIT_SOURCES),$(if $(findstring _INVBUF_,$(file))$(findstring _SIMPLE_,$(file)),$(file)))
+KIT_BANNED_STAMP := $(KIT_BANNED_DIR)/models.txt
+
+$(KIT_BANNED_STAMP): scripts/kit_banned_models.py scripts/kit_update.py $(KIT_BANNED_SOURCES)
+	@mkdir -p $(KIT_BANNED_DIR)
+	@$(PYTHON) scripts/kit_banned_models.py --out $(KIT_BANNED_DIR) $(KIT_BANNED_SOURCES) > $@.new && mv $@.new $@
+	@cat $@
+
+.PHONY: kit-banned
+kit-banned: $(KIT_BANNED_STAMP)
+
 kit-check: $(KIT_STAMP) scripts/kit_check.py
 	@$(PYTHON) scripts/kit_check.py --kit $(KIT_DIR) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --layer-rc $(PLATFORM_DIR)/setRC.tcl $(KIT_SOURCES) > $(KIT_DIR)/kit_check.txt; \

@@ -10,12 +10,15 @@ synth = "$frozen/1_synth.v"
 odb = "build/dalton_pol_eco/6_final.odb"
 gds = "build/dalton_pol_eco/6_final.gds"
 
-# the updated kit from make kit-update: Liberty without the banned cells, and M2 to M5 capacitance raised by 10%
+# the updated kit from make kit-update: Liberty without the banned cells, and M2 to M5 capacitance raised by 10%.
+# The frozen synthesized netlist, which equiv, size and gatesim read, still holds banned cells: their installed
+# models come from make kit-banned as extra_lib, each marked dont_use. The ECO'd netlist holds none (make eco-scan).
 [[corner]]
 name = "SS"
 role = "slow"
 rc = "max"
 lib = ["build/kit/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
+extra_lib = ["build/kit/banned/asap7sc7p5t_*_SS_nldm_*_banned.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [[corner]]
@@ -23,6 +26,7 @@ name = "TT"
 role = "typical"
 rc = "nom"
 lib = ["build/kit/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
+extra_lib = ["build/kit/banned/asap7sc7p5t_*_TT_nldm_*_banned.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [[corner]]
@@ -30,6 +34,7 @@ name = "FF"
 role = "fast"
 rc = "min"
 lib = ["build/kit/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
+extra_lib = ["build/kit/banned/asap7sc7p5t_*_FF_nldm_*_banned.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
 # the list of replaced and moved start cells is written by the ECO's report stage into the included file
