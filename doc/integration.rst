@@ -156,8 +156,8 @@ the top level the tables are written again by ``scripts/handoff_timing.tcl``. It
 the extracted top, adds to each slice clock pin the slice's own tree from the slice's view of the same corner, and
 writes the earliest and latest figure into the view.
 
-The figures below are read from the views of run S14 (RTL and flow of commit 3135a60; the hand-off run record
-gives the lines). Times are in ps, rise and fall, without derate, and the last column has the 5% late derate.
+The figures below are read from the views of run S15, which are equal to those of run S14 (RTL of commit 3135a60;
+the hand-off run record gives the lines). Times are in ps, rise and fall, without derate, and the last column has the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,8 @@ gives the lines). Times are in ps, rise and fall, without derate, and the last c
      - 162.9
 
 The top level's figures are the ones the packet switch and OSU mapper trees balance to. They are read the same way
-from the top's views of run T8 (same build, same commit), in which every sink of the six slices is counted.
+from the top's views of run T10 (``make handoff`` at commit 214334c on runs S15 and T10), in which every sink of the six
+slices is counted.
 
 .. list-table::
    :header-rows: 1
@@ -196,19 +197,19 @@ from the top's views of run T8 (same build, same commit), in which every sink of
      - latest, derated
    * - ``dalton_pol``
      - SS
-     - 330.6 / 357.6
-     - 418.0 / 455.2
-     - 477.9
+     - 331.0 / 358.0
+     - 418.9 / 455.0
+     - 477.7
    * - ``dalton_pol``
      - TT
-     - 258.1 / 273.7
-     - 324.4 / 346.1
-     - 363.4
+     - 258.5 / 274.0
+     - 329.6 / 349.6
+     - 367.1
    * - ``dalton_pol``
      - FF
-     - 217.5 / 227.3
-     - 279.0 / 293.3
-     - 307.9
+     - 217.9 / 227.7
+     - 286.4 / 301.8
+     - 316.8
 
 Port budgets
 ------------

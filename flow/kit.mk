@@ -142,8 +142,8 @@ $(SLICE_ECO)/$(SLICE)_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef 
 	$(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_ECO)/6_final.spef VIEW=lib CORNER=$* \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_$*.log flow/eco_abstract.tcl > /dev/null
 
-eco-slice: $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib) $(SLICE_ECO)/reports/final.done
-eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/final.done
+eco-slice: $(KIT_BANNED_STAMP) $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib) $(SLICE_ECO)/reports/final.done
+eco-top: $(KIT_BANNED_STAMP) $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/final.done
 
 # the frozen levels before any change, extracted with the installed and with the updated rules
 build/%_eco/before/installed.spef: build/%_eco/frozen.inputs flow/eco_extract.tcl

@@ -90,7 +90,49 @@ synchronizers together, because the stitched scan path loaded every stage's outp
 happened to end a chain. The trace is corrected (commit 73d75c9), and on T8's tree-stage database it finds all 13
 units, where the old one found none. T8 itself was not built again with it.
 
-The layout picture below is from run T8.
+Chain walk corrected and a last hold stage (runs T9 and T10)
+------------------------------------------------------------
+
+Run T9 is ``make top`` at commit 87253f2, with the corrected chain walk of commit 73d75c9, on the views of run S15
+(equal to S14's). A change to the shared flow scripts reruns every stage: the slice took 65 minutes and the top
+73 minutes on eight threads. Its sign-off run passed crossings, where no chain now ends on a synchronizer's first
+stage, and found one new miss: hold at FF in both modes, -7.9 ps from ``u_ring.in_data[3]`` to ``u_ring.data[3]``
+on ``ring_clk``, where the launch register sits on the free branch of the ring tree and the capture register behind a
+clock gate, 95 ps later. The repair stage had read +7.2 ps for the ring's worst hold path on the first extraction,
+then buffered and sized other nets and had them routed again; its own after-repair report times the changed nets on
+estimates and cannot see such a shift. The run was stopped once the checks that failed had been read.
+
+Run T10 adds two stages to the top (commit d61273a): ``5_5_hold`` extracts the rerouted design and repairs hold
+on that extraction with the repair stage's 4 ps margin, legalising only the new cells, and ``5_6_hold_route`` routes
+the nets that lost their wires (it skips the route when none did). The extraction read the same -7.9 ps that
+sign-off had read; the stage found two endpoints under its margin and inserted three hold buffers, and six nets were
+routed on the first attempt in ten minutes. The slice, whose reroute left no hold miss, keeps its stages.
+
+The sign-off run of ``signoff/dalton_pol.toml`` on T10 ends SIGNOFF PASS, 29 checks, in 39 min 29 s on six jobs
+(tree of commit 214334c, with the crossings row removed from ``signoff/pending``): setup +30.0 ps and hold
++2.6 ps at every corner and mode, crossings, levels, rtl, DRC, LVS and routing among them, IR drop 1.18% on VDD and
+1.36% on VSS, 245.9 mW.
+
+The own checks on S15 and T10 pass but one. Level targets (SLVT 6.6%, 7.2% and 6.6% of 221,844 cells, utilization
+55.1%, channels 10.01 um), clock insertion (flat 455.6 ps, skew 78.3 ps), scan flush (4 of 4 and 28 of 28 chains)
+and the reset check pass. Flat timing fails in ``func`` mode::
+
+    flat timing: FAIL SS func setup WNS -1.7 TNS -1.7 hold WNS 20.2 TNS 0.0 ps, 6 slices
+    flat timing: FAIL FF func setup WNS 174.8 TNS 0.0 hold WNS -3.0 TNS -16.0 ps, 6 slices
+    flat timing: pass SS shift setup WNS 114.0 TNS 0.0 hold WNS 18.2 TNS 0.0 ps, 6 slices
+    flat timing: pass FF shift setup WNS 456.4 TNS 0.0 hold WNS 6.3 TNS 0.0 ps, 6 slices
+
+The setup miss runs from ``scan_in[9]`` through the top's buffers into slice 2 and its five hold buffers to the
+scan input of ``u_calendar.u_state.has_backlog[352]``. Timed at the top on the slice's SS view, the same path has
++98.4 ps: the view's setup time at the slice pin ``scan_in[1]`` is -71.5 ps, while the flat path needs about
++29 ps from that pin, so the view is about 100 ps more generous than the slice's own netlist on this pin in
+``func`` mode. The top's flow repairs on the views and cannot see the miss. The cause in the view writer is not
+found yet. The hold miss at FF is at the top's own input register ``g_port[1].u_input.skid_data[36]`` from
+``desc_data[84]``, +2.5 ps in the sign-off run on views and -3.0 ps flat; the port delays count from the mean clock
+arrival, which moves when the slices' own sinks join the flat count. Run T9 had read -1.7 ps and -6.7 ps on the
+same check. Neither path failed on T8, whose chains were ordered differently.
+
+The layout picture below is from run T10.
 
 .. image:: dalton_pol_routed.png
    :width: 480

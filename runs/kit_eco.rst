@@ -303,10 +303,71 @@ and the report against the frozen slice gives 3,501 cells added, 1,737 removed, 
 The final extraction does not meet timing: setup is -488.9 ps at SS (TNS -8,807 ps, endpoint
 ``u_calendar.visit_offset[2]``) and -0.9 ps at FF, hold is +7.1 ps, and 199 pins break the slew limit, the worst at
 949 ps. Most of the worst slews are on nets that feed the two new cells of a decomposed XOR or XNOR (``eco_xor*_in``
-and ``eco_xor*_out``), which now load each input net twice where the frozen gate loaded it once. The repair timed those nets
-on estimates, and sizing alone (the repair does not buffer on a routed database) left them weak once they were
-routed. A second repair round on the ECO's own extraction, with buffering allowed on the replaced cells' nets, is
-the next step. The SLVT share after the ECO is 6.7%.
+and ``eco_xor*_out``). The SLVT share after the ECO is 6.7%.
+
+The cause was read on the databases after this record was first written (run K1c below): the pin count of those
+nets rose only a little (``net7886``: 33 pins frozen, 35 after the ECO), but their routed length rose fivefold
+(``net7886``: 65.5 um frozen, 352.8 um in K1b; ``net7817``: 118.1 um and 349.1 um), and their extracted capacitance
+with it (12.3 fF and 60.4 fF). The replace stage had cleared the wires of 10,386 nets and routed them again
+incrementally beside the frozen wires of the others, and that incremental route took long detours. The repair had
+timed the same nets on placement estimates and read -2.7 ps before it, so it never saw the detours.
 
 Not run on K1b: its sign-off run (started and stopped to free the cores for CI, since the timing above already
 fails), the own checks, IR drop and the top ECO (run K2) on T8.
+
+Slice ECO with a fresh route (run K1c)
+--------------------------------------
+
+Run K1c is ``make eco-slice`` on four threads at commit f8d75ce, from the frozen slice of run S14. Run S15, built
+at the chain-walk fix (commit 73d75c9), wrote the same DEF, netlist, views and extraction (its DEF and netlist are
+byte-equal to S14's, its extraction equal but for the date line), so K1c is the ECO of S15 as well. The stages are
+now the replace stage, then the frozen flow's route stages on the updated kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - result
+   * - ``1_replace``
+     - as in run K1; no wire is mended here
+     - 2,545 ``INVx1`` resized (RVT 2,423, SLVT 118, LVT 4), 1,301 ``XNOR2x2`` (RVT 1,233, SLVT 68) and 436
+       ``XOR2x2`` (RVT 420, SLVT 16) replaced, 6,019 cells placed or resized, 3 s
+   * - ``5_1_global_route`` (``flow/eco_global_route.tcl``)
+     - clears the wires of every signal and clock net, then the frozen flow's global route (an overflow stops it)
+       and repair at its parasitics with the updated layer RC: slew, setup with a 20 ps margin (sizing, buffering
+       and pin swaps; no frozen cell removed or cloned), hold with a 6 ps margin; only changed cells are legalised
+     - 35,063 nets cleared; setup -111.4 ps (TNS -5,124 ps) at SS before repair, +9.8 ps after; 68 slew buffers on
+       35 nets, 101 setup buffers, 514 cells resized (487 of them to another Vt), 8 hold buffers; 683 cells new,
+       resized or moved; 322 s
+   * - ``5_2_detail_route``
+     - detailed route with the flow's settings
+     - first attempt, no marker, 64 min
+   * - ``5_3_repair`` (the frozen flow's ``flow/repair.tcl`` through ``flow/eco_frozen_stage.tcl``)
+     - extraction with the updated rules, then the frozen repair stage
+     - setup +3.1 ps at SS and hold +5.4 ps at FF before repair; 12 slew buffers on 15 nets, 2 setup buffers, 29
+       cells resized, no hold endpoint under the margin; 16 cells changed, 35 nets to route; 64 s
+   * - ``5_4_reroute``, ``5_5_fill``, ``6_final``
+     - route of the repaired nets, fill, database, netlists, extraction with the updated rules
+     - first attempt, no marker, 38 min; 25 s
+   * - report (``flow/eco_report.tcl``), views
+     - timing at SS and FF in each mode on the final extraction; LEF and Liberty at SS, TT and FF
+     - ``func``: setup +14.4 ps at SS, hold +5.2 ps; ``shift``: hold +11.7 ps; no slew, capacitance or fanout
+       violation at the kit's limits
+
+The first sign-off run of ``signoff/pol_slice_eco.toml`` on K1c (commit f8d75ce, 29 min) ended FAIL on four
+checks. Three of them could not read the frozen synthesized netlist, which is the reference of ``size``, ``equiv``
+and ``gatesim``: it still holds ``INVx1``, ``XOR2x2`` and ``XNOR2x2``, and the updated kit has no model of them.
+``make kit-banned`` now writes the installed models of the banned cells, each marked ``dont_use``, and the ECO
+configurations give them as ``extra_lib`` (``scripts/kit_banned_models.py``; it stops if a banned cell has no model).
+The ECO'd netlist still holds no banned cell. The fourth is a real miss: clock slew at TT is 72.7 ps on five
+registers (``u_calendar.served_slot[5]``, ``served_slot[2]``, ``debit_service[2]``, ``[3]`` and ``[6]``), against
+60 ps. The frozen slice's worst is 47.6 ps. All five hang on one leaf net, ``clock_leaf_delay_21_net_08466`` (a
+``BUFx4`` and six registers), which the fresh route took from 72.0 um (M4 48.5 um, M3 7.1 um) to 105.1 um (M4
+43.2 um, M3 33.7 um, M2 18.2 um): the new cells around the calendar's registers crowd the pins, and the route
+reaches them on M2 and M3. No cell of the tree changed. An own run of OpenSTA at TT on the final extraction gives the
+same 72.714 ps. Every other check passed, among them frozen (7 of 7, with 2,770 excepted start cells), slack at every
+corner and mode, routing, DRC, LVS, IR drop and power.
+
+The comparison against the frozen slice counts 3,665 cells added, 1,737 removed, 2,792 resized and 1,033 moved,
+and 28,315 nets whose wires differ, since every net was routed again.

@@ -181,6 +181,17 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 0 (DRC, routing and LVS passed)
      - 14,664 die, cells 4,648.6
      - :doc:`pol_slice_route`, :doc:`rtl_check`
+   * - S15
+     - ``pol_slice``
+     - S14 built again with the corrected chain walk (commit 73d75c9); same DEF, netlist, views and extraction as
+       S14 (sign-off run SIGNOFF PASS, 28 checks)
+     - +22.9
+     - 0.0
+     - +4.3 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 14,664 die, cells 4,648.6
+     - :doc:`pol_slice_route`
    * - T1
      - ``dalton_pol``
      - detailed placement, chains in strips
@@ -260,6 +271,28 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 0
      - 0 (DRC, routing and LVS passed)
      - 118,580 die, cells 2,316.4
+     - :doc:`dalton_pol_route`, :doc:`own_checks`
+   * - T9
+     - ``dalton_pol``
+     - T8 built again with the corrected chain walk (commit 73d75c9) on run S15's views; sign-off run stopped after
+       the checks that failed
+     - met
+     - 0.0
+     - -7.9 at FF
+     - 0
+     - not read
+     - 
+     - :doc:`dalton_pol_route`
+   * - T10
+     - ``dalton_pol``
+     - T9 with a last hold repair on its rerouted extraction (stages ``5_5_hold`` and ``5_6_hold_route``, commit
+       d61273a): 3 hold buffers, 6 nets routed again (sign-off run)
+     - +30.0
+     - 0.0
+     - +2.6 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 118,583 die, cells 2,320.7
      - :doc:`dalton_pol_route`, :doc:`own_checks`
 
 The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed), K1a (an ECO that routed twice,
