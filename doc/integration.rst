@@ -365,10 +365,10 @@ The static IR-drop limit of 3% per rail is shared as 2.0% for the top (from its 
 and to its own cells) and 1.0% inside the slice.
 
 At the sign-off workload (``+test=workload``, ``func`` mode, SS) one slice draws 40.24 mW, of which 34.57 mW is in
-its memories, and its static drop is 0.32% on ``VDD`` and 0.29% on ``VSS`` against its 1.0% (run S14). These are
+its memories, and its static drop is 0.32% on ``VDD`` and 0.29% on ``VSS`` against its 1.0% (runs S14 and S15). These are
 estimates, because the memories' power is only what their Liberty and the assumption above give. The block draws
 245.9 mW at the same workload, 241.4 mW of it in the six slices, and the top's static drop is 1.18% on ``VDD`` and
-1.36% on ``VSS`` against its 2.0% (run T8).
+1.36% on ``VSS`` against its 2.0% (runs T8 and T10).
 
 Eight-slice build
 -----------------
@@ -392,17 +392,20 @@ Open items
    * - item
      - state
    * - top-level views
-     - ``make handoff`` has written the views of both levels for the installed kit (runs S14 and T8), 25 views with
+     - ``make handoff`` has written the views of both levels for the installed kit (runs S15 and T10), 25 views with
        their manifest.
+   * - flat timing
+     - both levels pass the sign-off command (runs S15 and T10), but flat timing across both levels misses in
+       ``func`` mode: setup -1.7 ps from ``scan_in[9]`` into slice 2, where the slice's view is about 100 ps more
+       generous at ``scan_in[1]`` than its netlist, and hold -3.0 ps at FF at the top's input register
+       ``g_port[1].u_input.skid_data[36]``. Shift mode passes. An integrator who times the block flat sees these.
    * - updated kit
-     - the slice ECO (run K1b) has replaced every banned cell and routed, but misses setup by 488.9 ps at SS with
-       199 slew violations, so ``make handoff-updated`` has not run and no view of the updated kit exists.
-   * - top sign-off
-     - run T8 passes every check but crossings: scan chain 35 ends on the first stage of the ring's ready
-       synchronizer, which then also drives ``scan_out[35]``. The chain walk is corrected, and the levels are to be
-       built again with it.
+     - the slice ECO (run K1c) replaces every banned cell and meets setup and hold at the updated kit, but misses
+       the clock slew limit at TT on one leaf net (72.7 ps against 60). The top ECO (run K2) was made on run T9,
+       before the top's last hold stage, and keeps the frozen slice's abstract in its database. ``make
+       handoff-updated`` has not run, so no view of the updated kit exists.
    * - top-level path through the view script
-     - the step that writes the slices' trees into the top's view has run on runs T7 and T8. The views' other
+     - the step that writes the slices' trees into the top's view has run on runs T7, T8 and T10. The views' other
        figures (the scan chain file and pin order of the top) were written but not read against the netlist.
    * - eight-slice build
      - not laid out or signed off.

@@ -99,3 +99,7 @@ three quarters; the worst tiles are at the spine's west and east ends and at the
 Run T8, on the views of run S14, reads the same drop (1.18% on VDD, 1.36% on VSS, 7.44 and 8.56 mV), and the maps
 above are drawn from its voltage files: on VSS 1,887 of 1,958 tiles are under a quarter of the budget and none is
 above three quarters.
+
+Run T10, on the views of run S15, reads the same drop again (1.18% on VDD, 1.36% on VSS, 7.44 and 8.56 mV), and the
+maps above are now drawn from its voltage files, with the same tile counts (VDD 1,747 of 1,837 tiles under a quarter
+of the budget, VSS 1,887 of 1,958). The VSS picture came out byte-equal to T8's.

@@ -371,3 +371,144 @@ corner and mode, routing, DRC, LVS, IR drop and power.
 
 The comparison against the frozen slice counts 3,665 cells added, 1,737 removed, 2,792 resized and 1,033 moved,
 and 28,315 nets whose wires differ, since every net was routed again.
+
+The second sign-off run (commit 214334c tree, with the banned cells' models as ``extra_lib``, 46 min on two jobs)
+ends SIGNOFF FAIL with 28 checks passed and only ``clocks`` failed, on the same five registers: ``size``, ``equiv``
+and ``gatesim`` now pass. The miss is in ``signoff/pending``. The ECO'd slice draws 40.41 mW (40.24 mW frozen), and
+its static drop is 0.32% on VDD and 0.29% on VSS, as before.
+
+Top ECO on run T9 (run K2)
+--------------------------
+
+Run K2 is ``make eco-top`` on eight threads at commit f8d75ce, from top run T9 and on K1c's slice views. T9 is the
+frozen top before the hold stage that made run T10; T10 differs from it by three hold buffers and six rerouted nets.
+The ECO's report and its sign-off run compare K2 with a copy of T9 (``-D frozen=`` a snapshot of T9), since the
+top's build folder holds T10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ``1_replace``
+     - 1,303 ``INVx1`` resized (RVT 1,295, SLVT 5, LVT 3), 27 ``XOR2x2`` and 12 ``XNOR2x2`` replaced, 1,381 cells
+       placed or resized, 5 s
+   * - ``5_1_global_route``
+     - 16,610 nets cleared; setup -23.2 ps and hold -21.1 ps before repair, +5.1 ps and +6.7 ps after; 41 slew
+       buffers on 44 nets, 1 setup buffer, 52 cells resized, 2 hold buffers; 102 cells changed; 86 s
+   * - ``5_2_detail_route``
+     - first attempt, no marker, 36 min
+   * - ``5_3_repair``
+     - setup +29.5 ps and hold +2.6 ps before repair; 25 slew buffers on 67 nets, 1 hold buffer; 46 cells changed,
+       92 nets to route; 41 s
+   * - ``5_4_reroute``, fill, final
+     - first attempt, no marker, 29 min; 24 s
+   * - report
+     - ``func``: setup +29.5 ps, hold +4.1 ps; ``shift``: setup +108.5 ps, hold +6.0 ps; no slew, capacitance or
+       fanout violation; 148 cells added, 39 removed, 1,378 resized, 502 moved, 12,630 nets with other wires
+
+The sign-off run of ``signoff/dalton_pol_eco.toml`` on K2 (29 min 35 s on eight jobs) ends SIGNOFF FAIL with 28
+checks passed: setup +23.6 ps and hold +5.6 ps at every corner and mode, frozen, crossings, equiv, rtl, DRC, LVS,
+routing, clocks, IR drop (1.19% on VDD, 1.37% on VSS) and power (247.0 mW) among them. Two checks fail:
+
+- ``macros``: the top's database still holds the frozen slice's abstract, which the replace stage read with the
+  frozen top, while the configuration names the ECO'd slice's LEF. They differ in 11 places: the obstruction on
+  each of LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP and M1 to M5 ends at y = 98.213 um in the frozen abstract and at
+  98.069 um in the ECO'd one (the macro's log in the sign-off run lists the boxes). The frozen obstruction covers the
+  ECO'd one, so the top was routed against the larger of the two. The ECO stages do not yet put the ECO'd slice's
+  abstract into the top.
+- ``levels``: the slice ECO's own sign-off run ends FAIL (the clock slew above).
+
+Frozen and ECO'd levels compared
+--------------------------------
+
+The frozen slice is S15 (equal to S14) at the installed kit; its ECO is K1c at the updated kit. The frozen top is
+given by T10's sign-off run, which is the signed-off top; K2 started from T9, which differs from T10 by three hold
+buffers and read hold -7.9 ps at FF where T10 reads +2.6 ps. Timing and slew are from the sign-off runs, insertion
+and skew from ``scripts/clock_insertion.tcl`` and the SLVT share from ``scripts/level_targets.tcl``; the loops are
+from ``make eco-loops`` (frozen, installed rules) and the ECO report (K1c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, frozen (S15)
+     - slice, ECO (K1c)
+     - top, frozen (T10)
+     - top, ECO (K2)
+   * - banned cells
+     - 4,282
+     - 0
+     - 1,342 (T9)
+     - 0
+   * - cells added, removed, resized, moved
+     -
+     - 3,665, 1,737, 2,792, 1,033
+     -
+     - 148, 39, 1,378, 502 (against T9)
+   * - nets rerouted (sign-off figure)
+     -
+     - 27,765 of all nets
+     -
+     - 12,372
+   * - setup WNS, SS and FF (ps)
+     - +22.9, +151.6
+     - +14.4, +152.7
+     - +30.0, met
+     - +23.6, +224.3
+   * - hold WNS, SS and FF (ps)
+     - +29.7, +4.3
+     - +37.1, +5.2
+     - met, +2.6
+     - +22.6, +5.6
+   * - worst signal slew at SS (ps, limit 320)
+     - 254.8
+     - 279.8
+     - passed
+     - 289.3
+   * - worst clock slew (ps, limit 60)
+     - 47.6
+     - **72.7** (5 pins)
+     - 28.5
+     - 32.9
+   * - static IR drop, VDD and VSS
+     - 0.32%, 0.29%
+     - 0.32%, 0.29%
+     - 1.18%, 1.36%
+     - 1.19%, 1.37%
+   * - clock insertion and skew, own script (ps)
+     - 268.7, 59.3
+     - 272.7, 59.2
+     - flat 455.6, 78.3
+     - flat 487.5, 97.3
+   * - SLVT share
+     - 6.6%
+     - 7.8%
+     - 7.2% (6.6% with six slices)
+     - 7.4% (7.8% with six slices)
+   * - flat timing, ``func`` setup at SS and hold at FF (ps)
+     -
+     -
+     - **-1.7**, **-3.0**
+     - +0.8, +2.9
+   * - bucket E stage into ``wb_word``, setup at SS (ps)
+     - +35.6 (+23.6 at the updated rules)
+     - +31.4
+     -
+     -
+   * - calendar search into the held write, setup at SS (ps)
+     - +42.3 (+26.3 at the updated rules)
+     - +40.9
+     -
+     -
+   * - sign-off verdict
+     - PASS, 28 checks
+     - FAIL: clocks (slew at TT)
+     - PASS, 29 checks
+     - FAIL: macros (slice abstract), levels (the slice ECO's verdict)
+
+The flat timing of K2 with K1c passes where T10 with S15 fails; the two levels differ in every route, and the paths
+of the two flat misses were not compared between them.
+
+Not run: ``make handoff-updated`` (views of the updated kit), the ECO of T10, and a slice ECO that keeps the frozen
+clock routes.

@@ -141,3 +141,63 @@ The shift-mode reset path of run T7 now has 101.1 ps, because both levels repair
 the top's global-route repair took the path ``core_rst_n`` to ``u_grant.g_slice[2].skid_valid`` as its worst
 endpoint. Flat hold at FF in ``func`` is +2.0 ps, 2.3 ps less than the slice's own sign-off figure. The slice's skew rose from 44.3 ps (S11) to 59.3 ps and the flat skew from 73.6 to
 77.8 ps, still under the 100 ps limit.
+
+Own checks on runs S15 and T10
+------------------------------
+
+``make own-checks`` on slice run S15 and top run T10 (commit 214334c) stopped at flat timing, which failed, and the
+scan and reset checks were then run with ``make -k scan-sim reset-xcheck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - result
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 6.6/7.2/6.6%, utilization 55.1%, widest channel 10.01 um`` (221,844 cells with six slices)
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 268.7 ps, skew 59.3 ps``; top ``pass, flat insertion 455.6 ps, skew
+       78.3 ps`` (the top's own insertion 447.7 ps and skew 60.9 ps, the slice pins 167.8 to 186.9 ps)
+   * - ``scripts/flat_timing.tcl``
+     - **FAIL**: ``FAIL SS func setup WNS -1.7 TNS -1.7 hold WNS 20.2``, ``FAIL FF func setup WNS 174.8 hold WNS
+       -3.0 TNS -16.0``, ``pass SS shift setup WNS 114.0 hold WNS 18.2``, ``pass FF shift setup WNS 456.4 hold WNS
+       6.3``
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1132 to 1133 flops, 4530 in all)``; top ``pass, 28 of 28 chains
+       flushed (482 to 1133 flops, 30265 in all)``
+   * - ``scripts/reset_xcheck``
+     - ``pass, 0 unknown samples of 25 control bits over 2000 cycles after both resets at minimum length``
+
+The two flat misses and their paths are in the route record of the top (runs T9 and T10). The same check on run
+T9, before the hold stage, read setup -1.7 ps and hold -6.7 ps.
+
+Own checks on the ECO'd levels (runs K1c and K2)
+------------------------------------------------
+
+The recipe of ``make eco-own-checks`` was run by hand on the ECO'd slice K1c and the ECO'd top K2, because the frozen
+top's folder held run T10 by then and make would have rebuilt K2 from it. The scripts read the installed kit's
+Liberty, which is the updated kit's for every cell that the ECO'd netlists hold, and the ECO's own extraction with
+the updated rules. ``scripts/banned_cells.py`` finds no banned cell in either ECO'd netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - result
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 7.8/7.4/7.8%, utilization 56.1%, widest channel 10.01 um`` (233,518 cells with six slices)
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 272.7 ps, skew 59.2 ps``; top ``pass, flat insertion 487.5 ps, skew
+       97.3 ps`` (the top's own insertion 462.5 ps and skew 66.6 ps)
+   * - ``scripts/flat_timing.tcl``
+     - ``pass SS func setup WNS 0.8 hold WNS 28.0``, ``pass FF func setup WNS 188.4 hold WNS 2.9``, ``pass SS
+       shift setup WNS 102.0 hold WNS 19.3``, ``pass FF shift setup WNS 452.9 hold WNS 7.2``
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1132 to 1133 flops, 4530 in all)``; top ``pass, 28 of 28 chains
+       flushed (482 to 1133 flops, 30265 in all)`` (with the chain report of run T9)
+
+The ECO'd top's flat skew, 97.3 ps, is within 2.7 ps of the 100 ps limit: the top ECO routed every net again,
+clock nets too: against run T9, its start, the top's own skew rose from 61.4 ps to 66.6 ps and the flat skew from
+78.3 ps to 97.3 ps (T9: own insertion 448.2 ps, flat 455.7 ps).

@@ -296,8 +296,9 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - :doc:`dalton_pol_route`, :doc:`own_checks`
 
 The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed), K1a (an ECO that routed twice,
-stopped) and K1b (the slice ECO on run S14, routed, setup not met) are recorded in :doc:`kit_eco`, and the hand-off
-views of runs S11, T7, S14 and T8 in :doc:`handoff`.
+stopped), K1b (the slice ECO on run S14, routed, setup not met), K1c (the slice ECO with a fresh route, timing met,
+clock slew missed at TT) and K2 (the top ECO on run T9) are recorded in :doc:`kit_eco`, and the hand-off views of
+runs S11, T7, S14 and T8 in :doc:`handoff`; those of S15 and T10 were written by the same ``make handoff``.
 
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.
