@@ -369,6 +369,13 @@ reaches them on M2 and M3. No cell of the tree changed. An own run of OpenSTA at
 same 72.714 ps. Every other check passed, among them frozen (7 of 7, with 2,770 excepted start cells), slack at every
 corner and mode, routing, DRC, LVS, IR drop and power.
 
+After K1c ended, a picture target for the ECO'd slice, run with the default frozen path, started the slice ECO
+again, and an ``eco-top`` started meanwhile did the same with K1c's frozen path. Both rewrote ``1_replace`` and
+``5_1_global_route`` and were stopped in their detailed routes. Their logs give K1c's figures exactly (6,019 cells;
+-111.4 ps before repair, +9.8 ps after, 683 cells changed), the later stage files were stamped again by hand in
+order, and the logs of K1c's first detailed route are lost (its time, 64 min, was read before). K1c's final
+database, views and reports are the ones that the sign-off runs read.
+
 The comparison against the frozen slice counts 3,665 cells added, 1,737 removed, 2,792 resized and 1,033 moved,
 and 28,315 nets whose wires differ, since every net was routed again.
 
