@@ -258,11 +258,11 @@ slice-report: $(SLICE_DIR)/reports/place.done
 top-report: $(TOP_DIR)/reports/place.done
 
 # slice views for the top from the routed slice, one corner a session
-$(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/6_final.odb flow/abstract.tcl
+$(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/6_final.odb flow/abstract.tcl flow/view.tcl
 	$(call level_env,$(SLICE)) INPUT=$< VIEW=lef \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(SLICE_DIR)/logs/abstract_lef.log flow/abstract.tcl > /dev/null
 
-$(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef flow/abstract.tcl constraints/$(SLICE).sdc
+$(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef flow/abstract.tcl flow/view.tcl constraints/$(SLICE).sdc
 	$(call level_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_DIR)/6_final.spef VIEW=lib CORNER=$* \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(SLICE_DIR)/logs/abstract_$*.log flow/abstract.tcl > /dev/null
 

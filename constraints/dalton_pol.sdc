@@ -57,10 +57,16 @@ set core_reference [at_mean_arrival core_clk]
 set ring_reference [at_mean_arrival ring_clk]
 set shift [expr {$mode eq "shift"}]
 
+# The reference register that at_mean_arrival picks moves with the corners loaded and with the sinks counted:
+# run T10's worst input hold path read +2.6 ps in its sign-off run, -3.0 ps in flat timing (the slices'
+# registers counted) and -9.1 ps with the fast corner alone. So the flow repairs the hold side of every input
+# with 15 ps to spare; sign-off's modes keep the budget's 0.
+set input_min [expr {$mode eq "flow" ? -15 : 0}]
+
 # descriptors and colors
 set descriptor_budget [expr {$shift ? 4000 : 500}]
 set_input_delay {*}$core_reference -max $descriptor_budget [get_ports {desc_valid[*] desc_data[*]}]
-set_input_delay {*}$core_reference -min 0 [get_ports {desc_valid[*] desc_data[*]}]
+set_input_delay {*}$core_reference -min $input_min [get_ports {desc_valid[*] desc_data[*]}]
 set_output_delay {*}$core_reference -max $descriptor_budget [get_ports {desc_ready[*] color_valid[*] color_data[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {desc_ready[*] color_valid[*] color_data[*]}]
 
@@ -68,7 +74,7 @@ set_output_delay {*}$core_reference -min 0 [get_ports {desc_ready[*] color_valid
 set mapper_input_budget [expr {$shift ? 4000 : 555}]
 set mapper_output_budget [expr {$shift ? 4000 : 445}]
 set_input_delay {*}$core_reference -max $mapper_input_budget [get_ports {grant_ready[*] slot_pulse[*]}]
-set_input_delay {*}$core_reference -min 0 [get_ports {grant_ready[*] slot_pulse[*]}]
+set_input_delay {*}$core_reference -min $input_min [get_ports {grant_ready[*] slot_pulse[*]}]
 set_output_delay {*}$core_reference -max $mapper_output_budget [get_ports {grant_valid[*] grant_data[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {grant_valid[*] grant_data[*]}]
 
@@ -78,7 +84,7 @@ set_output_delay {*}$core_reference -min 0 [get_ports {time_value[*]}]
 
 # ring
 set_input_delay {*}$ring_reference -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring_reference -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_reference -min $input_min [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring_reference -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
@@ -97,9 +103,9 @@ set ring_scan_out [get_ports {scan_out[35]}]
 set test_input_budget [expr {$shift ? 4000 : 555}]
 set test_output_budget [expr {$shift ? 4000 : 500}]
 set_input_delay {*}$core_reference -max $test_input_budget $core_scan_in
-set_input_delay {*}$core_reference -min 0 $core_scan_in
+set_input_delay {*}$core_reference -min $input_min $core_scan_in
 set_input_delay {*}$ring_reference -max $test_input_budget $ring_scan_in
-set_input_delay {*}$ring_reference -min 0 $ring_scan_in
+set_input_delay {*}$ring_reference -min $input_min $ring_scan_in
 set_output_delay {*}$core_reference -max $test_output_budget $core_scan_out
 set_output_delay {*}$core_reference -min 0 $core_scan_out
 set_output_delay {*}$ring_reference -max $test_output_budget $ring_scan_out
@@ -108,7 +114,7 @@ set_output_delay {*}$ring_reference -min 0 $ring_scan_out
 # paths at the functional clock, so there they enter at the clock edge
 set test_budget [expr {$mode eq "flow" ? 0 : $test_input_budget}]
 set_input_delay {*}$core_reference -max $test_budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_reference -min $input_min [get_ports {scan_en test_mode}]
 
 # resets
 set_input_delay {*}$core_reference 0 [get_ports core_rst_n]

@@ -4,18 +4,26 @@ load_checkpoint {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Every net is routed again from a clean start, as in the frozen flow. The replace stage changes the pins of
-# thousands of nets (4,282 cells on run S14), and an incremental route of those beside the frozen wires took
-# a 33-pin net from 65 um to 353 um and put 949 ps of slew on it (run K1b). The detailed router routes every
-# net again in any case.
+# Every signal net is routed again from a clean start, as in the frozen flow. The replace stage changes the
+# pins of thousands of nets (4,282 cells on run S14), and an incremental route of those beside the frozen
+# wires took a 33-pin net from 65 um to 353 um and put 949 ps of slew on it (run K1b).
+# The clock nets keep their frozen wires: no cell of the tree changes, and a fresh route of every net took a
+# leaf net from 72 um to 105 um among the new cells, with 72.7 ps of clock slew at TT against 60 (run K1c).
 set cleared 0
+set kept 0
 foreach net [[block] getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {[$net getWire] eq "NULL"} continue
+  switch [$net getSigType] {
+    SIGNAL {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    CLOCK {
+      incr kept
+    }
   }
 }
-puts "eco global route: wires of $cleared nets cleared"
+puts "eco global route: wires of $cleared signal nets cleared, $kept clock nets keep their frozen wires"
 
 # the frozen flow's first route; an overflow stops the run
 pin_access

@@ -3,6 +3,35 @@ read_db $::env(INPUT)
 set_layers
 remove_fillers
 
+# At the top, every slice placement takes the ECO'd slice's abstract in place of the frozen one, whose
+# obstructions stand 0.144 um taller (run K2). The abstract is read as a library of its own, each placement
+# swaps to it, and the frozen library goes.
+if {$design ne $slice_master} {
+  set frozen_master [[ord::get_db] findMaster $slice_master]
+  set frozen_lib [$frozen_master getLib]
+  set copy $build/${slice_master}_eco.lef
+  file copy -force $::env(SLICE_VIEWS)/$slice_master.lef $copy
+  read_lef $copy
+  set eco_lib [[ord::get_db] findLib ${slice_master}_eco]
+  if {$eco_lib eq "NULL" || [set eco_master [$eco_lib findMaster $slice_master]] eq "NULL"} {
+    error "eco replace: no $slice_master in $copy"
+  }
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getMaster] eq $frozen_master} {
+      if {![$inst swapMaster $eco_master]} {
+        error "eco replace: [$inst getName] does not take the ECO'd $slice_master abstract"
+      }
+      incr swapped
+    }
+  }
+  odb::dbLib_destroy $frozen_lib
+  if {[[ord::get_db] findMaster $slice_master] ne $eco_master} {
+    error "eco replace: the frozen $slice_master abstract is still read"
+  }
+  puts "eco replace: $swapped slice placements on the ECO'd abstract"
+}
+
 set changed {}
 set counts [dict create]
 

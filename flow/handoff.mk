@@ -11,7 +11,7 @@ HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_SOURCES := 6_final.odb 6_final.gds 6_final.v 6_final.spef
-HANDOFF_SCRIPTS := flow/common.tcl flow/abstract.tcl scripts/handoff_views.tcl scripts/handoff_timing.tcl
+HANDOFF_SCRIPTS := flow/common.tcl flow/abstract.tcl flow/view.tcl scripts/handoff_views.tcl scripts/handoff_timing.tcl
 
 # the updated kit is read through the ECO's own setup
 HANDOFF_KIT_FILES_installed :=

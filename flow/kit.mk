@@ -87,7 +87,7 @@ endef
 # (the frozen flow's repair stage), a route of the repaired nets, fill. Only new, resized and repaired cells
 # move. The stage names are the frozen flow's, so that its repair stage finds the extraction.
 define eco_level
-$$(eval $$(call eco_stage,$(1),1_replace,flow/eco_replace.tcl,$(call eco_frozen,$(1))/6_final.odb,build/$(1)_eco/frozen.inputs))
+$$(eval $$(call eco_stage,$(1),1_replace,flow/eco_replace.tcl,$(call eco_frozen,$(1))/6_final.odb,build/$(1)_eco/frozen.inputs $(firstword $(2))))
 $$(eval $$(call eco_stage,$(1),5_1_global_route,flow/eco_global_route.tcl,build/$(1)_eco/1_replace.odb,build/$(1)_eco/1_replace.odb flow/report.tcl $(2)))
 $$(eval $$(call eco_route_stage,$(1),5_2_detail_route,build/$(1)_eco/5_1_global_route.odb))
 
@@ -134,11 +134,11 @@ $(eval $(call eco_level,$(SLICE)))
 $(eval $(call eco_level,$(TOP),$(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib)))
 
 # slice views from the ECO'd slice, one corner a session, for every slice placement of the top
-$(SLICE_ECO)/$(SLICE).lef: $(SLICE_ECO)/6_final.odb flow/eco_abstract.tcl
+$(SLICE_ECO)/$(SLICE).lef: $(SLICE_ECO)/6_final.odb flow/eco_abstract.tcl flow/view.tcl
 	$(call eco_env,$(SLICE)) INPUT=$< VIEW=lef \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_lef.log flow/eco_abstract.tcl > /dev/null
 
-$(SLICE_ECO)/$(SLICE)_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/eco_abstract.tcl constraints/$(SLICE).sdc
+$(SLICE_ECO)/$(SLICE)_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/eco_abstract.tcl flow/view.tcl constraints/$(SLICE).sdc
 	$(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_ECO)/6_final.spef VIEW=lib CORNER=$* \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_$*.log flow/eco_abstract.tcl > /dev/null
 

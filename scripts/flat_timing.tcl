@@ -34,6 +34,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     file mkdir build/checks
     set status [catch {exec sta -no_init -no_splash -exit [info script] > $log 2>@1} message]
     set found 0
+    set slew_found 0
     set file [open $log]
     while {[gets $file line] >= 0} {
       if {[string match "flat timing:*" $line]} {
@@ -43,11 +44,14 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
         incr found
         lappend figures $line_mode/$corner
       }
+      if {[regexp {^flat timing: (pass|FAIL) \S+ slew: \d+ pins} $line]} {
+        incr slew_found
+      }
     }
     close $file
     # a slack miss exits 1 after its figures; anything short of them is a stop
-    if {$found != [llength $corners]} {
-      puts "flat timing: FAIL $mode, $found of [llength $corners] corners reported, see $log"
+    if {$found != [llength $corners] || $slew_found != 1} {
+      puts "flat timing: FAIL $mode, $found of [llength $corners] corners and $slew_found slew counts reported, see $log"
       incr failures
     } elseif {$status} {
       incr failures
@@ -142,5 +146,29 @@ foreach corner $corners {
   if {!$ok} {
     report_checks -corner $corner -path_delay [expr {$setup < 0 ? "max" : "min"}] -digits 1
   }
+}
+
+# Slew against the cells' own limits, across the slice boundary too: a hardened level's sign-off sees a slice
+# pin only through its view, so a slew that the top puts on a slice input shows only here.
+set slews [sta::max_slew_violation_count]
+if {![string is integer -strict $slews]} {
+  stop "$mode: no slew violation count ($slews)"
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set listing [sta::redirect_string_end]
+set worst {}
+foreach line [split $listing \n] {
+  if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    lappend worst "$pin $slew/$limit"
+  }
+}
+if {$slews > 0 && ![llength $worst]} {
+  stop "$mode: $slews slew violations but none read from the report"
+}
+puts [format "flat timing: %s %s slew: %d pins over their limit%s" [expr {$slews ? "FAIL" : "pass"}] $mode $slews \
+  [expr {$slews ? ", worst [join [lrange $worst 0 4] {, }]" : ""}]]
+if {$slews} {
+  incr failures
 }
 exit [expr {$failures ? 1 : 0}]
