@@ -327,10 +327,12 @@ own-checks: level-targets clock-insertion flat-timing scan-sim reset-xcheck
 # levels check reads the slice's verdict
 .PHONY: signoff signoff-slice signoff-top
 SIGNOFF_JOBS ?= 6
+# more flags for the sign-off runs, such as --release
+SIGNOFF_FLAGS ?=
 signoff-slice: slice
-	signoff run signoff/pol_slice.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/pol_slice.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
 signoff-top: top signoff-slice
-	signoff run signoff/dalton_pol.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/dalton_pol.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks
 

@@ -49,6 +49,12 @@ The timing views are written from the functional constraints without their ``set
 ``write_timing_model`` would otherwise count the driver of the clock port into each arc. The views of one corner are
 written in a session with only that corner loaded.
 
+Each data input of a timing view (every input but the clocks and the supplies) carries a ``max_transition`` of
+100 ps, at every corner, and its setup checks are taken at a 100 ps input transition, its hold checks at an ideal
+edge. The level above must deliver at most 100 ps at each such pin; its repair and its sign-off read the limit from
+the view. The slice views had neither before commit e201780, and run T10's top put up to 1,146 ps of slew at SS on
+slice inputs that no check saw (``scripts/flat_timing.tcl`` on runs S15 and T10: 155 pins over their limit).
+
 Outline and pins
 ----------------
 
