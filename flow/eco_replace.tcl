@@ -9,9 +9,12 @@ remove_fillers
 if {$design ne $slice_master} {
   set frozen_master [[ord::get_db] findMaster $slice_master]
   set frozen_lib [$frozen_master getLib]
+  # the copy's name names the library; it is deleted once read, since the GDS writer reads every LEF beside
+  # the DEF and would find the slice twice
   set copy $build/${slice_master}_eco.lef
   file copy -force $::env(SLICE_VIEWS)/$slice_master.lef $copy
   read_lef $copy
+  file delete $copy
   set eco_lib [[ord::get_db] findLib ${slice_master}_eco]
   if {$eco_lib eq "NULL" || [set eco_master [$eco_lib findMaster $slice_master]] eq "NULL"} {
     error "eco replace: no $slice_master in $copy"

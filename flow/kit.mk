@@ -100,7 +100,7 @@ $$(eval $$(call eco_stage,$(1),5_3_repair,flow/eco_frozen_stage.tcl,build/$(1)_e
 $$(eval $$(call eco_route_stage,$(1),5_4_reroute,build/$(1)_eco/5_3_repair.odb))
 $$(eval $$(call eco_stage,$(1),5_5_fill,flow/fill.tcl,build/$(1)_eco/5_4_reroute.odb))
 
-build/$(1)_eco/6_final.odb: build/$(1)_eco/5_5_fill.odb flow/eco_finish.tcl $(ECO_SHARED)
+build/$(1)_eco/6_final.odb: build/$(1)_eco/$(if $(3),$(3),5_5_fill).odb flow/eco_finish.tcl $(ECO_SHARED)
 	$(call eco_env,$(1)) INPUT=$$< /usr/bin/time -f %e -o build/$(1)_eco/logs/6_final.seconds \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/6_final.log flow/eco_finish.tcl > /dev/null
 
@@ -131,7 +131,20 @@ build/$(1)_eco/reports/final.done: build/$(1)_eco/6_final.odb build/$(1)_eco/6_f
 endef
 
 $(eval $(call eco_level,$(SLICE)))
-$(eval $(call eco_level,$(TOP),$(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib)))
+$(eval $(call eco_level,$(TOP),$(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib),5_7_fill))
+
+# The top ends as its frozen flow does: a last hold repair on the rerouted design's own extraction, through the
+# frozen flow's hold.tcl, the route of the nets that it changed (hold_route.tcl) and fill. Without it, the
+# reroute left u_ring.data[8] 16.3 ps short of hold at FF (run K3, before these stages).
+build/$(TOP)_eco/5_4_reroute.spef: build/$(TOP)_eco/5_4_reroute.odb flow/eco_extract.tcl $(ECO_SHARED) $(KIT_STAMP)
+	$(call eco_env,$(TOP)) INPUT=$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(TOP)) -log build/$(TOP)_eco/logs/5_4_extract.log flow/eco_extract.tcl > /dev/null
+
+$(eval $(call eco_stage,$(TOP),5_5_hold,flow/eco_frozen_stage.tcl,build/$(TOP)_eco/5_4_reroute.odb,\
+  build/$(TOP)_eco/5_4_reroute.odb build/$(TOP)_eco/5_4_reroute.spef flow/hold.tcl flow/report.tcl,FLOW_SCRIPT=flow/hold.tcl))
+$(eval $(call eco_stage,$(TOP),5_6_hold_route,flow/eco_frozen_stage.tcl,build/$(TOP)_eco/5_5_hold.odb,\
+  build/$(TOP)_eco/5_5_hold.odb flow/hold_route.tcl flow/report.tcl,FLOW_SCRIPT=flow/hold_route.tcl))
+$(eval $(call eco_stage,$(TOP),5_7_fill,flow/fill.tcl,build/$(TOP)_eco/5_6_hold_route.odb))
 
 # slice views from the ECO'd slice, one corner a session, for every slice placement of the top
 $(SLICE_ECO)/$(SLICE).lef: $(SLICE_ECO)/6_final.odb flow/eco_abstract.tcl flow/view.tcl

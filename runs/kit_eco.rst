@@ -426,6 +426,55 @@ routing, clocks, IR drop (1.19% on VDD, 1.37% on VSS) and power (247.0 mW) among
   abstract into the top.
 - ``levels``: the slice ECO's own sign-off run ends FAIL (the clock slew above).
 
+Slice ECO that keeps the frozen clock wires (run K1d)
+-----------------------------------------------------
+
+Run K1d is ``make eco-slice`` on four threads at commit e201780, from the frozen slice of run S15 (the default
+frozen path, ``build/pol_slice``). It differs from K1c in one place: ``5_1_global_route`` clears the wires of the
+signal nets only, and the 443 clock nets keep the frozen slice's wires, since no cell of the tree changes. The slice
+views are written by ``flow/view.tcl``, which the frozen slice's views use too (see the top routing record, run
+T11): each data input carries a ``max_transition`` of 100 ps, and its setup checks are taken at that transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ``1_replace``
+     - as in K1c: 2,545 ``INVx1`` resized, 1,301 ``XNOR2x2`` and 436 ``XOR2x2`` replaced, 6,019 cells placed or
+       resized, 3 s
+   * - ``5_1_global_route``
+     - 34,620 signal nets cleared, 443 clock nets kept; setup -107.7 ps (TNS -3,832 ps) at SS before repair,
+       +0.8 ps after; 60 slew buffers on 28 nets, 479 cells resized (463 of them to another Vt); 600 cells new,
+       resized or moved; 284 s
+   * - ``5_2_detail_route``
+     - first attempt, 0 markers after 75 min
+   * - ``5_3_repair``
+     - setup -1.2 ps at SS and hold +4.9 ps at FF before repair; 9 slew buffers on 11 nets, 1 buffer to split
+       loads, 62 cells resized, no hold endpoint under the margin; 12 cells changed, 27 nets to route; 78 s
+   * - ``5_4_reroute``, ``5_5_fill``, ``6_final``
+     - first attempt, 0 markers after 32 min; 23 s
+   * - report
+     - ``func``: setup +18.6 ps at SS, hold +5.0 ps; ``shift``: hold +12.6 ps; no slew, capacitance or fanout
+       violation; SLVT share 7.9%; 3,604 cells added, 1,737 removed, 2,804 resized and 1,025 moved, 31,486 nets
+       with other wires
+
+The sign-off run of ``signoff/pol_slice_eco.toml`` on K1d (two jobs, with the two rows of the slice ECO's clock
+slew and the top ECO's frozen abstract taken out of ``signoff/pending``, since nothing failed under the first one)
+ends SIGNOFF PASS with 29 checks passed: setup +18.6 ps and hold +5.0 ps at every corner and mode, clocks (worst
+clock slew 49.1 ps against 60 at TT), frozen (7 of 7, 2,762 changes excepted), electrical, DRC (0 markers judged),
+LVS, routing, IR drop 0.32% and power 40.40 mW. A first sign-off run on K1d was stopped when it reported that
+nothing failed under the clock slew row any more.
+
+After K1d ended, a fix to the replace stage (``flow/eco_replace.tcl`` deletes the temporary copy of the slice
+abstract at the top, see run K3) made ``make eco-top`` start the slice ECO again, since the script is the slice's
+replace stage too; a later ``make eco-top`` started it once more for a cause that was not found. Each time the
+slice's ``1_replace`` and ``5_1_global_route`` were written again and the run was stopped in the detailed route.
+Their logs give K1d's figures exactly (6,019 cells; -107.7 ps before repair, +0.8 ps after, 600 cells changed),
+the later stage files were stamped again by hand in order, and the final database, views and reports are K1d's,
+which the sign-off run read. The logs of K1d's own first two stages are lost; the figures above were read from
+them before.
+
 Frozen and ECO'd levels compared
 --------------------------------
 
