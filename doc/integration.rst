@@ -190,8 +190,8 @@ the hand-off run record gives the lines). Times are in ps, rise and fall, withou
      - 162.9
 
 The top level's figures are the ones the packet switch and OSU mapper trees balance to. They are read the same way
-from the top's views of run T10 (``make handoff`` at commit 214334c on runs S15 and T10), in which every sink of the six
-slices is counted.
+from the top's views of run T11 (``make handoff`` at commit 39589a6 on runs S15 and T11), in which every sink of
+the six slices is counted.
 
 .. list-table::
    :header-rows: 1
@@ -203,19 +203,19 @@ slices is counted.
      - latest, derated
    * - ``dalton_pol``
      - SS
-     - 331.0 / 358.0
-     - 418.9 / 455.0
-     - 477.7
+     - 335.5 / 363.1
+     - 417.0 / 453.7
+     - 476.4
    * - ``dalton_pol``
      - TT
-     - 258.5 / 274.0
-     - 329.6 / 349.6
-     - 367.1
+     - 262.7 / 278.9
+     - 328.7 / 348.1
+     - 365.5
    * - ``dalton_pol``
      - FF
-     - 217.9 / 227.7
-     - 286.4 / 301.8
-     - 316.8
+     - 221.3 / 227.7
+     - 282.9 / 298.8
+     - 313.8
 
 Port budgets
 ------------
@@ -223,6 +223,9 @@ Port budgets
 Port delays count from the mean clock arrival at the top's registers, which the constraints resolve to the register
 nearest that mean (``-reference_pin`` in the written SDC). The registers on port paths are placed near that mean.
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF. Minimum delays are 0 ps. Times are in ps.
+The top's own flow repairs the hold side of every input with a minimum delay of -15 ps, since the register that
+stands for the mean moves with the corners loaded and the sinks counted (top routing record, run T11); the written
+SDC and sign-off keep 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +376,8 @@ and to its own cells) and 1.0% inside the slice.
 At the sign-off workload (``+test=workload``, ``func`` mode, SS) one slice draws 40.24 mW, of which 34.57 mW is in
 its memories, and its static drop is 0.32% on ``VDD`` and 0.29% on ``VSS`` against its 1.0% (runs S14 and S15). These are
 estimates, because the memories' power is only what their Liberty and the assumption above give. The block draws
-245.9 mW at the same workload, 241.4 mW of it in the six slices, and the top's static drop is 1.18% on ``VDD`` and
-1.36% on ``VSS`` against its 2.0% (runs T8 and T10).
+246.0 mW at the same workload, 241.4 mW of it in the six slices, and the top's static drop is 1.18% on ``VDD`` and
+1.36% on ``VSS`` against its 2.0% (runs T10 and T11).
 
 Eight-slice build
 -----------------

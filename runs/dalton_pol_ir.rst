@@ -103,3 +103,7 @@ above three quarters.
 Run T10, on the views of run S15, reads the same drop again (1.18% on VDD, 1.36% on VSS, 7.44 and 8.56 mV), and the
 maps above are now drawn from its voltage files, with the same tile counts (VDD 1,747 of 1,837 tiles under a quarter
 of the budget, VSS 1,887 of 1,958). The VSS picture came out byte-equal to T8's.
+
+Run T11, built again on the slice views with the input transition limit, reads 1.18% on VDD and 1.36% on VSS
+(7.44 and 8.56 mV, at ``u_slice3``) in its sign-off run, and the maps above are now drawn from its voltage files:
+VSS 1,885 of 1,958 tiles under a quarter of the budget, 67 to a half, 6 to three quarters and none above.

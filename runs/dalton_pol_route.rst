@@ -132,7 +132,59 @@ found yet. The hold miss at FF is at the top's own input register ``g_port[1].u_
 arrival, which moves when the slices' own sinks join the flat count. Run T9 had read -1.7 ps and -6.7 ps on the
 same check. Neither path failed on T8, whose chains were ordered differently.
 
-The layout picture below is from run T10.
+Slice inputs held to the views' transition (run T11)
+----------------------------------------------------
+
+The flat setup miss of T10 came from the slice's view, not its writer's corners. ``write_timing_model`` takes a
+view's input checks as scalars at the input transition that the constraints give, and the views were written from
+an SDC without a driving cell, so every check was taken at an ideal edge; the views also carried no
+``max_transition`` on their inputs, so neither the top's repair nor its sign-off saw the slew that the top put on a
+slice pin. Read with OpenSTA on T10's netlist and extraction and the slice's SS view, the top drove 170 slice
+inputs with more than 320 ps and up to 1,146 ps at SS (``desc_data`` into slices 2 and 5 at the far end of the
+spine, about 350 um of unbuffered wire), and ``scan_in[1]`` of slice 2 with 452.9 ps: the first hold buffer behind
+that pin then took 252.7 ps flat where the view assumed an ideal edge. The flat check, which now also counts slew
+against the cells' own limits (commit e201780), fails on T10 with 155 pins over their limit, the worst
+``u_slice2/hold9267/A`` at 1,145.8 ps against 320.
+
+Run T11 (commit e201780) writes the slice views through ``flow/view.tcl``: setup checks at a 100 ps input
+transition, hold checks at an ideal edge, and a ``max_transition`` of 100 ps on each data input. The same commit
+gives the top's flow, and only the flow, a minimum input delay of -15 ps, since the reference register that
+``at_mean_arrival`` picks moves with the corners loaded and the sinks counted: T10's worst input hold path read
++2.6 ps in its sign-off run, -3.0 ps flat and -9.1 ps with the fast corner alone. The top was built again from the
+floorplan on eight threads in 1 h 56 min; the reroute stopped once on DRT-1231 and routed on its second attempt,
+and the hold stage found three endpoints under its margin on the rerouted extraction (setup +22.1 ps, hold +3.7 ps
+before it), added three hold buffers and routed six nets again. The input hold margin has a cost: before repair,
+setup at SS read +0.1 ps on the first extraction, on ``grant_ready[4]`` into ``u_grant.g_slice[4].skid_data``,
+behind three hold buffers ahead of the input buffer (T10: +29.7 ps).
+
+``make signoff``, run once from a clean checkout of commit f54b56b (build folder linked to the built one, sources
+dated before it), took 68 min 40 s: the slice's sign-off run on S15 ends SIGNOFF PASS (27 checks; lock has nothing
+to compare in that checkout), the top's on T11 ends SIGNOFF PASS (28 checks): setup +22.3 ps and hold +3.6 ps at
+every corner and mode, every slice input at most 76.2 ps at SS against the views' 100 ps (``u_slice1/desc_data[44]``),
+clock slew 47.9 ps at TT, IR drop 1.18% on VDD and 1.36% on VSS, 245.96 mW, 2,407.6 um2 of cells (T10: 2,320.7).
+Both runs wrote ``runs/signoff.csv``. The own checks then ran in ``make signoff`` and stopped at flat timing:
+
+- level targets pass (SLVT 6.6% slice, 6.8% top, 6.6% of 223,024 cells; utilization 55.1%; channels 10.01 um);
+- clock insertion passes: flat 453.7 ps and skew 71.7 ps (the top's own 450.8 ps and 65.6 ps);
+- flat timing fails::
+
+    flat timing: pass SS func setup WNS 22.3 TNS 0.0 hold WNS 15.2 TNS 0.0 ps, 6 slices
+    flat timing: FAIL FF func setup WNS 227.6 TNS 0.0 hold WNS -2.2 TNS -3.3 ps, 6 slices
+    flat timing: FAIL func slew: 1 pins over their limit, worst place8069/A 345.17/320.00
+    flat timing: pass SS shift setup WNS 69.8 TNS 0.0 hold WNS 21.3 TNS 0.0 ps, 6 slices
+    flat timing: pass FF shift setup WNS 481.3 TNS 0.0 hold WNS 7.8 TNS 0.0 ps, 6 slices
+    flat timing: FAIL shift slew: 1 pins over their limit, worst place8069/A 345.17/320.00
+
+The setup miss and the 154 other slews are gone. Two misses are left. Hold at FF, -2.2 ps, runs from slice 1's
+``u_bucket_pipe.color_data[9]`` through its output buffer into the top's ``u_color.color_data[31]``: a path from a
+slice output to a top register, which the top's sign-off on the views passes and flat timing, with the slice's own
+clock tree, does not; the sign-off command's closing notes report flat hold inside a block 4 to 6 ps worse than alone, and the top's
+hold stage keeps 4 ps. The slew miss is the top's first buffer behind ``u_slice0/scan_out[2]`` (net ``net973``),
+345.2 ps flat, within its limit on the view, whose output slew comes from the lumped load and not the top's wire.
+Neither is fixed in this run. ``make signoff`` stopped at the failed flat check, so the scan flush and the reset
+check ran after it, by ``make scan-sim reset-xcheck``, on the same databases (see the own checks record).
+
+The layout picture below is from run T11.
 
 .. image:: dalton_pol_routed.png
    :width: 480

@@ -172,6 +172,38 @@ scan and reset checks were then run with ``make -k scan-sim reset-xcheck``.
 The two flat misses and their paths are in the route record of the top (runs T9 and T10). The same check on run
 T9, before the hold stage, read setup -1.7 ps and hold -6.7 ps.
 
+Own checks on runs S15 and T11
+------------------------------
+
+``make signoff``, run from a clean checkout of commit f54b56b, ran the level targets, clock insertion and flat timing
+on the final databases of runs S15 and T11, and stopped at the failed flat check; ``make scan-sim reset-xcheck`` then
+ran the other two on the same databases. Flat timing now also counts the pins over their slew limit across the
+slice boundary (commit e201780); on runs S15 and T10 that count was 155 in each mode, the worst
+``u_slice2/hold9267/A`` at 1,145.8 ps against 320 ps, so the check is seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - result
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 6.6/6.8/6.6%, utilization 55.1%, widest channel 10.01 um`` (223,024 cells with six slices)
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 268.7 ps, skew 59.3 ps``; top ``pass, flat insertion 453.7 ps, skew
+       71.7 ps`` (the top's own insertion 450.8 ps and skew 65.6 ps, the slice pins 172.5 to 184.9 ps)
+   * - ``scripts/flat_timing.tcl``
+     - **FAIL**: ``pass SS func setup WNS 22.3 hold WNS 15.2``, ``FAIL FF func setup WNS 227.6 hold WNS -2.2 TNS
+       -3.3``, ``pass SS shift setup WNS 69.8 hold WNS 21.3``, ``pass FF shift setup WNS 481.3 hold WNS 7.8``;
+       slew ``1 pins over their limit, worst place8069/A 345.17/320.00`` in each mode
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1132 to 1133 flops, 4530 in all)``; top ``pass, 28 of 28 chains
+       flushed (482 to 1133 flops, 30265 in all)``
+   * - ``scripts/reset_xcheck``
+     - ``pass, 0 unknown samples of 25 control bits over 2000 cycles after both resets at minimum length``
+
+The flat misses and their paths are in the route record of the top (run T11).
+
 Own checks on the ECO'd levels (runs K1c and K2)
 ------------------------------------------------
 

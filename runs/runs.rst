@@ -294,11 +294,24 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 0 (DRC, routing and LVS passed)
      - 118,583 die, cells 2,320.7
      - :doc:`dalton_pol_route`, :doc:`own_checks`
+   * - T11
+     - ``dalton_pol``
+     - built again from the floorplan on run S15's views written at a 100 ps input transition, with that limit on
+       each slice input, and with 15 ps of input hold margin in the flow (commit e201780); sign-off run in
+       ``make signoff`` from a clean checkout of commit f54b56b
+     - +22.3
+     - 0.0
+     - +3.6 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 118,583 die, cells 2,407.6
+     - :doc:`dalton_pol_route`, :doc:`own_checks`
 
 The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed), K1a (an ECO that routed twice,
 stopped), K1b (the slice ECO on run S14, routed, setup not met), K1c (the slice ECO with a fresh route, timing met,
-clock slew missed at TT) and K2 (the top ECO on run T9) are recorded in :doc:`kit_eco`, and the hand-off views of
-runs S11, T7, S14 and T8 in :doc:`handoff`; those of S15 and T10 were written by the same ``make handoff``.
+clock slew missed at TT), K2 (the top ECO on run T9), K1d (the slice ECO on run S15 with the frozen clock wires
+kept) and K3 (the top ECO on run T11 with K1d's views) are recorded in :doc:`kit_eco`, and the hand-off views of
+runs S11, T7, S14 and T8 in :doc:`handoff`; those of S15 and T10, and of S15 and T11, were written by the same ``make handoff``.
 
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.

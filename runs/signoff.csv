@@ -3,19 +3,19 @@ dalton_pol,bench_color_latency_cycles,9
 dalton_pol,bench_cycles,15891
 dalton_pol,bench_desc_rate_mps,450
 dalton_pol,bench_grant_gbps,230.4
-dalton_pol,cell_area_um2,2320.67
+dalton_pol,cell_area_um2,2407.64
 dalton_pol,core_area_um2,117009
 dalton_pol,die_area_um2,118583
 dalton_pol,excepted_endpoints,3178
 dalton_pol,exceptions,10
-dalton_pol,hold_slack_ns,0.002631
+dalton_pol,hold_slack_ns,0.003582
 dalton_pol,max_delays_ns,1.111
 dalton_pol,period_ns,1.111
-dalton_pol,power_mw,245.879
-dalton_pol,setup_slack_ns,0.030021
+dalton_pol,power_mw,245.958
+dalton_pol,setup_slack_ns,0.022262
 dalton_pol,synth_cells,11276
 dalton_pol,timed_endpoints,15060
-dalton_pol,wire_length_um,346612
+dalton_pol,wire_length_um,350272
 dalton_pol_eco,bench_color_latency_cycles,9
 dalton_pol_eco,bench_cycles,15891
 dalton_pol_eco,bench_desc_rate_mps,450
@@ -53,15 +53,15 @@ pol_slice_eco,bench_color_latency_cycles,9
 pol_slice_eco,bench_cycles,15891
 pol_slice_eco,bench_desc_rate_mps,450
 pol_slice_eco,bench_grant_gbps,230.4
-pol_slice_eco,cell_area_um2,4785.62
+pol_slice_eco,cell_area_um2,4778.93
 pol_slice_eco,core_area_um2,14133.7
 pol_slice_eco,die_area_um2,14663.6
 pol_slice_eco,excepted_endpoints,0
 pol_slice_eco,exceptions,4
-pol_slice_eco,hold_slack_ns,0.005198
+pol_slice_eco,hold_slack_ns,0.005007
 pol_slice_eco,period_ns,1.111
-pol_slice_eco,power_mw,40.4054
-pol_slice_eco,setup_slack_ns,0.014449
+pol_slice_eco,power_mw,40.399
+pol_slice_eco,setup_slack_ns,0.018647
 pol_slice_eco,synth_cells,32036
 pol_slice_eco,timed_endpoints,19994
-pol_slice_eco,wire_length_um,265523
+pol_slice_eco,wire_length_um,263764

@@ -8,28 +8,25 @@ and placed six times, and the top level `dalton_pol` with the crossbar, time bas
 
 ![pol_slice after detailed routing and fill, run S14](runs/pol_slice_routed.png)
 
-Both levels pass the sign-off command at the installed kit. The slice's sign-off run on slice run S15 ends SIGNOFF
-PASS (28 checks, commit 87253f2); S15 is S14 built again with the corrected chain walk and has the same DEF, netlist,
-views and extraction, and `signoff run --release` passed on S14 (29 checks, commit d1727d2). The top's sign-off run
-on top run T10, routed on S15's views, ends SIGNOFF PASS (29 checks, tree of commit 214334c with the crossings row
-taken out of `signoff/pending`, committed in 20e9e5d): setup +30.0 ps, hold +2.6 ps, crossings, levels, rtl, DRC,
-LVS and IR drop among them. T10 adds a last hold repair on the rerouted extraction to the top's flow, which fixed the
--7.9 ps ring hold miss of run T9.
+Both levels pass the sign-off command at the installed kit. `make signoff`, run once from a clean checkout of
+commit f54b56b (68 min 40 s), ran the slice's sign-off run on slice run S15, which ends SIGNOFF PASS (27 checks),
+and the top's on top run T11, which ends SIGNOFF PASS (28 checks): setup +22.3 ps, hold +3.6 ps, crossings, levels,
+rtl, DRC, LVS and IR drop among them. T11 is the top built again on slice views whose input checks are taken at a
+100 ps input transition and whose data inputs carry that limit (commit e201780); the earlier views took their
+checks at an ideal edge and set no limit, and run T10's top drove slice inputs with up to 1,146 ps unseen.
+`signoff run --release` passed on run S14 (commit d1727d2), which has S15's layout; it has not been run on T11.
 
-Closure is still open on one own check: flat timing across both levels fails in `func` mode on T10, setup -1.7 ps
-from `scan_in[9]` into slice 2 (the slice's view is about 100 ps more generous at that scan input than its
-netlist, cause not found) and hold -3.0 ps at FF at a top input register (`desc_data[84]`). Shift mode passes. The
-other own checks pass on S15 and T10: flat insertion 455.6 ps and skew 78.3 ps, scan flush of all 28 chains, the
-four-state reset check and the level targets. The block draws 245.9 mW at the sign-off workload (run T10).
+Closure is still open on one own check: flat timing across both levels on S15 and T11 fails at FF in `func` mode,
+hold -2.2 ps on a path from a slice output register (slice 1's `u_bucket_pipe.color_data[9]`) to the top's
+`u_color.color_data[31]`, and one pin over its slew limit in both modes, 345.2 ps against 320 at the top's first
+buffer behind `u_slice0/scan_out[2]`. T10's setup miss and its 154 other slews are gone. The other own checks pass
+on S15 and T11: flat insertion 453.7 ps and skew 71.7 ps, the level targets, the scan flush and the reset check.
+The block draws 246.0 mW at the sign-off workload (run T11).
 
-The kit update is open. The slice ECO (run K1c) replaces all 4,282 banned cells, routes every net afresh and meets
-setup (+14.4 ps) and hold (+5.2 ps) at the updated kit; its sign-off run fails only clock slew at TT, 72.7 ps on
-five registers of one leaf net against 60 ps, which is in `signoff/pending`. The top ECO (run K2) was made on run
-T9, the frozen top before its hold stage: it meets setup (+23.6 ps) and hold (+5.6 ps), and its sign-off run fails
-macros, since its database keeps the frozen slice's abstract, and levels, since the slice ECO fails. The own checks
-pass on both ECO'd levels, flat timing included.
-Release 1.0 is not made, and `make signoff` has not been run from a clean checkout on this commit. The die is
-479.1 x 245.2 um (1.95 to 1) and a slice 149.1 x 98.3 um.
+The kit update: the slice ECO (run K1d on S15) replaces all 4,282 banned cells, keeps the frozen clock wires and
+ends SIGNOFF PASS (29 checks): setup +18.6 ps, hold +5.0 ps, clock slew 49.1 ps at TT against 60. The top ECO (run
+K3 on T11, with K1d's views in every placement) is recorded in `runs/kit_eco.rst` with its sign-off verdict.
+Release 1.0 is not made. The die is 479.1 x 245.2 um (1.95 to 1) and a slice 149.1 x 98.3 um.
 
 ## Targets and results
 
@@ -38,31 +35,31 @@ Release 1.0 is not made, and `make signoff` has not been run from a clean checko
 | descriptor rate per slice | at least 450 M/s | 450 M/s | bench `workload`, sign-off run S15 |
 | granted bandwidth per slice | at least 200 Gb/s | 230.4 Gb/s | bench `workload`, sign-off run S15 |
 | descriptor to color, uncontended | at most 11 cycles | 9 cycles | bench `latency`, sign-off run S15 |
-| line and branch coverage | at least 90% | 100% and 100% at the slice, passed at the top | sign-off `coverage`, runs S15 and T10 |
-| mutants caught | at least 85% | slice 29 of 30 (96.7%), top 27 of 30 (90%) | sign-off `mutants`, runs S15 and T10 |
+| line and branch coverage | at least 90% | 100% and 100% at the slice, passed at the top | sign-off `coverage`, runs S15 and T11 |
+| mutants caught | at least 85% | slice 29 of 30 (96.7%), top 27 of 30 (90%) | sign-off `mutants`, runs S15 and T11 |
 | setup and hold at the slice, extracted | 0 | setup +22.9 ps, hold +4.3 ps, every corner and mode | runs S14 and S15 |
-| setup and hold at the top, extracted, slice views | 0 | setup +30.0 ps, hold +2.6 ps, every corner and mode | run T10 |
-| flat timing across both levels | WNS 0 at SS and FF, both modes | **missed** in func: setup -1.7 ps at SS, hold -3.0 ps at FF; shift: setup +114.0 ps, hold +6.3 ps | `scripts/flat_timing.tcl`, runs S15 and T10 |
-| slew and capacitance at every pin | at most 320 ps | passed at both levels | sign-off `electrical`, runs S15 and T10 |
-| SLVT share | at most 35% | 6.6% slice, 7.2% top, 6.6% of 221,844 cells | `scripts/level_targets.tcl`, runs S15 and T10 |
+| setup and hold at the top, extracted, slice views | 0 | setup +22.3 ps, hold +3.6 ps, every corner and mode | run T11 |
+| flat timing across both levels | WNS 0 at SS and FF, both modes, no pin over its slew limit | **missed**: func hold -2.2 ps at FF, one pin at 345.2 ps against 320 in both modes; func setup +22.3 ps at SS; shift setup +69.8 ps, hold +7.8 ps | `scripts/flat_timing.tcl`, runs S15 and T11 |
+| slew and capacitance at every pin | at most 320 ps; 100 ps at a slice input | passed at both levels; slice inputs at most 76.2 ps at SS | sign-off `electrical`, runs S15 and T11 |
+| SLVT share | at most 35% | 6.6% slice, 6.8% top, 6.6% of 223,024 cells | `scripts/level_targets.tcl`, runs S15 and T11 |
 | partition utilization | 54% | 55.1% routed | run S15 |
-| channels between slices | at most 12 um | 10.01 um | run T10 |
-| clock insertion delay, flat | at most 600 ps | 455.6 ps | `scripts/clock_insertion.tcl`, runs S15 and T10 |
-| clock skew, flat | at most 100 ps | 78.3 ps (slice 59.3 ps, top 60.9 ps) | `scripts/clock_insertion.tcl`, runs S15 and T10 |
-| clock insertion at the block clock pin, views | at most 600 ps | 477.7 ps at SS with 5% late derate | `make handoff`, runs S15 and T10 |
-| scan chains flushed | every chain | slice 4 of 4, top 28 of 28 (482 to 1,133 flops, 30,265 in all) | `scripts/scan_shift_sim`, runs S15 and T10 |
-| no unknown control output after reset | none | none of 25 control bits in 2,000 cycles | `scripts/reset_xcheck`, synthesized netlists of runs S15 and T10 |
-| static IR drop | 1.0% slice, 2.0% top | slice VDD 0.32%, VSS 0.29%; top VDD 1.18%, VSS 1.36% | sign-off `ir`, runs S15 and T10 |
-| DRC and LVS | clean | passed at both levels | runs S15 and T10 |
-| RTL against netlist | equal | rtl and equiv passed at both levels | runs S15 and T10 |
+| channels between slices | at most 12 um | 10.01 um | run T11 |
+| clock insertion delay, flat | at most 600 ps | 453.7 ps | `scripts/clock_insertion.tcl`, runs S15 and T11 |
+| clock skew, flat | at most 100 ps | 71.7 ps (slice 59.3 ps, top 65.6 ps) | `scripts/clock_insertion.tcl`, runs S15 and T11 |
+| clock insertion at the block clock pin, views | at most 600 ps | 476.4 ps at SS with 5% late derate | `make handoff`, runs S15 and T11 |
+| scan chains flushed | every chain | slice 4 of 4, top 28 of 28 (482 to 1,133 flops, 30,265 in all) | `scripts/scan_shift_sim`, runs S15 and T11 |
+| no unknown control output after reset | none | none of 25 control bits in 2,000 cycles | `scripts/reset_xcheck`, synthesized netlists of runs S15 and T11 |
+| static IR drop | 1.0% slice, 2.0% top | slice VDD 0.32%, VSS 0.29%; top VDD 1.18%, VSS 1.36% | sign-off `ir`, runs S15 and T11 |
+| DRC and LVS | clean | passed at both levels | runs S15 and T11 |
+| RTL against netlist | equal | rtl and equiv passed at both levels | runs S15 and T11 |
 | kit update by ECO | no banned cell, all targets | slice ECO: no banned cell, setup +14.4 ps, hold +5.2 ps, **clock slew 72.7 ps at TT against 60**; top ECO on T9: no banned cell, setup +23.6 ps, hold +5.6 ps, **macros and levels fail** | runs K1c and K2, run record Kit update by ECO |
 
 The memories have only a typical Liberty view, so every slack through them is an estimate. The layout pictures, the
 slice's congestion map after global route and the top's IR map are in `runs/`, each named by its run.
 
-![dalton_pol after detailed routing and fill, run T10](runs/dalton_pol_routed.png)
+![dalton_pol after detailed routing and fill, run T11](runs/dalton_pol_routed.png)
 
-![dalton_pol static VSS drop by 4 um tile, run T10](runs/dalton_pol_ir_vss.png)
+![dalton_pol static VSS drop by 4 um tile, run T11](runs/dalton_pol_ir_vss.png)
 
 ## Layout of the repository
 
