@@ -217,6 +217,10 @@ the six slices is counted.
      - 282.9 / 298.8
      - 313.8
 
+The views of the updated kit (``make handoff-updated`` on the ECO'd runs K1d and K3) give, at SS, 259.1 / 279.7 ps
+latest and 293.7 ps derated at the slice's clock pin, and 433.7 / 471.2 ps latest and 494.7 ps derated at the
+top's; the hand-off run record gives every corner of both kits.
+
 Port budgets
 ------------
 
@@ -401,20 +405,20 @@ Open items
    * - item
      - state
    * - top-level views
-     - ``make handoff`` has written the views of both levels for the installed kit (runs S15 and T10), 25 views with
-       their manifest.
+     - ``make handoff`` has written the views of both levels for the installed kit (runs S15 and T11), 25 views with
+       their manifest; ``make handoff-updated`` those of the updated kit (runs K1d and K3).
    * - flat timing
-     - both levels pass the sign-off command (runs S15 and T10), but flat timing across both levels misses in
-       ``func`` mode: setup -1.7 ps from ``scan_in[9]`` into slice 2, where the slice's view is about 100 ps more
-       generous at ``scan_in[1]`` than its netlist, and hold -3.0 ps at FF at the top's input register
-       ``g_port[1].u_input.skid_data[36]``. Shift mode passes. An integrator who times the block flat sees these.
+     - both levels pass the sign-off command (runs S15 and T11), but flat timing across both levels misses at FF in
+       ``func`` mode: hold -2.2 ps from slice 1's ``u_bucket_pipe.color_data[9]`` through its output buffer to the
+       top's ``u_color.color_data[31]``, and one pin over its slew limit in both modes, 345.2 ps against 320 at the
+       top's first buffer behind ``u_slice0/scan_out[2]``. An integrator who times the block flat sees these. The
+       ECO'd levels (K1d and K3) read hold -0.2 ps at FF and two pins at 327.0 and 324.7 ps flat.
    * - updated kit
-     - the slice ECO (run K1c) replaces every banned cell and meets setup and hold at the updated kit, but misses
-       the clock slew limit at TT on one leaf net (72.7 ps against 60). The top ECO (run K2) was made on run T9,
-       before the top's last hold stage, and keeps the frozen slice's abstract in its database. ``make
-       handoff-updated`` has not run, so no view of the updated kit exists.
+     - the slice ECO (run K1d) signs off at the updated kit (``--release`` too). The top ECO (run K3) fails only the
+       clock slew limit at TT, 60.5 ps against 60 on one register's clock pin
+       (``u_crossbar.g_slice[5].g_built.output_data[10]``); its setup (+12.7 ps) and hold (+5.4 ps) are met.
    * - top-level path through the view script
-     - the step that writes the slices' trees into the top's view has run on runs T7, T8 and T10. The views' other
+     - the step that writes the slices' trees into the top's view has run on runs T7, T8, T10 and T11. The views' other
        figures (the scan chain file and pin order of the top) were written but not read against the netlist.
    * - eight-slice build
      - not laid out or signed off.

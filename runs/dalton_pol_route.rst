@@ -178,8 +178,8 @@ Both runs wrote ``runs/signoff.csv``. The own checks then ran in ``make signoff`
 The setup miss and the 154 other slews are gone. Two misses are left. Hold at FF, -2.2 ps, runs from slice 1's
 ``u_bucket_pipe.color_data[9]`` through its output buffer into the top's ``u_color.color_data[31]``: a path from a
 slice output to a top register, which the top's sign-off on the views passes and flat timing, with the slice's own
-clock tree, does not; the sign-off command's closing notes report flat hold inside a block 4 to 6 ps worse than alone, and the top's
-hold stage keeps 4 ps. The slew miss is the top's first buffer behind ``u_slice0/scan_out[2]`` (net ``net973``),
+clock tree, does not; the sign-off command's closing notes report flat hold inside a block 4 to 6 ps worse than
+alone, and the top's hold stage keeps 4 ps. The slew miss is the top's first buffer behind ``u_slice0/scan_out[2]`` (net ``net973``),
 345.2 ps flat, within its limit on the view, whose output slew comes from the lumped load and not the top's wire.
 Neither is fixed in this run. ``make signoff`` stopped at the failed flat check, so the scan flush and the reset
 check ran after it, by ``make scan-sim reset-xcheck``, on the same databases (see the own checks record).

@@ -139,3 +139,29 @@ manifest). The insertion check passed on all six views::
 The own check's flat insertion at SS (454.8 ps) again lies between the top view's latest rise figure (418.0 ps) and
 its derated latest (477.9 ps). No view of the updated kit is written, because the slice ECO of run K1b is not yet
 repaired (see the kit update record) and the top ECO has not been run on T8.
+
+Views of runs S15 and T11, and of the ECO'd runs K1d and K3
+-----------------------------------------------------------
+
+``make handoff`` wrote the views of the installed kit again from runs S15 and T11, at commit 39589a6, where the
+timing views are written by ``flow/view.tcl`` (each data input with a ``max_transition`` of 100 ps, setup checks at
+that transition). ``make handoff-updated`` then wrote the views of the updated kit from the ECO'd runs K1d and K3,
+25 views and 2 sources in each manifest. The insertion check passed on all twelve views::
+
+    installed kit (S15, T11)
+    clock pin insertion: pass pol_slice_SS core_clk min 189.2/204.0 max 255.9/276.9 ps (rise/fall), 290.7 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass pol_slice_TT core_clk min 141.3/148.1 max 188.8/198.5 ps (rise/fall), 208.4 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass pol_slice_FF core_clk min 114.0/117.1 max 150.8/155.1 ps (rise/fall), 162.9 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_SS core_clk min 335.5/363.1 max 417.0/453.7 ps (rise/fall), 476.4 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_TT core_clk min 262.7/278.9 max 328.7/348.1 ps (rise/fall), 365.5 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_FF core_clk min 221.3/227.7 max 282.9/298.8 ps (rise/fall), 313.8 ps with the 1.05 late derate, limit 600
+    updated kit (K1d, K3)
+    clock pin insertion: pass pol_slice_SS core_clk min 196.6/211.1 max 259.1/279.7 ps (rise/fall), 293.7 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass pol_slice_TT core_clk min 147.1/153.9 max 191.0/200.6 ps (rise/fall), 210.6 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass pol_slice_FF core_clk min 118.6/121.8 max 152.5/156.8 ps (rise/fall), 164.7 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_SS core_clk min 342.9/365.1 max 433.7/471.2 ps (rise/fall), 494.7 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_TT core_clk min 268.5/280.7 max 338.5/362.4 ps (rise/fall), 380.6 ps with the 1.05 late derate, limit 600
+    clock pin insertion: pass dalton_pol_FF core_clk min 226.3/232.6 max 285.1/302.5 ps (rise/fall), 317.7 ps with the 1.05 late derate, limit 600
+
+The own check's flat insertion at SS lies between each top view's latest rise figure and its derated latest: 453.7 ps
+on T11 (417.0 and 476.4 ps), 471.4 ps on K3 (433.7 and 494.7 ps).

@@ -475,96 +475,154 @@ the later stage files were stamped again by hand in order, and the final databas
 which the sign-off run read. The logs of K1d's own first two stages are lost; the figures above were read from
 them before.
 
+Top ECO on run T11 (run K3)
+---------------------------
+
+Run K3 is ``make eco-top`` on eight threads at commit e201780, from top run T11 and on K1d's views. Two changes
+against K2 answer its sign-off misses: the replace stage reads the ECO'd slice abstract as a library of its own and
+swaps every slice placement to it, so the database no longer holds the frozen abstract, and the signal nets are
+routed afresh while the clock nets keep the frozen wires, as in K1d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ``1_replace``
+     - 6 slice placements on the ECO'd abstract; 1,319 ``INVx1`` resized (RVT 1,311, SLVT 5, LVT 3), 27
+       ``XOR2x2`` and 12 ``XNOR2x2`` replaced, 1,397 cells placed or resized, 5 s
+   * - ``5_1_global_route``
+     - 16,953 signal nets cleared, 840 clock nets kept; at global-route parasitics in the flow's own mode setup
+       -66.0 ps before repair and -45.7 ps after, on ``scan_out[14]`` from slice 3's ``scan_out[2]``, whose ECO'd
+       view is 24 ps slower than the frozen one, against a reference register that the two loaded corners put
+       early; 40 slew buffers on 30 nets, 48 cells resized, 4 hold buffers; 74 cells changed; 85 s
+   * - ``5_2_detail_route``
+     - first attempt, 0 markers after 44 min
+   * - ``5_3_repair``
+     - extracted: setup +4.0 ps at SS and hold -2.6 ps at FF (``u_slot.slot_stage[0]``) before repair; 40 slew
+       buffers on 37 nets, 8 cells resized, 4 hold buffers; 45 cells changed, 87 nets to route; 47 s
+   * - ``5_4_reroute``
+     - first attempt, 0 markers after about 27 min
+   * - report before the hold stage
+     - ``func``: setup +13.1 ps, hold **-16.3 ps** at FF on ``u_ring.data[8]`` (and -5.8 ps on
+       ``u_ring.address[8]``), the ring's free-branch launch into a gated capture that the reroute moved, as in
+       run T9; ``shift``: setup +49.2 ps, hold +8.5 ps
+   * - ``5_5_hold``, ``5_6_hold_route``, ``5_7_fill`` (commit 39589a6)
+     - the frozen top's hold stage on the rerouted extraction with the updated rules: 2 endpoints under its
+       margin, 1 hold buffer, 5 nets routed on the first attempt in 35 min; fill
+   * - report
+     - ``func``: setup +13.1 ps at SS, hold +5.4 ps; ``shift``: setup +49.8 ps, hold +8.4 ps; no slew, capacitance
+       or fanout violation; SLVT share 7.0%; 168 cells added, 39 removed, 1,356 resized and 533 moved, 14,768
+       nets with other wires
+
+The GDS of the first K3 stopped: KLayout reads every LEF beside the DEF, and found the slice twice, in the slice
+ECO's abstract and in the copy that the replace stage had left in the top ECO's folder. The replace stage now
+deletes its copy once read (commit 39589a6). Its database does not change with that, so the top ECO's stage files
+were stamped again by hand and the new stages, the GDS and the report were run from the commands that ``make -n
+eco-top`` printed, since each ``make eco-top`` after the script change started the slice ECO again (see run
+K1d).
+
+The sign-off run of ``signoff/dalton_pol_eco.toml`` on K3 (six jobs, tree of commit 39589a6, 45 min) ends SIGNOFF
+FAIL with 29 checks passed and one failed, ``clocks``: clock slew at TT is 60.529 ps against 60 ps on one pin,
+``u_crossbar.g_slice[5].g_built.output_data[10]$_DFF_P_/CLK``, in both modes; the frozen top's worst, on the same
+pin, is 47.9 ps (run T11). The clock nets kept the frozen wires, and the cause of the rise was not traced. The
+other checks pass: ``macros`` (the ECO'd slice abstract is now the one in the database), ``levels`` (the slice ECO
+signs off), frozen (7 of 7, 572 changes excepted), slack (setup +12.7 ps, hold +5.4 ps, every corner and mode),
+electrical (slice inputs at most 79.7 ps at SS against 100), crossings, equiv, rtl, DRC, LVS, routing, IR drop
+(1.19% on VDD, 1.36% on VSS) and power (247.0 mW). The miss is now a row of ``signoff/pending``; no sign-off run
+was made with it there, and ``--release`` was not run on K3.
+
 Frozen and ECO'd levels compared
 --------------------------------
 
-The frozen slice is S15 (equal to S14) at the installed kit; its ECO is K1c at the updated kit. The frozen top is
-given by T10's sign-off run, which is the signed-off top; K2 started from T9, which differs from T10 by three hold
-buffers and read hold -7.9 ps at FF where T10 reads +2.6 ps. Timing and slew are from the sign-off runs, insertion
-and skew from ``scripts/clock_insertion.tcl`` and the SLVT share from ``scripts/level_targets.tcl``; the loops are
-from ``make eco-loops`` (frozen, installed rules) and the ECO report (K1c).
+The frozen slice is S15 at the installed kit and its ECO is K1d at the updated kit; the frozen top is T11 and its
+ECO is K3. Timing, slew, IR drop and the verdicts are from the sign-off runs, insertion, skew and flat timing from the
+own checks (``scripts/clock_insertion.tcl``, ``scripts/flat_timing.tcl``), the SLVT share from
+``scripts/level_targets.tcl``, and the loops from ``make eco-loops`` (frozen, installed and updated rules) and the
+ECO report (K1d).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - slice, frozen (S15)
-     - slice, ECO (K1c)
-     - top, frozen (T10)
-     - top, ECO (K2)
+     - slice, ECO (K1d)
+     - top, frozen (T11)
+     - top, ECO (K3)
    * - banned cells
      - 4,282
      - 0
-     - 1,342 (T9)
+     - 1,358
      - 0
    * - cells added, removed, resized, moved
      -
-     - 3,665, 1,737, 2,792, 1,033
+     - 3,604, 1,737, 2,804, 1,025
      -
-     - 148, 39, 1,378, 502 (against T9)
+     - 168, 39, 1,356, 533
    * - nets rerouted (sign-off figure)
      -
-     - 27,765 of all nets
+     - 31,071
      -
-     - 12,372
+     - 14,548
    * - setup WNS, SS and FF (ps)
      - +22.9, +151.6
-     - +14.4, +152.7
-     - +30.0, met
-     - +23.6, +224.3
+     - +18.6, +150.3
+     - +22.3, +222.3
+     - +12.7, +165.0
    * - hold WNS, SS and FF (ps)
      - +29.7, +4.3
-     - +37.1, +5.2
-     - met, +2.6
-     - +22.6, +5.6
-   * - worst signal slew at SS (ps, limit 320)
+     - +29.9, +5.0
+     - +15.2, +3.6
+     - +24.6, +5.4
+   * - worst signal slew at SS (ps, limit 320; 100 at a slice input)
      - 254.8
-     - 279.8
-     - passed
-     - 289.3
-   * - worst clock slew (ps, limit 60)
+     - 281.5
+     - passed; slice inputs 76.2
+     - passed; slice inputs 79.7
+   * - worst clock slew at TT (ps, limit 60)
      - 47.6
-     - **72.7** (5 pins)
-     - 28.5
-     - 32.9
+     - 49.1
+     - 47.9
+     - **60.5** (1 pin)
    * - static IR drop, VDD and VSS
      - 0.32%, 0.29%
      - 0.32%, 0.29%
      - 1.18%, 1.36%
-     - 1.19%, 1.37%
+     - 1.19%, 1.36%
+   * - power at the sign-off workload (mW)
+     - 40.2
+     - 40.4
+     - 246.0
+     - 247.0
    * - clock insertion and skew, own script (ps)
      - 268.7, 59.3
-     - 272.7, 59.2
-     - flat 455.6, 78.3
-     - flat 487.5, 97.3
+     - 272.1, 54.9
+     - flat 453.7, 71.7
+     - flat 471.4, 81.1
    * - SLVT share
      - 6.6%
-     - 7.8%
-     - 7.2% (6.6% with six slices)
-     - 7.4% (7.8% with six slices)
-   * - flat timing, ``func`` setup at SS and hold at FF (ps)
+     - 7.9%
+     - 6.8% (6.6% with six slices)
+     - 7.0% (7.8% with six slices)
+   * - flat timing, ``func`` setup at SS and hold at FF (ps); pins over their slew limit
      -
      -
-     - **-1.7**, **-3.0**
-     - +0.8, +2.9
+     - +22.3, **-2.2**; **1**
+     - +13.1, **-0.2**; **2**
    * - bucket E stage into ``wb_word``, setup at SS (ps)
      - +35.6 (+23.6 at the updated rules)
-     - +31.4
+     - +21.7
      -
      -
    * - calendar search into the held write, setup at SS (ps)
      - +42.3 (+26.3 at the updated rules)
-     - +40.9
+     - +32.5
      -
      -
    * - sign-off verdict
-     - PASS, 28 checks
-     - FAIL: clocks (slew at TT)
+     - PASS, 27 checks (``make signoff``); ``--release`` PASS, 29 checks
      - PASS, 29 checks
-     - FAIL: macros (slice abstract), levels (the slice ECO's verdict)
+     - PASS, 28 checks (``make signoff``)
+     - FAIL: clocks (slew at TT, 1 pin)
 
-The flat timing of K2 with K1c passes where T10 with S15 fails; the two levels differ in every route, and the paths
-of the two flat misses were not compared between them.
-
-Not run: ``make handoff-updated`` (views of the updated kit), the ECO of T10, and a slice ECO that keeps the frozen
-clock routes.
+Not run: the sign-off run of K3 with its clock slew row in ``signoff/pending``, and a fix of that pin.

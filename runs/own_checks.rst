@@ -233,3 +233,35 @@ the updated rules. ``scripts/banned_cells.py`` finds no banned cell in either EC
 The ECO'd top's flat skew, 97.3 ps, is within 2.7 ps of the 100 ps limit: the top ECO routed every net again,
 clock nets too: against run T9, its start, the top's own skew rose from 61.4 ps to 66.6 ps and the flat skew from
 78.3 ps to 97.3 ps (T9: own insertion 448.2 ps, flat 455.7 ps).
+
+Own checks on the ECO'd levels (runs K1d and K3)
+------------------------------------------------
+
+The recipe of ``make eco-own-checks`` was run from the commands that ``make -n`` printed, each line on its own so
+that a failed flat check did not stop the scan flush (make would also have restarted the slice ECO, see the kit ECO
+record). The ECO'd slice is K1d, the ECO'd top K3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - result
+   * - ``scripts/banned_cells.py``
+     - ``PASS``: 36,280 instances in the slice and 16,729 in the top, 0 banned
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 7.9/7.0/7.8%, utilization 56.1%, widest channel 10.01 um`` (234,355 cells with six slices)
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 272.1 ps, skew 54.9 ps``; top ``pass, flat insertion 471.4 ps, skew
+       81.1 ps`` (the top's own insertion 454.5 ps and skew 64.2 ps)
+   * - ``scripts/flat_timing.tcl``
+     - **FAIL**: ``pass SS func setup WNS 13.1 hold WNS 24.6``, ``FAIL FF func setup WNS 154.7 hold WNS -0.2 TNS
+       -0.2``, ``pass SS shift setup WNS 62.7 hold WNS 22.1``, ``pass FF shift setup WNS 479.7 hold WNS 7.7``; slew
+       ``2 pins over their limit, worst place8199/A 327.03/320.00, place8144/A 324.72/320.00`` in each mode
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1132 to 1133 flops, 4530 in all)``; top ``pass, 28 of 28 chains
+       flushed (482 to 1133 flops, 30265 in all)``
+
+The flat hold miss of K3 is of the same kind as T11's: from slice 4's ``u_bucket_pipe.color_data[5]`` to the top's
+``u_color.color_data[93]``, a slice output into a top register. With the clock wires kept, the flat skew is
+81.1 ps (K2, whose ECO routed the clock nets again: 97.3 ps).

@@ -14,7 +14,8 @@ and the top's on top run T11, which ends SIGNOFF PASS (28 checks): setup +22.3 p
 rtl, DRC, LVS and IR drop among them. T11 is the top built again on slice views whose input checks are taken at a
 100 ps input transition and whose data inputs carry that limit (commit e201780); the earlier views took their
 checks at an ideal edge and set no limit, and run T10's top drove slice inputs with up to 1,146 ps unseen.
-`signoff run --release` passed on run S14 (commit d1727d2), which has S15's layout; it has not been run on T11.
+`signoff run --release` then passed at both levels on the same databases (commit 39589a6 tree): SIGNOFF PASS with
+29 checks on S15 and 30 on T11, record and levels among them.
 
 Closure is still open on one own check: flat timing across both levels on S15 and T11 fails at FF in `func` mode,
 hold -2.2 ps on a path from a slice output register (slice 1's `u_bucket_pipe.color_data[9]`) to the top's
@@ -23,10 +24,15 @@ buffer behind `u_slice0/scan_out[2]`. T10's setup miss and its 154 other slews a
 on S15 and T11: flat insertion 453.7 ps and skew 71.7 ps, the level targets, the scan flush and the reset check.
 The block draws 246.0 mW at the sign-off workload (run T11).
 
-The kit update: the slice ECO (run K1d on S15) replaces all 4,282 banned cells, keeps the frozen clock wires and
-ends SIGNOFF PASS (29 checks): setup +18.6 ps, hold +5.0 ps, clock slew 49.1 ps at TT against 60. The top ECO (run
-K3 on T11, with K1d's views in every placement) is recorded in `runs/kit_eco.rst` with its sign-off verdict.
-Release 1.0 is not made. The die is 479.1 x 245.2 um (1.95 to 1) and a slice 149.1 x 98.3 um.
+The kit update is open on one pin. The slice ECO (run K1d on S15) replaces all 4,282 banned cells, keeps the
+frozen clock wires and ends SIGNOFF PASS (29 checks): setup +18.6 ps, hold +5.0 ps, clock slew 49.1 ps at TT
+against 60. The top ECO (run K3 on T11, with K1d's abstract and views in every placement, and the frozen top's hold
+stage) replaces its 1,358 banned cells; its sign-off run ends SIGNOFF FAIL on one check, clock slew at TT, 60.5 ps
+against 60 on one pin (setup +12.7 ps, hold +5.4 ps, macros and levels now pass). The hand-off views of both kits
+are written (`make handoff`, `make handoff-updated`: 476.4 and 494.7 ps at the top's clock pin at SS, derated).
+`signoff run --release` passed on K1d (SIGNOFF PASS, 30 checks) and was not run on K3. Release 1.0 is not made:
+flat timing and the top ECO's clock slew are open (`signoff/pending`). The die is 479.1 x 245.2 um (1.95
+to 1) and a slice 149.1 x 98.3 um.
 
 ## Targets and results
 
@@ -52,7 +58,7 @@ Release 1.0 is not made. The die is 479.1 x 245.2 um (1.95 to 1) and a slice 149
 | static IR drop | 1.0% slice, 2.0% top | slice VDD 0.32%, VSS 0.29%; top VDD 1.18%, VSS 1.36% | sign-off `ir`, runs S15 and T11 |
 | DRC and LVS | clean | passed at both levels | runs S15 and T11 |
 | RTL against netlist | equal | rtl and equiv passed at both levels | runs S15 and T11 |
-| kit update by ECO | no banned cell, all targets | slice ECO: no banned cell, setup +14.4 ps, hold +5.2 ps, **clock slew 72.7 ps at TT against 60**; top ECO on T9: no banned cell, setup +23.6 ps, hold +5.6 ps, **macros and levels fail** | runs K1c and K2, run record Kit update by ECO |
+| kit update by ECO | no banned cell, all targets | slice ECO K1d: SIGNOFF PASS, no banned cell, setup +18.6 ps, hold +5.0 ps, clock slew 49.1 ps; top ECO K3: no banned cell, setup +12.7 ps, hold +5.4 ps, **clock slew 60.5 ps at TT against 60 on one pin**; flat on K1d and K3: **hold -0.2 ps at FF, two pins at 327.0 and 324.7 ps** | runs K1d and K3, run record Kit update by ECO |
 
 The memories have only a typical Liberty view, so every slack through them is an estimate. The layout pictures, the
 slice's congestion map after global route and the top's IR map are in `runs/`, each named by its run.
@@ -84,6 +90,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-
 
 ```
 make -j2 signoff                       # both levels to GDS, the sign-off command and the own checks
+make signoff SIGNOFF_FLAGS=--release   # the same with the release bars (after a run that wrote runs/signoff.csv)
 make handoff                           # hand-off views of both levels with their manifest
 make kit-update kit-check eco-slice eco-top eco-own-checks   # the updated kit, both ECOs onto it and their own checks
 make slice-place top-place             # both levels through detailed placement
