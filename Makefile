@@ -31,13 +31,8 @@ build/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-# content stamps, so that a stage reruns only when its inputs change
-# $(1) stamp file, $(2) files, $(3) settings
-define stamp
-	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; cat $(2); } | sha1sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
-endef
+# content records, so that a stage reruns only when its inputs change
+include flow/stamps.mk
 
 # synthesis
 # the first Vt gives the flops, ties and clock buffers
@@ -51,13 +46,10 @@ TOP_RTL = $(call design_files,design.json)
 
 synth_settings = $(SYNTH_VT) | $(DONT_USE) | $(CLOCK_GATE_MIN_FLOPS)
 
-$(SLICE_DIR)/1_synth.inputs: FORCE
-	$(call stamp,$@,designs/$(SLICE).json $(SLICE_RTL) flow/synth.tcl,$(synth_settings))
+$(eval $(call content_rule,$(SLICE_DIR)/1_synth.v,$(SLICE_DIR)/1_synth.inputs,designs/$(SLICE).json $(SLICE_RTL) flow/synth.tcl,$(synth_settings)))
+$(eval $(call content_rule,$(TOP_DIR)/1_synth.v,$(TOP_DIR)/1_synth.inputs,design.json $(TOP_RTL) flow/synth.tcl,$(synth_settings) | $(SLICE)))
 
-$(TOP_DIR)/1_synth.inputs: FORCE
-	$(call stamp,$@,design.json $(TOP_RTL) flow/synth.tcl,$(synth_settings) | $(SLICE))
-
-build/%/1_synth.v: build/%/1_synth.inputs $(SYNTH_LIBS)
+$(SLICE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v: build/%/1_synth.v: $(SYNTH_LIBS)
 	@mkdir -p build/$*/logs build/$*/reports
 	DESIGN=$* BUILD_DIR=build/$* \
 	RTL_FILES="$(if $(filter $(TOP),$*),$(TOP_RTL),$(SLICE_RTL))" \
@@ -66,6 +58,7 @@ build/%/1_synth.v: build/%/1_synth.inputs $(SYNTH_LIBS)
 	FLOP_LIB=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(firstword $(SYNTH_VT))_SS_nldm_220123.lib \
 	MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) \
 	$(YOSYS) -c flow/synth.tcl -l build/$*/logs/1_synth.log > /dev/null
+	$(call content_record,$@)
 
 slice-synth: $(SLICE_DIR)/1_synth.v
 top-synth: $(TOP_DIR)/1_synth.v
@@ -107,14 +100,13 @@ FLOW_SHARED := flow/common.tcl flow/slice_geometry.tcl flow/netlist_trace.tcl fl
 
 # $(1) level, $(2) stage, $(3) previous checkpoint, $(4) other inputs
 define stage_rules
-build/$(1)/$(2).inputs: FORCE
-	$$(call stamp,$$@,$(call stage_script,$(1),$(2)) $(FLOW_SHARED) constraints/$(1).sdc,$(call level_settings,$(1)))
-
-build/$(1)/$(2).odb: $(3) build/$(1)/$(2).inputs $(4)
+$$(eval $$(call content_rule,build/$(1)/$(2).odb,build/$(1)/$(2).inputs,$(call stage_script,$(1),$(2)) $(FLOW_SHARED) constraints/$(1).sdc,$(call level_settings,$(1))))
+build/$(1)/$(2).odb: $(3) $(4)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$(call level_env,$(1)) INPUT=$(3) OUTPUT=$$@ \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/$(2).log \
 	  $(call stage_script,$(1),$(2)) > /dev/null
+	$$(call content_record,$$@)
 endef
 
 $(eval $(call stage_rules,$(SLICE),2_1_floorplan,$(SLICE_DIR)/1_synth.v))
@@ -155,20 +147,26 @@ $(eval $(call stage_rules,$(TOP),5_6_hold_route,$(TOP_DIR)/5_5_hold.odb))
 $(eval $(call stage_rules,$(TOP),5_7_fill,$(TOP_DIR)/5_6_hold_route.odb))
 
 # the routed design's parasitics, for the repair stage, and the rerouted top's, for its hold stage
-build/%/5_2_detail_route.spef: build/%/5_2_detail_route.odb flow/extract.tcl
-	$(call level_env,$*) INPUT=$< OUTPUT=$@ \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/5_2_extract.log flow/extract.tcl > /dev/null
-
-build/%/5_4_reroute.spef: build/%/5_4_reroute.odb flow/extract.tcl
-	$(call level_env,$*) INPUT=$< OUTPUT=$@ \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/5_4_extract.log flow/extract.tcl > /dev/null
+# $(1) level, $(2) checkpoint, $(3) log
+define extract_rule
+$$(eval $$(call content_rule,build/$(1)/$(2).spef,build/$(1)/$(2).spef.inputs,flow/extract.tcl flow/common.tcl,))
+build/$(1)/$(2).spef: build/$(1)/$(2).odb
+	$(call level_env,$(1)) INPUT=$$< OUTPUT=$$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/$(3).log flow/extract.tcl > /dev/null
+	$$(call content_record,$$@)
+endef
+$(eval $(call extract_rule,$(SLICE),5_2_detail_route,5_2_extract))
+$(eval $(call extract_rule,$(TOP),5_2_detail_route,5_2_extract))
+$(eval $(call extract_rule,$(TOP),5_4_reroute,5_4_extract))
 
 # database, netlists and parasitics, written before extraction drops the
 # router's patches
 define finish_rule
-build/$(1)/6_final.odb: build/$(1)/$(2).odb flow/finish.tcl
+$$(eval $$(call content_rule,build/$(1)/6_final.odb,build/$(1)/6_final.inputs,flow/finish.tcl flow/common.tcl,))
+build/$(1)/6_final.odb: build/$(1)/$(2).odb
 	$(call level_env,$(1)) INPUT=$$< \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/6_final.log flow/finish.tcl > /dev/null
+	$$(call content_record,$$@)
 endef
 $(eval $(call finish_rule,$(SLICE),5_5_fill))
 $(eval $(call finish_rule,$(TOP),5_7_fill))
@@ -194,32 +192,42 @@ build/%/6_final.gds: build/%/6_final.def build/%/klayout.lyt $(CELL_GDS)
 
 $(TOP_DIR)/6_final.gds: $(SLICE_DIR)/6_final.gds
 
-# timing, tree and area at SS and FF on the extracted parasitics, in each mode
-build/%/reports/final.done: build/%/6_final.odb build/%/6_final.spef flow/report_final.tcl
-	@mkdir -p $(@D)
+# timing, tree and area at SS and FF on the extracted parasitics, in each mode; the layout picture; congestion after
+# global route and its repair, by gcell outside the macros; static drop by 4 um tile from the sign-off run's
+# voltage files
+# $(1) level
+define report_rules
+$$(eval $$(call content_rule,build/$(1)/reports/final.done,build/$(1)/reports/final.inputs,flow/report_final.tcl flow/report.tcl $(FLOW_SHARED) constraints/$(1).sdc,))
+build/$(1)/reports/final.done: build/$(1)/6_final.odb build/$(1)/6_final.spef
+	@mkdir -p $$(@D)
 	@for mode in func shift; do \
-	  $(call level_env,$*) SDC_MODE=$$mode INPUT=$< \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/report_final_$$mode.log flow/report_final.tcl > /dev/null \
+	  $(call level_env,$(1)) SDC_MODE=$$$$mode INPUT=$$< \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/report_final_$$$$mode.log flow/report_final.tcl > /dev/null \
 	  || exit 1; \
 	done
-	touch $@
+	touch $$@
+	$$(call content_record,$$@)
 
-# picture of the final layout
-build/%/reports/final.png: build/%/6_final.odb flow/image_shapes.tcl flow/image.py flow/picture.py
-	@mkdir -p $(@D)
-	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/final_shapes.txt \
-	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/image_final.log flow/image_shapes.tcl > /dev/null
-	klayout -zz -r flow/image.py -rd shapes=build/$*/reports/final_shapes.txt -rd out=$@
+$$(eval $$(call content_rule,build/$(1)/reports/final.png,build/$(1)/reports/final_png.inputs,flow/image_shapes.tcl flow/image.py flow/picture.py flow/common.tcl,))
+build/$(1)/reports/final.png: build/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) INPUT=$$< SHAPES=build/$(1)/reports/final_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$(1)/logs/image_final.log flow/image_shapes.tcl > /dev/null
+	klayout -zz -r flow/image.py -rd shapes=build/$(1)/reports/final_shapes.txt -rd out=$$@
+	$$(call content_record,$$@)
 
-# congestion after global route and its repair, by gcell outside the macros
-build/%/reports/congestion.png: build/%/5_1_global_route.odb flow/congestion_map.tcl flow/congestion_image.py flow/picture.py
-	@mkdir -p $(@D)
-	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/congestion_shapes.txt \
-	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/congestion_map.log flow/congestion_map.tcl > /dev/null
-	@grep "^congestion:" build/$*/logs/congestion_map.log
-	klayout -zz -r flow/congestion_image.py -rd shapes=build/$*/reports/congestion_shapes.txt -rd out=$@
+$$(eval $$(call content_rule,build/$(1)/reports/congestion.png,build/$(1)/reports/congestion_png.inputs,flow/congestion_map.tcl flow/congestion_image.py flow/picture.py flow/common.tcl,))
+build/$(1)/reports/congestion.png: build/$(1)/5_1_global_route.odb
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) INPUT=$$< SHAPES=build/$(1)/reports/congestion_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$(1)/logs/congestion_map.log flow/congestion_map.tcl > /dev/null
+	@grep "^congestion:" build/$(1)/logs/congestion_map.log
+	klayout -zz -r flow/congestion_image.py -rd shapes=build/$(1)/reports/congestion_shapes.txt -rd out=$$@
+	$$(call content_record,$$@)
+endef
+$(eval $(call report_rules,$(SLICE)))
+$(eval $(call report_rules,$(TOP)))
 
-# static drop by 4 um tile from the sign-off run's voltage files
 build/%/reports/ir_vdd.png: build/signoff/%/ir/VDD.voltage.csv flow/ir_image.py flow/picture.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/ir_image.py -rd voltages=$< -rd out=$@
@@ -246,25 +254,39 @@ slice-final-report: $(SLICE_DIR)/reports/final.done
 top-final-report: $(TOP_DIR)/reports/final.done
 
 # reports on a placed level: timing in func mode, trial global route, picture
-build/%/reports/place.done: build/%/3_4_detail_place.odb flow/report_place.tcl flow/image_shapes.tcl flow/image.py flow/picture.py
-	$(call level_env,$*) SDC_MODE=func INPUT=$< \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$*/logs/report_place.log flow/report_place.tcl > /dev/null
-	$(call level_env,$*) INPUT=$< SHAPES=build/$*/reports/placed_shapes.txt \
-	$(OPENROAD) -exit -no_init -no_splash -log build/$*/logs/image_shapes.log flow/image_shapes.tcl > /dev/null
-	klayout -zz -r flow/image.py -rd shapes=build/$*/reports/placed_shapes.txt -rd out=build/$*/reports/placed.png
-	touch $@
+define place_report
+$$(eval $$(call content_rule,build/$(1)/reports/place.done,build/$(1)/reports/place.inputs,flow/report_place.tcl flow/image_shapes.tcl flow/image.py flow/picture.py $(FLOW_SHARED) constraints/$(1).sdc,$(call level_settings,$(1))))
+build/$(1)/reports/place.done: build/$(1)/3_4_detail_place.odb
+	$(call level_env,$(1)) SDC_MODE=func INPUT=$$< \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/report_place.log flow/report_place.tcl > /dev/null
+	$(call level_env,$(1)) INPUT=$$< SHAPES=build/$(1)/reports/placed_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$(1)/logs/image_shapes.log flow/image_shapes.tcl > /dev/null
+	klayout -zz -r flow/image.py -rd shapes=build/$(1)/reports/placed_shapes.txt -rd out=build/$(1)/reports/placed.png
+	touch $$@
+	$$(call content_record,$$@)
+endef
+$(eval $(call place_report,$(SLICE)))
+$(eval $(call place_report,$(TOP)))
 
 slice-report: $(SLICE_DIR)/reports/place.done
 top-report: $(TOP_DIR)/reports/place.done
 
 # slice views for the top from the routed slice, one corner a session
-$(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/6_final.odb flow/abstract.tcl flow/view.tcl
+VIEW_FILES := flow/abstract.tcl flow/view.tcl flow/common.tcl constraints/$(SLICE).sdc
+$(eval $(call content_rule,$(SLICE_DIR)/$(SLICE).lef,$(SLICE_DIR)/lef.inputs,$(VIEW_FILES),))
+$(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/6_final.odb
 	$(call level_env,$(SLICE)) INPUT=$< VIEW=lef \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(SLICE_DIR)/logs/abstract_lef.log flow/abstract.tcl > /dev/null
+	$(call content_record,$@)
 
-$(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef flow/abstract.tcl flow/view.tcl constraints/$(SLICE).sdc
-	$(call level_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_DIR)/6_final.spef VIEW=lib CORNER=$* \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(SLICE_DIR)/logs/abstract_$*.log flow/abstract.tcl > /dev/null
+define view_rule
+$$(eval $$(call content_rule,$(SLICE_DIR)/$(SLICE)_$(1).lib,$(SLICE_DIR)/lib_$(1).inputs,$(VIEW_FILES),$(1)))
+$(SLICE_DIR)/$(SLICE)_$(1).lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef
+	$(call level_env,$(SLICE)) SDC_MODE=func INPUT=$$< SPEF=$(SLICE_DIR)/6_final.spef VIEW=lib CORNER=$(1) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(SLICE_DIR)/logs/abstract_$(1).log flow/abstract.tcl > /dev/null
+	$$(call content_record,$$@)
+endef
+$(foreach corner,SS FF TT,$(eval $(call view_rule,$(corner))))
 
 # checks
 floorplan-check: $(SLICE_DIR)/3_4_detail_place.odb
@@ -301,25 +323,49 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# own checks of the targets that the sign-off command does not measure
+# own checks of the targets that the sign-off command does not measure, each with a marker in build/checks, so that
+# a check runs again when a level's result or the check's script changes
 .PHONY: level-targets clock-insertion flat-timing scan-sim reset-xcheck own-checks
-level-targets:
-	$(OPENROAD) -exit -no_init -no_splash scripts/level_targets.tcl
+CHECKS_DIR := build/checks
+SCAN_SIM_FILES := scripts/scan_shift_sim scripts/cell_models.sh scripts/gate_models.v models/fakeregfile_128x64.sv models/fakeram_256x64.sv
 
-clock-insertion:
+$(eval $(call content_rule,$(CHECKS_DIR)/level_targets.done,$(CHECKS_DIR)/level_targets.inputs,scripts/level_targets.tcl flow/common.tcl,))
+$(CHECKS_DIR)/level_targets.done: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	$(OPENROAD) -exit -no_init -no_splash scripts/level_targets.tcl
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
+
+$(eval $(call content_rule,$(CHECKS_DIR)/clock_insertion.done,$(CHECKS_DIR)/clock_insertion.inputs,scripts/clock_insertion.tcl flow/view.tcl $(FLOW_SHARED) constraints/$(SLICE).sdc constraints/$(TOP).sdc,))
+$(CHECKS_DIR)/clock_insertion.done: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SLICE_VIEW_FILES)
 	$(call level_env,$(SLICE)) $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
 	$(call level_env,$(TOP)) $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
 
-flat-timing:
+$(eval $(call content_rule,$(CHECKS_DIR)/flat_timing.done,$(CHECKS_DIR)/flat_timing.inputs,scripts/flat_timing.tcl constraints/$(SLICE).sdc constraints/$(TOP).sdc,))
+$(CHECKS_DIR)/flat_timing.done: $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
 
-scan-sim:
+$(eval $(call content_rule,$(CHECKS_DIR)/scan_sim.done,$(CHECKS_DIR)/scan_sim.inputs,$(SCAN_SIM_FILES),))
+$(CHECKS_DIR)/scan_sim.done: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	scripts/scan_shift_sim $(SLICE)
 	scripts/scan_shift_sim $(TOP)
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
 
-reset-xcheck:
+$(eval $(call content_rule,$(CHECKS_DIR)/reset_xcheck.done,$(CHECKS_DIR)/reset_xcheck.inputs,scripts/reset_xcheck scripts/cell_models.sh scripts/gate_models.v models/fakeregfile_128x64.sv models/fakeram_256x64.sv,))
+$(CHECKS_DIR)/reset_xcheck.done: $(SLICE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
 	scripts/reset_xcheck
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
 
+level-targets: $(CHECKS_DIR)/level_targets.done
+clock-insertion: $(CHECKS_DIR)/clock_insertion.done
+flat-timing: $(CHECKS_DIR)/flat_timing.done
+scan-sim: $(CHECKS_DIR)/scan_sim.done
+reset-xcheck: $(CHECKS_DIR)/reset_xcheck.done
 own-checks: level-targets clock-insertion flat-timing scan-sim reset-xcheck
 
 # both levels to GDS, then the sign-off command and the own checks; the slice's run needs only the
@@ -339,3 +385,6 @@ signoff: signoff-top
 # updated kit and its ECO, and the hand-off views
 -include flow/kit.mk
 -include flow/handoff.mk
+
+# the eight-slice derivative
+-include flow/derivative.mk

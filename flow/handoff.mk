@@ -42,13 +42,14 @@ handoff_session = $(call level_env,$(1)) HANDOFF_KIT=$(3) KIT_DIR=$(UPDATED_KIT)
 # $(1) kit, $(2) level, $(3) level folder, $(4) chain report, $(5) the
 # slice's chain report
 define handoff_level
-$(call handoff_work,$(1),$(2))/inputs: FORCE
-	@for file in $(addprefix $(3)/,$(HANDOFF_SOURCES)) $(4) $(5) $(HANDOFF_KIT_FILES_$(1)); do \
+$$(eval $$(call content_rule,$(call handoff_work,$(1),$(2))/inputs,$(call handoff_work,$(1),$(2))/scripts.inputs,\
+  $(call eco_sources,$(HANDOFF_KIT_FILES_$(1))) $(HANDOFF_SCRIPTS) constraints/$(2).sdc,$(3)))
+$(call handoff_work,$(1),$(2))/inputs: $(addprefix $(3)/,$(HANDOFF_SOURCES)) $(4) $(5) $(call eco_results,$(HANDOFF_KIT_FILES_$(1)))
+	@for file in $$(filter-out FORCE,$$^); do \
 	  test -s $$$$file || { echo "handoff: $$$$file is missing"; exit 1; }; \
 	done
-	@mkdir -p $(call handoff_out,$(1),$(2))
-	$$(call stamp,$$@,$(addprefix $(3)/,$(HANDOFF_SOURCES)) $(4) $(5) $(HANDOFF_KIT_FILES_$(1)) $(HANDOFF_SCRIPTS) \
-	  constraints/$(2).sdc,$(3))
+	@mkdir -p $(call handoff_out,$(1),$(2)) && touch $$@
+	$$(call content_record,$$@)
 
 $(call handoff_out,$(1),$(2))/$(2).gds: $(call handoff_work,$(1),$(2))/inputs
 	cp $(3)/6_final.gds $$@
@@ -85,16 +86,19 @@ endef
 
 # $(1) kit, $(2) slice folder, $(3) top folder
 define handoff_kit
-$(HANDOFF_DIR)/$(1)/insertion.txt: $(foreach level,$(SLICE) $(TOP),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(level)/$(level)_%.lib)) \
-    scripts/clock_pin_insertion.py
+$$(eval $$(call content_rule,$(HANDOFF_DIR)/$(1)/insertion.txt,$(HANDOFF_DIR)/$(1)/work/insertion.inputs,scripts/clock_pin_insertion.py,))
+$(HANDOFF_DIR)/$(1)/insertion.txt: $(foreach level,$(SLICE) $(TOP),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(level)/$(level)_%.lib))
 	$(PYTHON) scripts/clock_pin_insertion.py $$(filter %.lib,$$^) > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 	@cat $$@
+	$$(call content_record,$$@)
 
+$$(eval $$(call content_rule,$(HANDOFF_DIR)/$(1)/manifest.txt,$(HANDOFF_DIR)/$(1)/work/manifest.inputs,scripts/handoff_manifest.py,))
 $(HANDOFF_DIR)/$(1)/manifest.txt: $(call handoff_views,$(1),$(SLICE)) $(call handoff_views,$(1),$(TOP)) \
-    $(HANDOFF_DIR)/$(1)/insertion.txt scripts/handoff_manifest.py
+    $(HANDOFF_DIR)/$(1)/insertion.txt
 	$(PYTHON) scripts/handoff_manifest.py --output $$@ --source $(2)/6_final.odb --source $(3)/6_final.odb \
-	  $$(filter-out %.py,$$^)
+	  $$(filter-out FORCE,$$^)
+	$$(call content_record,$$@)
 endef
 
 installed_slice_scan = $(HANDOFF_SLICE)/reports/scan_chains.txt

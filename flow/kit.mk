@@ -9,11 +9,14 @@ KIT_STAMP := $(KIT_DIR)/dont_use.txt
 
 .PHONY: kit-update kit-check
 
-$(KIT_STAMP): scripts/kit_update.py $(KIT_SOURCES) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+# the installed kit's files are read by date, as a kit install sets them; the script by its content
+$(eval $(call content_rule,$(KIT_STAMP),$(KIT_DIR)/kit_update.inputs,scripts/kit_update.py))
+$(KIT_STAMP): $(KIT_SOURCES) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
 	@mkdir -p $(KIT_DIR)
 	@$(PYTHON) scripts/kit_update.py --out $(KIT_DIR) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --layer-rc $(PLATFORM_DIR)/setRC.tcl $(KIT_SOURCES) > $(KIT_DIR)/kit_update.txt
 	@cat $(KIT_DIR)/kit_update.txt
+	$(call content_record,$(KIT_DIR)/kit_update.inputs,$(content_of_$(KIT_STAMP)))
 
 kit-update: $(KIT_STAMP)
 
@@ -23,10 +26,12 @@ KIT_BANNED_DIR := $(KIT_DIR)/banned
 KIT_BANNED_SOURCES := $(foreach file,$(KIT_SOURCES),$(if $(findstring _INVBUF_,$(file))$(findstring _SIMPLE_,$(file)),$(file)))
 KIT_BANNED_STAMP := $(KIT_BANNED_DIR)/models.txt
 
-$(KIT_BANNED_STAMP): scripts/kit_banned_models.py scripts/kit_update.py $(KIT_BANNED_SOURCES)
+$(eval $(call content_rule,$(KIT_BANNED_STAMP),$(KIT_BANNED_DIR)/models.inputs,scripts/kit_banned_models.py scripts/kit_update.py))
+$(KIT_BANNED_STAMP): $(KIT_BANNED_SOURCES)
 	@mkdir -p $(KIT_BANNED_DIR)
 	@$(PYTHON) scripts/kit_banned_models.py --out $(KIT_BANNED_DIR) $(KIT_BANNED_SOURCES) > $@.new && mv $@.new $@
 	@cat $@
+	$(call content_record,$(KIT_BANNED_DIR)/models.inputs,$(content_of_$(KIT_BANNED_STAMP)))
 
 .PHONY: kit-banned
 kit-banned: $(KIT_BANNED_STAMP)
@@ -46,29 +51,42 @@ ECO_THREADS_$(SLICE) := 4
 ECO_THREADS_$(TOP) := 8
 ECO_SHARED := flow/eco_common.tcl flow/common.tcl
 
-.PHONY: eco eco-slice eco-top eco-loops eco-before eco-count eco-scan eco-report FORCE
+.PHONY: eco eco-slice eco-top eco-loops eco-before eco-count eco-scan eco-report
 
 eco_env = $(call level_env,$(1)) BUILD_DIR=build/$(1)_eco SLICE_VIEWS=$(SLICE_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(ECO_THREADS_$(1))
 eco_frozen = $(if $(filter $(TOP),$(1)),$(TOP_FROZEN),$(SLICE_FROZEN))
 
-# the frozen database is read, never made, so no rule here can rebuild a frozen level
-build/%_eco/frozen.inputs: FORCE
-	@test -f $(call eco_frozen,$*)/6_final.odb || { echo "no frozen database $(call eco_frozen,$*)/6_final.odb"; exit 1; }
-	$(call stamp,$@,$(call eco_frozen,$*)/6_final.odb,$(call eco_frozen,$*))
+# The frozen database is read, never made, so no rule here can rebuild a frozen level. Its content counts, not its
+# date: frozen.inputs holds its hash and is written again only when that changes.
+define frozen_rule
+$$(eval $$(call content_rule,build/$(1)_eco/frozen.inputs,build/$(1)_eco/frozen.inputs,$(call eco_frozen,$(1))/6_final.odb,$(call eco_frozen,$(1))))
+build/$(1)_eco/frozen.inputs:
+	@test -f $(call eco_frozen,$(1))/6_final.odb || { echo "no frozen database $(call eco_frozen,$(1))/6_final.odb"; exit 1; }
+	$$(call content_record,$$@)
+endef
+$(eval $(call frozen_rule,$(SLICE)))
+$(eval $(call frozen_rule,$(TOP)))
+
+# scripts and constraints count by content, results by date
+eco_sources = $(filter flow/% scripts/% constraints/%,$(1))
+eco_results = $(filter-out flow/% scripts/% constraints/%,$(1))
 
 # $(1) level, $(2) stage, $(3) script, $(4) input checkpoint, $(5) prerequisites in its place, $(6) more settings
 define eco_stage
-build/$(1)_eco/$(2).odb: $(if $(5),$(5),$(4)) $(3) $(ECO_SHARED) $(KIT_STAMP)
+$$(eval $$(call content_rule,build/$(1)_eco/$(2).odb,build/$(1)_eco/$(2).inputs,$(3) $(ECO_SHARED) $(call eco_sources,$(5)),$(6)))
+build/$(1)_eco/$(2).odb: $(if $(5),$(call eco_results,$(5)),$(4)) $(KIT_STAMP)
 	@mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports
 	$(call eco_env,$(1)) $(6) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) \
 	/usr/bin/time -f %e -o build/$(1)_eco/logs/$(2).seconds \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/$(2).log $(3) > /dev/null
+	$$(call content_record,$$@)
 endef
 
 # The router can stop on a pin without an access point next to a moved cell (DRT-1231). The stage then
 # clears the wires of each such pin's net and routes again, three attempts at most.
 define eco_route_stage
-build/$(1)_eco/$(2).odb: $(3) flow/eco_route.tcl $(ECO_SHARED) $(KIT_STAMP)
+$$(eval $$(call content_rule,build/$(1)_eco/$(2).odb,build/$(1)_eco/$(2).inputs,flow/eco_route.tcl $(ECO_SHARED),))
+build/$(1)_eco/$(2).odb: $(3) $(KIT_STAMP)
 	@mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports
 	@test build/$(1)_eco/$(2)_unreached.txt -nt $(3) || rm -f build/$(1)_eco/$(2)_unreached.txt
 	@rm -f build/$(1)_eco/logs/$(2).seconds
@@ -80,6 +98,7 @@ build/$(1)_eco/$(2).odb: $(3) flow/eco_route.tcl $(ECO_SHARED) $(KIT_STAMP)
 	  test -s build/$(1)_eco/$(2)_new.txt || { tail -5 $$$$log; exit 1; }; \
 	  cat build/$(1)_eco/$(2)_new.txt >> build/$(1)_eco/$(2)_unreached.txt; \
 	done; exit 1
+	$$(call content_record,$$@)
 endef
 
 # Replace the banned cells, then the frozen flow's route stages on the updated kit: a global route of every
@@ -91,18 +110,22 @@ $$(eval $$(call eco_stage,$(1),1_replace,flow/eco_replace.tcl,$(call eco_frozen,
 $$(eval $$(call eco_stage,$(1),5_1_global_route,flow/eco_global_route.tcl,build/$(1)_eco/1_replace.odb,build/$(1)_eco/1_replace.odb flow/report.tcl $(2)))
 $$(eval $$(call eco_route_stage,$(1),5_2_detail_route,build/$(1)_eco/5_1_global_route.odb))
 
-build/$(1)_eco/5_2_detail_route.spef: build/$(1)_eco/5_2_detail_route.odb flow/eco_extract.tcl $(ECO_SHARED) $(KIT_STAMP)
+$$(eval $$(call content_rule,build/$(1)_eco/5_2_detail_route.spef,build/$(1)_eco/5_2_detail_route.spef.inputs,flow/eco_extract.tcl $(ECO_SHARED),))
+build/$(1)_eco/5_2_detail_route.spef: build/$(1)_eco/5_2_detail_route.odb $(KIT_STAMP)
 	$(call eco_env,$(1)) INPUT=$$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$$@ \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/5_2_extract.log flow/eco_extract.tcl > /dev/null
+	$$(call content_record,$$@)
 
 $$(eval $$(call eco_stage,$(1),5_3_repair,flow/eco_frozen_stage.tcl,build/$(1)_eco/5_2_detail_route.odb,\
   build/$(1)_eco/5_2_detail_route.odb build/$(1)_eco/5_2_detail_route.spef flow/repair.tcl flow/report.tcl $(2),FLOW_SCRIPT=flow/repair.tcl))
 $$(eval $$(call eco_route_stage,$(1),5_4_reroute,build/$(1)_eco/5_3_repair.odb))
 $$(eval $$(call eco_stage,$(1),5_5_fill,flow/fill.tcl,build/$(1)_eco/5_4_reroute.odb))
 
-build/$(1)_eco/6_final.odb: build/$(1)_eco/$(if $(3),$(3),5_5_fill).odb flow/eco_finish.tcl $(ECO_SHARED)
+$$(eval $$(call content_rule,build/$(1)_eco/6_final.odb,build/$(1)_eco/6_final.inputs,flow/eco_finish.tcl $(ECO_SHARED),))
+build/$(1)_eco/6_final.odb: build/$(1)_eco/$(if $(3),$(3),5_5_fill).odb
 	$(call eco_env,$(1)) INPUT=$$< /usr/bin/time -f %e -o build/$(1)_eco/logs/6_final.seconds \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/6_final.log flow/eco_finish.tcl > /dev/null
+	$$(call content_record,$$@)
 
 build/$(1)_eco/6_final.def build/$(1)_eco/6_final.v build/$(1)_eco/6_final.spef: build/$(1)_eco/6_final.odb
 	@test -f $$@
@@ -120,7 +143,8 @@ build/$(1)_eco/6_final.gds: build/$(1)_eco/6_final.def build/$(1)_eco/klayout.ly
 
 # timing at SS and FF in each mode, the two loops, and the cells and wires against the frozen level; the
 # func session also writes the [frozen] exceptions that the sign-off configuration includes
-build/$(1)_eco/reports/final.done: build/$(1)_eco/6_final.odb build/$(1)_eco/6_final.spef flow/eco_report.tcl $(2)
+$$(eval $$(call content_rule,build/$(1)_eco/reports/final.done,build/$(1)_eco/reports/final.inputs,flow/eco_report.tcl $(ECO_SHARED) constraints/$(1).sdc,))
+build/$(1)_eco/reports/final.done: build/$(1)_eco/6_final.odb build/$(1)_eco/6_final.spef build/$(1)_eco/frozen.inputs $(2)
 	@for mode in func shift; do \
 	  $(call eco_env,$(1)) SDC_MODE=$$$$mode INPUT=$$< SPEF=build/$(1)_eco/6_final.spef FROZEN=$(call eco_frozen,$(1))/6_final.odb \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/report_$$$$mode.log flow/eco_report.tcl > /dev/null \
@@ -128,6 +152,7 @@ build/$(1)_eco/reports/final.done: build/$(1)_eco/6_final.odb build/$(1)_eco/6_f
 	done
 	@grep -h "^eco against frozen" build/$(1)_eco/logs/report_func.log
 	touch $$@
+	$$(call content_record,$$@)
 endef
 
 $(eval $(call eco_level,$(SLICE)))
@@ -136,9 +161,11 @@ $(eval $(call eco_level,$(TOP),$(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF 
 # The top ends as its frozen flow does: a last hold repair on the rerouted design's own extraction, through the
 # frozen flow's hold.tcl, the route of the nets that it changed (hold_route.tcl) and fill. Without it, the
 # reroute left u_ring.data[8] 16.3 ps short of hold at FF (run K3, before these stages).
-build/$(TOP)_eco/5_4_reroute.spef: build/$(TOP)_eco/5_4_reroute.odb flow/eco_extract.tcl $(ECO_SHARED) $(KIT_STAMP)
+$(eval $(call content_rule,build/$(TOP)_eco/5_4_reroute.spef,build/$(TOP)_eco/5_4_reroute.spef.inputs,flow/eco_extract.tcl $(ECO_SHARED),))
+build/$(TOP)_eco/5_4_reroute.spef: build/$(TOP)_eco/5_4_reroute.odb $(KIT_STAMP)
 	$(call eco_env,$(TOP)) INPUT=$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$@ \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(TOP)) -log build/$(TOP)_eco/logs/5_4_extract.log flow/eco_extract.tcl > /dev/null
+	$(call content_record,$@)
 
 $(eval $(call eco_stage,$(TOP),5_5_hold,flow/eco_frozen_stage.tcl,build/$(TOP)_eco/5_4_reroute.odb,\
   build/$(TOP)_eco/5_4_reroute.odb build/$(TOP)_eco/5_4_reroute.spef flow/hold.tcl flow/report.tcl,FLOW_SCRIPT=flow/hold.tcl))
@@ -151,10 +178,12 @@ $(eval $(call eco_stage,$(TOP),5_6_hold_route,flow/eco_frozen_stage.tcl,build/$(
 # had read on estimates. The repair script reads the extraction as 5_2_detail_route.spef under its own BUILD_DIR,
 # the name that the frozen flow gives it.
 TOP_ECO_SETUP := $(TOP_ECO)/setup
-$(TOP_ECO_SETUP)/5_2_detail_route.spef: $(TOP_ECO)/5_6_hold_route.odb flow/eco_extract.tcl $(ECO_SHARED) $(KIT_STAMP)
+$(eval $(call content_rule,$(TOP_ECO_SETUP)/5_2_detail_route.spef,$(TOP_ECO_SETUP)/5_2_detail_route.spef.inputs,flow/eco_extract.tcl $(ECO_SHARED),))
+$(TOP_ECO_SETUP)/5_2_detail_route.spef: $(TOP_ECO)/5_6_hold_route.odb $(KIT_STAMP)
 	@mkdir -p $(@D)/reports $(@D)/logs
 	$(call eco_env,$(TOP)) INPUT=$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$@ \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(TOP)) -log $(TOP_ECO)/logs/5_6_extract.log flow/eco_extract.tcl > /dev/null
+	$(call content_record,$@)
 
 $(eval $(call eco_stage,$(TOP),5_7_setup,flow/eco_frozen_stage.tcl,build/$(TOP)_eco/5_6_hold_route.odb,\
   build/$(TOP)_eco/5_6_hold_route.odb $(TOP_ECO_SETUP)/5_2_detail_route.spef flow/repair.tcl flow/report.tcl,\
@@ -163,24 +192,32 @@ $(eval $(call eco_route_stage,$(TOP),5_8_setup_route,build/$(TOP)_eco/5_7_setup.
 $(eval $(call eco_stage,$(TOP),5_9_fill,flow/fill.tcl,build/$(TOP)_eco/5_8_setup_route.odb))
 
 # slice views from the ECO'd slice, one corner a session, for every slice placement of the top
-$(SLICE_ECO)/$(SLICE).lef: $(SLICE_ECO)/6_final.odb flow/eco_abstract.tcl flow/view.tcl
+ECO_VIEW_FILES := flow/eco_abstract.tcl flow/view.tcl $(ECO_SHARED) constraints/$(SLICE).sdc
+$(eval $(call content_rule,$(SLICE_ECO)/$(SLICE).lef,$(SLICE_ECO)/lef.inputs,$(ECO_VIEW_FILES),))
+$(SLICE_ECO)/$(SLICE).lef: $(SLICE_ECO)/6_final.odb
 	$(call eco_env,$(SLICE)) INPUT=$< VIEW=lef \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_lef.log flow/eco_abstract.tcl > /dev/null
+	$(call content_record,$@)
 
-$(SLICE_ECO)/$(SLICE)_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/eco_abstract.tcl flow/view.tcl constraints/$(SLICE).sdc
-	$(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$< SPEF=$(SLICE_ECO)/6_final.spef VIEW=lib CORNER=$* \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_$*.log flow/eco_abstract.tcl > /dev/null
+define eco_view_rule
+$$(eval $$(call content_rule,$(SLICE_ECO)/$(SLICE)_$(1).lib,$(SLICE_ECO)/lib_$(1).inputs,$(ECO_VIEW_FILES),$(1)))
+$(SLICE_ECO)/$(SLICE)_$(1).lib: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef
+	$(call eco_env,$(SLICE)) SDC_MODE=func INPUT=$$< SPEF=$(SLICE_ECO)/6_final.spef VIEW=lib CORNER=$(1) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(SLICE)) -log $(SLICE_ECO)/logs/abstract_$(1).log flow/eco_abstract.tcl > /dev/null
+	$$(call content_record,$$@)
+endef
+$(foreach corner,SS FF TT,$(eval $(call eco_view_rule,$(corner))))
 
 eco-slice: $(KIT_BANNED_STAMP) $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib) $(SLICE_ECO)/reports/final.done
 eco-top: $(KIT_BANNED_STAMP) $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/final.done
 
 # the frozen levels before any change, extracted with the installed and with the updated rules
-build/%_eco/before/installed.spef: build/%_eco/frozen.inputs flow/eco_extract.tcl
+build/%_eco/before/installed.spef: build/%_eco/frozen.inputs
 	@mkdir -p $(@D) build/$*_eco/logs
 	$(call eco_env,$*) INPUT=$(call eco_frozen,$*)/6_final.odb RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$*) -log build/$*_eco/logs/before_installed.log flow/eco_extract.tcl > /dev/null
 
-build/%_eco/before/updated.spef: build/%_eco/frozen.inputs flow/eco_extract.tcl $(KIT_STAMP)
+build/%_eco/before/updated.spef: build/%_eco/frozen.inputs $(KIT_STAMP)
 	@mkdir -p $(@D) build/$*_eco/logs
 	$(call eco_env,$*) INPUT=$(call eco_frozen,$*)/6_final.odb RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$@ \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$*) -log build/$*_eco/logs/before_updated.log flow/eco_extract.tcl > /dev/null
@@ -196,7 +233,7 @@ eco-loops: $(SLICE_ECO)/before/installed.spef $(SLICE_ECO)/before/updated.spef f
 
 # timing of each frozen level at the updated kit; the frozen top is timed with the frozen slice's views
 define eco_before
-build/$(1)_eco/reports/before.done: build/$(1)_eco/before/updated.spef flow/eco_report.tcl
+build/$(1)_eco/reports/before.done: build/$(1)_eco/before/updated.spef
 	@mkdir -p build/$(1)_eco/reports
 	$(call eco_env,$(1)) SDC_MODE=func SLICE_VIEWS=$(SLICE_FROZEN) INPUT=$(call eco_frozen,$(1))/6_final.odb SPEF=$$< \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/before_report.log flow/eco_report.tcl > /dev/null
@@ -212,8 +249,12 @@ eco-before: $(SLICE_ECO)/reports/before.done $(TOP_ECO)/reports/before.done
 eco-count: $(KIT_STAMP)
 	-$(PYTHON) scripts/banned_cells.py --dont-use $(KIT_STAMP) $(SLICE_FROZEN)/6_final.v $(TOP_FROZEN)/6_final.v
 
-eco-scan: $(KIT_STAMP) $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
+$(eval $(call content_rule,$(CHECKS_DIR)/eco_scan.done,$(CHECKS_DIR)/eco_scan.inputs,scripts/banned_cells.py,))
+$(CHECKS_DIR)/eco_scan.done: $(KIT_STAMP) $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
 	$(PYTHON) scripts/banned_cells.py --dont-use $(KIT_STAMP) $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
+eco-scan: $(CHECKS_DIR)/eco_scan.done
 
 eco-report: $(SLICE_ECO)/reports/final.done $(TOP_ECO)/reports/final.done
 
@@ -224,7 +265,11 @@ eco: eco-slice eco-top eco-scan eco-report
 # for every cell that the ECO'd netlists hold, and the ECO's extraction with the updated rules. They write into
 # build/checks as the frozen levels' runs do, so run them after those.
 .PHONY: eco-own-checks
-eco-own-checks: $(SLICE_ECO)/6_final.odb $(TOP_ECO)/6_final.odb eco-scan
+$(eval $(call content_rule,$(CHECKS_DIR)/eco_own_checks.done,$(CHECKS_DIR)/eco_own_checks.inputs,scripts/level_targets.tcl \
+  scripts/clock_insertion.tcl scripts/flat_timing.tcl flow/view.tcl $(ECO_SHARED) $(FLOW_SHARED) $(SCAN_SIM_FILES) constraints/$(SLICE).sdc constraints/$(TOP).sdc,))
+$(CHECKS_DIR)/eco_own_checks.done: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.spef $(TOP_ECO)/6_final.odb \
+    $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib) \
+    $(CHECKS_DIR)/eco_scan.done
 	SLICE_DB=$(SLICE_ECO)/6_final.odb TOP_DB=$(TOP_ECO)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/level_targets.tcl
 	$(call eco_env,$(SLICE)) INPUT=$(SLICE_ECO)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
 	$(call eco_env,$(TOP)) INPUT=$(TOP_ECO)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
@@ -232,3 +277,6 @@ eco-own-checks: $(SLICE_ECO)/6_final.odb $(TOP_ECO)/6_final.odb eco-scan
 	  TOP_SPEF=$(TOP_ECO)/6_final.spef sta -no_init -no_splash -exit scripts/flat_timing.tcl
 	SLICE_DB=$(SLICE_ECO)/6_final.odb TOP_DB=$(TOP_ECO)/6_final.odb scripts/scan_shift_sim $(SLICE)
 	SLICE_DB=$(SLICE_ECO)/6_final.odb TOP_DB=$(TOP_ECO)/6_final.odb scripts/scan_shift_sim $(TOP)
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
+eco-own-checks: $(CHECKS_DIR)/eco_own_checks.done
