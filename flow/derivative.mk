@@ -1,0 +1,197 @@
+# The eight-slice derivative (specification, Eight-slice derivative): the slice partition pol_slice8, placed
+# eight times, and the top dalton_pol8, both built from the frozen RTL directly on the updated kit. The released
+# levels' scripts and make variables are read here and never changed: each stage runs a released stage script
+# through flow/derivative_stage.tcl, which loads the updated kit in place of the installed one, with this
+# file's own settings. DESIGN stays the module name; each level has its own build folder.
+SLICE8 := pol_slice8
+TOP8 := dalton_pol8
+SLICE8_DIR := build/$(SLICE8)
+TOP8_DIR := build/$(TOP8)
+# threads, pinned for both levels so that a rerun repeats
+THREADS8 := 7
+
+module8 = $(if $(filter $(TOP8),$(1)),$(TOP),$(SLICE))
+design8_file = $(if $(filter $(TOP8),$(1)),designs/dalton_pol_eight.json,designs/$(SLICE).json)
+defines8 = $(if $(filter $(TOP8),$(1)),DALTON_POL_NUM_SLICES=8)
+
+# the derivative's own settings; the values that it shares with the release are set here again, so that a
+# change to either build leaves the other as it is
+SLICE8_UTILIZATION := 54
+SLICE8_PLACE_GROWTH := 0.09
+SLICE8_MACRO_HALO := 1.0
+SLICE8_CHANNEL_TRACK_USE := 0.60
+# the die stays below 116 um, so that two rows of four make a die about twice as wide as tall (design review,
+# row V1)
+SLICE8_HEIGHT_LIMIT := 116
+TOP8_SLICE_CHANNEL := 10
+TOP8_SPINE := 36
+SLICE8_LAYERS := M2-M5
+TOP8_LAYERS := M2-M7
+SLICE8_DENSITY := 0.60
+TOP8_DENSITY := 0.60
+DONT_USE8 := $(DONT_USE)
+
+level8_settings = $(DONT_USE8) $(if $(filter $(TOP8),$(1)),$(TOP8_LAYERS) $(TOP8_DENSITY) $(TOP8_SLICE_CHANNEL) $(TOP8_SPINE),\
+  $(SLICE8_LAYERS) $(SLICE8_DENSITY) $(SLICE8_UTILIZATION) $(SLICE8_PLACE_GROWTH) $(SLICE8_MACRO_HALO) $(SLICE8_CHANNEL_TRACK_USE) $(SLICE8_HEIGHT_LIMIT))
+level8_env = DESIGN=$(call module8,$(1)) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(call module8,$(1)).sdc SDC_MODE=flow \
+  DONT_USE="$(DONT_USE8)" KIT_DIR=$(KIT_DIR) THREADS=$(THREADS8) \
+  ROUTING_LAYERS=$(if $(filter $(TOP8),$(1)),$(TOP8_LAYERS),$(SLICE8_LAYERS)) \
+  PLACE_DENSITY=$(if $(filter $(TOP8),$(1)),$(TOP8_DENSITY),$(SLICE8_DENSITY)) \
+  UTILIZATION=$(SLICE8_UTILIZATION) PLACE_GROWTH=$(SLICE8_PLACE_GROWTH) MACRO_HALO=$(SLICE8_MACRO_HALO) \
+  CHANNEL_TRACK_USE=$(SLICE8_CHANNEL_TRACK_USE) SLICE_HEIGHT_LIMIT=$(SLICE8_HEIGHT_LIMIT) \
+  SLICE_CHANNEL=$(TOP8_SLICE_CHANNEL) SPINE=$(TOP8_SPINE) SLICE_VIEWS=$(SLICE8_DIR)
+DERIVATIVE_SHARED := flow/derivative_kit.tcl flow/eco_common.tcl $(FLOW_SHARED)
+
+# synthesis on the updated kit's slow Liberty, with the banned cells on the don't-use list
+SYNTH8_LIBS = $(foreach vt,$(VT_NAMES),$(foreach group,AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 \
+  SIMPLE_%_SS_nldm_211120 SEQ_%_SS_nldm_220123,$(KIT_DIR)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+synth8_rtl = $(call design_files,$(call design8_file,$(1)))
+
+define synth8
+$$(eval $$(call content_rule,build/$(1)/1_synth.v,build/$(1)/1_synth.inputs,$(call design8_file,$(1)) $(call synth8_rtl,$(1)) \
+  flow/synth.tcl flow/derivative_synth.tcl,$(synth_settings) | $(DONT_USE8) | $(call defines8,$(1))))
+build/$(1)/1_synth.v: $(KIT_STAMP)
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	DESIGN=$(call module8,$(1)) BUILD_DIR=build/$(1) RTL_FILES="$(call synth8_rtl,$(1))" DEFINES="$(call defines8,$(1))" \
+	BLACK_BOXES="$(if $(filter $(TOP8),$(1)),$(SLICE))" LIBS="$(SYNTH8_LIBS)" \
+	FLOP_LIB=$(KIT_DIR)/lib/asap7sc7p5t_SEQ_$(firstword $(SYNTH_VT))_SS_nldm_220123.lib \
+	MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE8) $$$$(cat $(KIT_STAMP))" CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) \
+	/usr/bin/time -f %e -o build/$(1)/logs/1_synth.seconds \
+	$(YOSYS) -c flow/derivative_synth.tcl -l build/$(1)/logs/1_synth.log > /dev/null
+	$$(call content_record,$$@)
+endef
+$(eval $(call synth8,$(SLICE8)))
+$(eval $(call synth8,$(TOP8)))
+
+# $(1) level, $(2) stage, $(3) previous checkpoint, $(4) other inputs, $(5) the released stage script if not the
+# level's own or the shared one
+stage8_script = $(if $(3),$(3),$(call stage_script,$(call module8,$(1)),$(2)))
+define stage8
+$$(eval $$(call content_rule,build/$(1)/$(2).odb,build/$(1)/$(2).inputs,flow/derivative_stage.tcl $(call stage8_script,$(1),$(2),$(5)) \
+  $(DERIVATIVE_SHARED) constraints/$(call module8,$(1)).sdc,$(call level8_settings,$(1))))
+build/$(1)/$(2).odb: $(3) $(4) $(KIT_STAMP)
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	$(call level8_env,$(1)) FLOW_SCRIPT=$(call stage8_script,$(1),$(2),$(5)) INPUT=$(3) OUTPUT=$$@ \
+	/usr/bin/time -f %e -o build/$(1)/logs/$(2).seconds \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log build/$(1)/logs/$(2).log flow/derivative_stage.tcl > /dev/null
+	$$(call content_record,$$@)
+endef
+
+SLICE8_VIEW_FILES := $(SLICE8_DIR)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE8_DIR)/$(SLICE)_$(corner).lib)
+
+$(eval $(call stage8,$(SLICE8),2_1_floorplan,$(SLICE8_DIR)/1_synth.v,,flow/derivative_floorplan.tcl))
+$(eval $(call stage8,$(TOP8),2_1_floorplan,$(TOP8_DIR)/1_synth.v,$(SLICE8_VIEW_FILES),flow/derivative_floorplan.tcl))
+define level8_stages
+$$(eval $$(call stage8,$(1),2_2_scan_swap,build/$(1)/2_1_floorplan.odb))
+$$(eval $$(call stage8,$(1),2_3_macros,build/$(1)/2_2_scan_swap.odb))
+$$(eval $$(call stage8,$(1),2_4_pins,build/$(1)/2_3_macros.odb))
+$$(eval $$(call stage8,$(1),2_5_pdn,build/$(1)/2_4_pins.odb))
+$$(eval $$(call stage8,$(1),3_1_global_place,build/$(1)/2_5_pdn.odb))
+$$(eval $$(call stage8,$(1),3_2_scan_stitch,build/$(1)/3_1_global_place.odb))
+$$(eval $$(call stage8,$(1),3_3_resize,build/$(1)/3_2_scan_stitch.odb))
+$$(eval $$(call stage8,$(1),3_4_detail_place,build/$(1)/3_3_resize.odb))
+$$(eval $$(call stage8,$(1),4_1_cts,build/$(1)/3_4_detail_place.odb))
+$$(eval $$(call stage8,$(1),5_1_global_route,build/$(1)/4_1_cts.odb))
+$$(eval $$(call stage8,$(1),5_2_detail_route,build/$(1)/5_1_global_route.odb))
+$$(eval $$(call stage8,$(1),5_3_repair,build/$(1)/5_2_detail_route.odb,build/$(1)/5_2_detail_route.spef))
+$$(eval $$(call stage8,$(1),5_4_reroute,build/$(1)/5_3_repair.odb))
+endef
+$(eval $(call level8_stages,$(SLICE8)))
+$(eval $(call level8_stages,$(TOP8)))
+$(eval $(call stage8,$(SLICE8),5_5_fill,$(SLICE8_DIR)/5_4_reroute.odb))
+# the top ends as the released top does: hold repair on the rerouted design's extraction, with its slice output
+# buffers and clock net spacing, the route of the nets that it changed, and fill
+$(eval $(call stage8,$(TOP8),5_5_hold,$(TOP8_DIR)/5_4_reroute.odb,$(TOP8_DIR)/5_4_reroute.spef))
+$(eval $(call stage8,$(TOP8),5_6_hold_route,$(TOP8_DIR)/5_5_hold.odb))
+$(eval $(call stage8,$(TOP8),5_7_fill,$(TOP8_DIR)/5_6_hold_route.odb))
+
+# extraction with the updated kit's rules, for the repair and hold stages
+# $(1) level, $(2) checkpoint name
+define extract8
+$$(eval $$(call content_rule,build/$(1)/$(2).spef,build/$(1)/$(2).spef.inputs,flow/eco_extract.tcl $(DERIVATIVE_SHARED),$(KIT_DIR)))
+build/$(1)/$(2).spef: build/$(1)/$(2).odb $(KIT_STAMP)
+	$(call level8_env,$(1)) INPUT=$$< RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log build/$(1)/logs/$(2)_extract.log flow/eco_extract.tcl > /dev/null
+	$$(call content_record,$$@)
+endef
+$(eval $(call extract8,$(SLICE8),5_2_detail_route))
+$(eval $(call extract8,$(TOP8),5_2_detail_route))
+$(eval $(call extract8,$(TOP8),5_4_reroute))
+
+# database, netlists and parasitics at the updated rules, written before extraction drops the router's patches
+# $(1) level, $(2) last stage
+define finish8
+$$(eval $$(call content_rule,build/$(1)/6_final.odb,build/$(1)/6_final.inputs,flow/eco_finish.tcl $(DERIVATIVE_SHARED),$(KIT_DIR)))
+build/$(1)/6_final.odb: build/$(1)/$(2).odb $(KIT_STAMP)
+	$(call level8_env,$(1)) INPUT=$$< /usr/bin/time -f %e -o build/$(1)/logs/6_final.seconds \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log build/$(1)/logs/6_final.log flow/eco_finish.tcl > /dev/null
+	$$(call content_record,$$@)
+
+build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
+	@test -f $$@
+
+build/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ --reference-dir build/$(1) \
+	  --lef-files $(abspath $(TECH_LEFS)) $(if $(filter $(TOP8),$(1)),$(abspath $(SLICE8_DIR)/$(SLICE).lef))
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/klayout.lyt $(CELL_GDS) $(if $(filter $(TOP8),$(1)),$(SLICE8_DIR)/6_final.gds)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(call module8,$(1)) -rd in_def=$$< \
+	  -rd in_files="$(CELL_GDS) $(if $(filter $(TOP8),$(1)),$(SLICE8_DIR)/6_final.gds)" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call finish8,$(SLICE8),5_5_fill))
+$(eval $(call finish8,$(TOP8),5_7_fill))
+
+# slice views for the top from the routed slice, one corner a session
+VIEW8_FILES := flow/eco_abstract.tcl flow/view.tcl constraints/$(SLICE).sdc $(DERIVATIVE_SHARED)
+$(eval $(call content_rule,$(SLICE8_DIR)/$(SLICE).lef,$(SLICE8_DIR)/lef.inputs,$(VIEW8_FILES),$(KIT_DIR)))
+$(SLICE8_DIR)/$(SLICE).lef: $(SLICE8_DIR)/6_final.odb
+	$(call level8_env,$(SLICE8)) INPUT=$< VIEW=lef \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log $(SLICE8_DIR)/logs/abstract_lef.log flow/eco_abstract.tcl > /dev/null
+	$(call content_record,$@)
+
+define view8
+$$(eval $$(call content_rule,$(SLICE8_DIR)/$(SLICE)_$(1).lib,$(SLICE8_DIR)/lib_$(1).inputs,$(VIEW8_FILES),$(KIT_DIR) $(1)))
+$(SLICE8_DIR)/$(SLICE)_$(1).lib: $(SLICE8_DIR)/6_final.odb $(SLICE8_DIR)/6_final.spef
+	$(call level8_env,$(SLICE8)) SDC_MODE=func INPUT=$$< SPEF=$(SLICE8_DIR)/6_final.spef VIEW=lib CORNER=$(1) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log $(SLICE8_DIR)/logs/abstract_$(1).log flow/eco_abstract.tcl > /dev/null
+	$$(call content_record,$$@)
+endef
+$(foreach corner,SS FF TT,$(eval $(call view8,$(corner))))
+
+# reports on a placed level: timing in func mode, trial global route, picture
+define place_report8
+$$(eval $$(call content_rule,build/$(1)/reports/place.done,build/$(1)/reports/place.inputs,flow/derivative_stage.tcl flow/report_place.tcl \
+  flow/image_shapes.tcl flow/image.py flow/picture.py $(DERIVATIVE_SHARED),$(call level8_settings,$(1))))
+build/$(1)/reports/place.done: build/$(1)/3_4_detail_place.odb
+	$(call level8_env,$(1)) SDC_MODE=func FLOW_SCRIPT=flow/report_place.tcl INPUT=$$< \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log build/$(1)/logs/report_place.log flow/derivative_stage.tcl > /dev/null
+	$(call level8_env,$(1)) FLOW_SCRIPT=flow/image_shapes.tcl INPUT=$$< SHAPES=build/$(1)/reports/placed_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$(1)/logs/image_shapes.log flow/derivative_stage.tcl > /dev/null
+	klayout -zz -r flow/image.py -rd shapes=build/$(1)/reports/placed_shapes.txt -rd out=build/$(1)/reports/placed.png
+	touch $$@
+	$$(call content_record,$$@)
+endef
+$(eval $(call place_report8,$(SLICE8)))
+$(eval $(call place_report8,$(TOP8)))
+
+.PHONY: slice8-synth slice8-floorplan slice8-place slice8-cts slice8-route slice8 slice8-views slice8-report
+.PHONY: top8-synth top8-floorplan top8-place top8-cts top8-route top8 top8-report derivative
+slice8-synth: $(SLICE8_DIR)/1_synth.v
+slice8-floorplan: $(SLICE8_DIR)/2_5_pdn.odb
+slice8-place: $(SLICE8_DIR)/3_4_detail_place.odb
+slice8-report: $(SLICE8_DIR)/reports/place.done
+slice8-cts: $(SLICE8_DIR)/4_1_cts.odb
+slice8-route: $(SLICE8_DIR)/5_4_reroute.odb
+slice8-views: $(SLICE8_VIEW_FILES)
+slice8: $(SLICE8_DIR)/6_final.odb $(SLICE8_DIR)/6_final.gds slice8-views
+top8-synth: $(TOP8_DIR)/1_synth.v
+top8-floorplan: $(TOP8_DIR)/2_5_pdn.odb
+top8-place: $(TOP8_DIR)/3_4_detail_place.odb
+top8-report: $(TOP8_DIR)/reports/place.done
+top8-cts: $(TOP8_DIR)/4_1_cts.odb
+top8-route: $(TOP8_DIR)/5_4_reroute.odb
+top8: $(TOP8_DIR)/6_final.odb $(TOP8_DIR)/6_final.gds
+derivative: slice8 top8
