@@ -16,7 +16,7 @@ $(KIT_STAMP): $(KIT_SOURCES) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/
 	@$(PYTHON) scripts/kit_update.py --out $(KIT_DIR) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --layer-rc $(PLATFORM_DIR)/setRC.tcl $(KIT_SOURCES) > $(KIT_DIR)/kit_update.txt
 	@cat $(KIT_DIR)/kit_update.txt
-	$(call content_record,$(KIT_DIR)/kit_update.inputs,$(content_of_$(KIT_STAMP)))
+	$(call content_record,$@)
 
 kit-update: $(KIT_STAMP)
 
@@ -31,7 +31,7 @@ $(KIT_BANNED_STAMP): $(KIT_BANNED_SOURCES)
 	@mkdir -p $(KIT_BANNED_DIR)
 	@$(PYTHON) scripts/kit_banned_models.py --out $(KIT_BANNED_DIR) $(KIT_BANNED_SOURCES) > $@.new && mv $@.new $@
 	@cat $@
-	$(call content_record,$(KIT_BANNED_DIR)/models.inputs,$(content_of_$(KIT_BANNED_STAMP)))
+	$(call content_record,$@)
 
 .PHONY: kit-banned
 kit-banned: $(KIT_BANNED_STAMP)
