@@ -195,3 +195,94 @@ top8-cts: $(TOP8_DIR)/4_1_cts.odb
 top8-route: $(TOP8_DIR)/5_4_reroute.odb
 top8: $(TOP8_DIR)/6_final.odb $(TOP8_DIR)/6_final.gds
 derivative: slice8 top8
+
+# timing, tree and area at SS and FF on the final extraction in each mode; the layout picture; congestion after
+# global route and its repair; static drop from the sign-off run's voltage files (the released pattern rules)
+define reports8
+$$(eval $$(call content_rule,build/$(1)/reports/final.done,build/$(1)/reports/final.inputs,flow/derivative_stage.tcl flow/report_final.tcl \
+  flow/report.tcl $(DERIVATIVE_SHARED) constraints/$(call module8,$(1)).sdc,$(call level8_settings,$(1))))
+build/$(1)/reports/final.done: build/$(1)/6_final.odb build/$(1)/6_final.spef
+	@for mode in func shift; do \
+	  $(call level8_env,$(1)) SDC_MODE=$$$$mode FLOW_SCRIPT=flow/report_final.tcl INPUT=$$< \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log build/$(1)/logs/report_final_$$$$mode.log flow/derivative_stage.tcl > /dev/null \
+	  || exit 1; \
+	done
+	touch $$@
+	$$(call content_record,$$@)
+
+$$(eval $$(call content_rule,build/$(1)/reports/final.png,build/$(1)/reports/final_png.inputs,flow/image_shapes.tcl flow/image.py flow/picture.py flow/common.tcl,))
+build/$(1)/reports/final.png: build/$(1)/6_final.odb
+	$(call level8_env,$(1)) INPUT=$$< SHAPES=build/$(1)/reports/final_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$(1)/logs/image_final.log flow/image_shapes.tcl > /dev/null
+	klayout -zz -r flow/image.py -rd shapes=build/$(1)/reports/final_shapes.txt -rd out=$$@
+	$$(call content_record,$$@)
+
+$$(eval $$(call content_rule,build/$(1)/reports/congestion.png,build/$(1)/reports/congestion_png.inputs,flow/congestion_map.tcl flow/congestion_image.py flow/picture.py flow/common.tcl,))
+build/$(1)/reports/congestion.png: build/$(1)/5_1_global_route.odb
+	$(call level8_env,$(1)) INPUT=$$< SHAPES=build/$(1)/reports/congestion_shapes.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log build/$(1)/logs/congestion_map.log flow/congestion_map.tcl > /dev/null
+	@grep "^congestion:" build/$(1)/logs/congestion_map.log
+	klayout -zz -r flow/congestion_image.py -rd shapes=build/$(1)/reports/congestion_shapes.txt -rd out=$$@
+	$$(call content_record,$$@)
+endef
+$(eval $(call reports8,$(SLICE8)))
+$(eval $(call reports8,$(TOP8)))
+
+.PHONY: slice8-final-report top8-final-report slice8-pictures top8-pictures
+slice8-final-report: $(SLICE8_DIR)/reports/final.done
+top8-final-report: $(TOP8_DIR)/reports/final.done
+slice8-pictures: $(SLICE8_DIR)/reports/final.png $(SLICE8_DIR)/reports/congestion.png
+top8-pictures: $(TOP8_DIR)/reports/final.png $(TOP8_DIR)/reports/congestion.png
+
+# The own checks on the derivative's final databases: no banned cell, SLVT share and the level targets, clock
+# insertion and skew, flat timing, scan flush, reset. They read the installed kit's Liberty, which is the updated
+# kit's for every cell that these netlists hold, and the extraction with the updated rules. They write into
+# build/checks as the released levels' runs do, so their figures are taken from each run's log.
+.PHONY: derivative-own-checks
+$(eval $(call content_rule,$(CHECKS_DIR)/derivative_own_checks.done,$(CHECKS_DIR)/derivative_own_checks.inputs,scripts/banned_cells.py \
+  scripts/level_targets.tcl scripts/clock_insertion.tcl scripts/flat_timing.tcl scripts/reset_xcheck flow/view.tcl $(DERIVATIVE_SHARED) \
+  $(SCAN_SIM_FILES) constraints/$(SLICE).sdc constraints/$(TOP).sdc,))
+$(CHECKS_DIR)/derivative_own_checks.done: $(KIT_STAMP) $(SLICE8_DIR)/6_final.odb $(SLICE8_DIR)/6_final.v $(SLICE8_DIR)/6_final.spef \
+    $(TOP8_DIR)/6_final.odb $(TOP8_DIR)/6_final.v $(TOP8_DIR)/6_final.spef $(SLICE8_VIEW_FILES) $(SLICE8_DIR)/1_synth.v $(TOP8_DIR)/1_synth.v
+	$(PYTHON) scripts/banned_cells.py --dont-use $(KIT_STAMP) $(SLICE8_DIR)/6_final.v $(TOP8_DIR)/6_final.v
+	SLICE_DB=$(SLICE8_DIR)/6_final.odb TOP_DB=$(TOP8_DIR)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/level_targets.tcl
+	$(call level8_env,$(SLICE8)) INPUT=$(SLICE8_DIR)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
+	$(call level8_env,$(TOP8)) INPUT=$(TOP8_DIR)/6_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/clock_insertion.tcl
+	SLICE_NETLIST=$(SLICE8_DIR)/6_final.v TOP_NETLIST=$(TOP8_DIR)/6_final.v SLICE_SPEF=$(SLICE8_DIR)/6_final.spef \
+	  TOP_SPEF=$(TOP8_DIR)/6_final.spef sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	SLICE_DB=$(SLICE8_DIR)/6_final.odb TOP_DB=$(TOP8_DIR)/6_final.odb SLICE_CHAINS=$(SLICE8_DIR)/reports/scan_chains.txt \
+	  TOP_CHAINS=$(TOP8_DIR)/reports/scan_chains.txt scripts/scan_shift_sim $(SLICE)
+	SLICE_DB=$(SLICE8_DIR)/6_final.odb TOP_DB=$(TOP8_DIR)/6_final.odb SLICE_CHAINS=$(SLICE8_DIR)/reports/scan_chains.txt \
+	  TOP_CHAINS=$(TOP8_DIR)/reports/scan_chains.txt scripts/scan_shift_sim $(TOP)
+	TOP_NETLIST=$(TOP8_DIR)/1_synth.v SLICE_NETLIST=$(SLICE8_DIR)/1_synth.v scripts/reset_xcheck
+	@mkdir -p $(@D) && touch $@
+	$(call content_record,$@)
+derivative-own-checks: $(CHECKS_DIR)/derivative_own_checks.done
+
+# the sign-off runs: the slice's, then the top's, whose levels check reads the slice's verdict
+.PHONY: signoff-slice8 signoff-top8 signoff8
+signoff-slice8: slice8
+	signoff run signoff/$(SLICE8).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SLICE8) --record $(SIGNOFF_FLAGS)
+signoff-top8: top8 signoff-slice8
+	signoff run signoff/$(TOP8).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP8) --record $(SIGNOFF_FLAGS)
+signoff8: signoff-top8
+	$(MAKE) --no-print-directory derivative-own-checks
+
+# slack of the slice's memory-facing paths at global route (the updated estimates) and on the final extraction
+LOOPS8_FILES := flow/derivative_loops.tcl $(DERIVATIVE_SHARED) constraints/$(SLICE).sdc
+$(eval $(call content_rule,$(SLICE8_DIR)/reports/loops_global_route.txt,$(SLICE8_DIR)/reports/loops_global_route.inputs,$(LOOPS8_FILES),))
+$(SLICE8_DIR)/reports/loops_global_route.txt: $(SLICE8_DIR)/5_1_global_route.odb
+	$(call level8_env,$(SLICE8)) SDC_MODE=func INPUT=$< \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log $(SLICE8_DIR)/logs/loops_global_route.log flow/derivative_loops.tcl > /dev/null
+	grep "^loops:\|^worst" $(SLICE8_DIR)/logs/loops_global_route.log | tee $@
+	$(call content_record,$@)
+
+$(eval $(call content_rule,$(SLICE8_DIR)/reports/loops_final.txt,$(SLICE8_DIR)/reports/loops_final.inputs,$(LOOPS8_FILES),))
+$(SLICE8_DIR)/reports/loops_final.txt: $(SLICE8_DIR)/6_final.odb $(SLICE8_DIR)/6_final.spef
+	$(call level8_env,$(SLICE8)) SDC_MODE=func INPUT=$< SPEF=$(SLICE8_DIR)/6_final.spef \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log $(SLICE8_DIR)/logs/loops_final.log flow/derivative_loops.tcl > /dev/null
+	grep "^loops:\|^worst" $(SLICE8_DIR)/logs/loops_final.log | tee $@
+	$(call content_record,$@)
+
+.PHONY: slice8-loops
+slice8-loops: $(SLICE8_DIR)/reports/loops_global_route.txt $(SLICE8_DIR)/reports/loops_final.txt
