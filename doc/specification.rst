@@ -797,3 +797,60 @@ The same commit moves the test enable of the clock gates that synthesis infers f
 Those registers have an enable in the RTL; a gate opened by ``test_mode`` alone loaded them in a capture cycle with
 ``scan_en`` low, which the rtl check counted as a difference. The gates of the ``clock_gate`` wrapper keep
 ``test_mode``. In both sign-off modes ``scan_en`` and ``test_mode`` are equal, so timing is unchanged.
+
+Eight-slice derivative
+----------------------
+
+The derivative builds the planned block of eight slices from the frozen RTL, directly on the updated kit, beside the
+released six-slice levels, which keep their scripts, settings and figures. Its partition is ``pol_slice8`` (module
+``pol_slice``, placed eight times) and its top ``dalton_pol8`` (module ``dalton_pol`` with ``NUM_SLICES`` = 8 from the
+eight-slice design file, slices ``u_slice0`` to ``u_slice7``). Clocks, modes, corners, ports, port budgets and
+uncertainties are the released ones. The banned cells are on the don't-use list from synthesis on, and every RC
+estimate of its flow takes the updated values, so the derivative needs no kit ECO.
+
+Outline
+~~~~~~~
+
+Four released slices in a row would make a die of about 639 x 245 um, 2.6 to 1. With slice width w, height h,
+channels c of 10 um, spine s of 36 um and the released edge strips of 8 um east and west and 6 um north and south,
+the die is (4w + 3c + 16) by (2h + s + 12) um, and at 2 to 1 with the released slice area w = h + 13.6 um. The core's
+upper edge must meet the M4 track grid, which allows a row count only every eighth row (2.16 um), so a request of
+116 um would round up to 117.72 um and break both area goals. The slice is therefore set at the highest legal height
+below 116 um, and its width follows from 54% placed utilization at that height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - slice cells at first synthesis
+     - 34,084 cells, 7,208 um2
+     - the updated kit without its banned cells (released slice 32,044 cells, 7,056 um2)
+   * - slice outline
+     - 129.33 x 115.56 um (14,945 um2)
+     - 420 rows of 0.27 um with 1.08 um margins; 127.17 um of core width at 54%
+   * - die
+     - four slices and three channels across, two rows and the spine down
+     - at most 160,000 um2 with both channels at their 12 um limit
+   * - IR drop
+     - 2.0% top, 1.0% slice
+     - as released
+
+The slice keeps the released floorplan: the parameter column on the west edge with the two memories 2.16 um apart,
+the three 1R1W pairs flush with the edge away from the spine, each pair facing a channel sized from its pin count,
+the address and control registers at each channel mouth, and every pin on the spine edge in the released order. The
+extra 17 um of height widens the logic field between the memory row and the pins, which lengthens the memory-facing
+paths (the bucket banks' read address, the calendar search into its write, the bucket pipe's read-modify-write loop).
+They are judged at placement and at global route against the released 20 ps repair margin.
+
+Slices 0 to 3 form the north row and slices 4 to 7 the south row, west to east, with the south row mirrored. The
+crossbar and input stage sit at the west end of the spine, the ring controller, time base and clock entry at its
+centre, and the grant output registers in their region at the east end, because ``grant_ready`` arrives 555 ps
+after the clock and enables them. The longest wires, up to about 425 um, therefore lie between a top register and a
+slice pin, inside the slice's 800 ps port budget. The supply grid is the released one carried to the new outline,
+and the H-tree reaches eight slice pins, with insertion at most 600 ps and skew at most 100 ps to every flop and
+memory clock pin, flat. Each slice keeps four scan chains and the top's chains are stitched by location, 36 in all.
+
+The block holds about 270,000 placed cells against the planned 192,000, since the slice measures 34,000 cells
+against its estimate of 22,000. The block draws about 8 x 40.4 mW plus the top's own, about 340 mW.
