@@ -286,3 +286,22 @@ $(SLICE8_DIR)/reports/loops_final.txt: $(SLICE8_DIR)/6_final.odb $(SLICE8_DIR)/6
 
 .PHONY: slice8-loops
 slice8-loops: $(SLICE8_DIR)/reports/loops_global_route.txt $(SLICE8_DIR)/reports/loops_final.txt
+
+# setup on the grant and descriptor paths of the corner slices, placed (estimates) and final (extraction)
+SPINE8_FILES := flow/derivative_spine.tcl $(DERIVATIVE_SHARED) constraints/$(TOP).sdc
+$(eval $(call content_rule,$(TOP8_DIR)/reports/spine_placed.txt,$(TOP8_DIR)/reports/spine_placed.inputs,$(SPINE8_FILES),))
+$(TOP8_DIR)/reports/spine_placed.txt: $(TOP8_DIR)/3_4_detail_place.odb $(SLICE8_VIEW_FILES)
+	$(call level8_env,$(TOP8)) SDC_MODE=func INPUT=$< \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log $(TOP8_DIR)/logs/spine_placed.log flow/derivative_spine.tcl > /dev/null
+	grep "^spine:\|^worst" $(TOP8_DIR)/logs/spine_placed.log | tee $@
+	$(call content_record,$@)
+
+$(eval $(call content_rule,$(TOP8_DIR)/reports/spine_final.txt,$(TOP8_DIR)/reports/spine_final.inputs,$(SPINE8_FILES),))
+$(TOP8_DIR)/reports/spine_final.txt: $(TOP8_DIR)/6_final.odb $(TOP8_DIR)/6_final.spef $(SLICE8_VIEW_FILES)
+	$(call level8_env,$(TOP8)) SDC_MODE=func INPUT=$< SPEF=$(TOP8_DIR)/6_final.spef \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log $(TOP8_DIR)/logs/spine_final.log flow/derivative_spine.tcl > /dev/null
+	grep "^spine:\|^worst" $(TOP8_DIR)/logs/spine_final.log | tee $@
+	$(call content_record,$@)
+
+.PHONY: top8-spine
+top8-spine: $(TOP8_DIR)/reports/spine_placed.txt $(TOP8_DIR)/reports/spine_final.txt
