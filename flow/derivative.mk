@@ -305,3 +305,10 @@ $(TOP8_DIR)/reports/spine_final.txt: $(TOP8_DIR)/6_final.odb $(TOP8_DIR)/6_final
 
 .PHONY: top8-spine
 top8-spine: $(TOP8_DIR)/reports/spine_placed.txt $(TOP8_DIR)/reports/spine_final.txt
+
+# hand-off views of both derivative levels for the updated kit, with their manifest: the released hand-off rules on
+# the derivative's folders
+.PHONY: handoff8
+handoff8:
+	$(MAKE) --no-print-directory handoff-updated HANDOFF_DIR=build/handoff8 UPDATED_SLICE=$(SLICE8_DIR) UPDATED_TOP=$(TOP8_DIR) \
+	  HANDOFF_SLICE=$(SLICE8_DIR) HANDOFF_TOP=$(TOP8_DIR)
