@@ -132,6 +132,82 @@ it reports 22 grants at a deviation of -260 to 0 slots and fails; without, 18 gr
 (commit f7274fb) catches 29 of 30, with survivor 15. The top's draw is unchanged at 27 of 30 (19 of 20), with the
 survivors listed below, and its twelve runs took 30.1 s together on a loaded machine.
 
+Round-robin order of new entries
+--------------------------------
+
+Mutants 4, 11 and 109 (control draw) of the top sit in ``pol_pending_pick``, the round-robin pick of services that
+wait for a wheel entry. Several services wait together only while reschedules hold the search, and no run checked the
+order in which they were placed. The ``calendar_hazards`` run now ends with a core reset, which empties the wheel, and
+then wakes 71 services on every slice at line rate under slot pulses 6 cycles apart: service 8 of groups 26 to 31,
+services 2 and 3 of every group other than 15, and services 242, 243 and 249 last, behind the round robin. Each
+service has an interval of 2,048 slots, so its reschedule lands on the slot just served and every new entry takes the
+first free slot after the last one visited. The order of the first grants is then the order of placement, and the
+bench checks two rules against the descriptors' E cycles as the model records them:
+
+- The first grants fall in consecutive visits, because only new entries lie ahead of the pointer.
+- No service is passed over. A pick comes at least two cycles after the one before and never before the picked
+  service woke, which gives a lower bound on each pick's cycle. A service that woke before that bound and lies
+  between the previous pick and this one in round-robin order was waiting and had to be placed first. This is also
+  the fairness that round robin gives, since no waiting service waits more than one turn.
+
+The run ``signoff run signoff/dalton_pol.toml --only bench,coverage,mutants --out build/exp/pick_check -j 3``, on
+the RTL of commit 3135a60, passes the bench (16 of 16 items) and coverage (99.8% of lines, 99.1% of branches) and
+catches 29 of 30 mutants (2 proved equivalent) and 20 of 20 in the control draw (1 set aside). The three pick mutants
+now fail ``calendar_hazards``::
+
+    mutant 4:   pick order: slice 2 placed 4b2 next after 4a2 and passed over 4a3, waiting since its E in cycle 140362
+    mutant 11:  pick order: slice 2 granted new entries 5f3 and 4f2 at visits 74 and 76, and none at the visits between
+    mutant 109: pick order: slice 1 placed 3f8 next after 3d8 and passed over 3e8, waiting since its E in cycle 140315
+
+Mutant 4 drops bit 3 of group 10 from the search after the last service, so 4a3 (service 163 of slice 2) is skipped
+once 4a2 is placed. Mutant 11 keeps a wrap from finding a first waiting group that is odd and at least 15, so the wrap to
+group 15 places a stray entry for service 0, whose visit is a drop. Mutant 109 loads the upper group mask on cycles
+without a pick, so the pick moves ahead while a reschedule holds the search. The survivors list gave the control
+mutant as 110; in this draw 110 is ``u_response_fifo.full`` stuck at 1, which the ``ring`` run catches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top mutant
+     - bench of b22b492
+     - with the order check
+     - failing run
+   * - 4, bit 3 of the last group's waiting services
+     - survived
+     - caught
+     - ``calendar_hazards``
+   * - 11, first waiting group on a wrap
+     - survived
+     - caught
+     - ``calendar_hazards``
+   * - 109, upper group mask loaded without a pick
+     - survived
+     - caught
+     - ``calendar_hazards``
+   * - all draw
+     - 27 of 30
+     - 29 of 30
+     -
+   * - control draw
+     - 19 of 20
+     - 20 of 20
+     -
+
+The ``calendar_hazards`` run grew from 63,512 to 141,440 cycles, most of it the 426 register writes that configure
+the services again after the reset, and from 1.7 s to 4.0 s. Its watchdog was raised from 140,000 to 220,000 cycles.
+The twelve runs took 18.6 s together in this run. The slice is tested by the same runs, and
+``signoff run signoff/pol_slice.toml --only bench,coverage,mutants --out build/exp/pick_check_slice -j 3`` passes
+the bench, keeps 100% of lines and branches, and catches 29 of 30 (1 set aside) and 20 of 20 (2 proved
+equivalent), as before. The one pick mutant of its draw (mutant 10) was already caught by ``workload``.
+
+Some of the order stays unchecked. The bench does not know the cycle of each pick, so a service that woke at or
+after the bound is not judged at that pick, even when it was already waiting, and a service passed over in favour of
+one that woke before it is not seen. The start of the round robin after a core reset is not given by the
+specification and is not checked. Each service is placed once, so a service that wakes again while others wait is
+not covered. Only service 3 of each group follows a lower service of its own group, and only the wraps to groups 0
+and 15 (and to group 26 after the reset) are reached, so a stuck bit at other places of the same logic may still
+survive. Gate-level simulation was not run again with the longer run.
+
 Survivors that remain, and why
 ------------------------------
 
@@ -140,15 +216,13 @@ Survivors that remain, and why
 - Mutant 15, ``pol_mem_clear`` address bit 1 inverted. The clear writes each group of four words in another order
   (2, 1, 0, 3), with words 127 and 255 still last. Every word is written once and the clear ends in the same cycle.
   It is most likely equivalent but was not proved.
-- Mutant 111 (control draw), the reset value of the slice's ``desc_ready``. The top holds its own ``desc_ready`` low
-  until every slice shows ``reg_ready`` after its memory clear, and the crossbar output registers are reset, so no
-  descriptor reaches a slice in reset. It was not proved.
+
+Mutant 111 of the slice's control draw, the reset value of ``desc_ready``, was listed as a survivor at commit
+3739539. On the RTL of commit 3135a60 the number 111 is the excess refill's ``advance`` stuck at 0, which the
+``malformed`` run catches, and the control draw has no survivor.
 
 ``dalton_pol``:
 
-- Mutants 4 and 11, and 110 in the control draw, in ``pol_pending_pick`` (the round-robin pick of waiting
-  services). Several services wait together only while a reschedule holds the search, and no run yet checks the order in which
-  waiting services get their entries without false failures.
 - Mutant 17, the reset value of the ``pol_reg_master`` discard flag. A ring reset of minimum length holds the
   response FIFO's write side in reset longer than a slice takes to answer, so no stimulus within the specification
   reaches it.

@@ -1567,6 +1567,7 @@ module dalton_pol_tb;
     if (num_slices > 3) check_drift("interval 5 displaced past 63 slots", 3, 50, 5, 0, 16 + 7, 200, -16);
     drain(30000);
     wheel_wrap(2);
+    pick_order();
   endtask
 
   // new entries fill slots 1004 to 127 behind a pointer on slot 1003, so the reschedules of the first visits
@@ -1586,6 +1587,63 @@ module dalton_pol_tb;
     pulses(slice, 6);
     drain(20000);
     $display("wheel wrap: slice %0d, %0d services granted from a pointer on slot 1003", slice, 148);
+  endtask
+
+  // every slice, from an empty wheel: six fillers, services 2 and 3 of each group but 15, then 242, 243 and 249 wake
+  // at line rate under 6-cycle slot pulses. Each visit reschedules and holds the search, so waiting services pile up,
+  // and group 15 comes last, behind the round robin, which has to wrap to it.
+  task automatic pick_order();
+    logic [63:0] word;
+    int services[$];
+    bit granted;
+
+    traffic_off();
+    settle_ports();
+    for (int j = 0; j < 8; j++) begin
+      pulse_period[j] = 0;
+      ready_percent[j] = 100;
+    end
+    feed_slice.delete();
+    feed_service.delete();
+    feed_port.delete();
+    feed_length.delete();
+    feed_level.delete();
+
+    // a core reset empties the wheel, so new entries fill consecutive slots and the first grants give their order
+    core_reset(32);
+    for (int p = 0; p < 8; p++) port_queue[p].delete();
+    wait_core_ready();
+
+    for (int g = 26; g < 32; g++) services.push_back(16 * g + 8);
+    for (int g = 0; g < 32; g++)
+      if (g != 15) begin
+        services.push_back(16 * g + 2);
+        services.push_back(16 * g + 3);
+      end
+    services.push_back(16 * 15 + 2);
+    services.push_back(16 * 15 + 3);
+    services.push_back(16 * 15 + 9);
+
+    // an interval of 2,048 slots puts each rescheduled entry back on the slot just served, behind the pointer
+    word = param_word(16'hFFFF, 16'h0000, 8'hFF, 8'h00, interval_field(2048.0));
+    foreach (services[i])
+      for (int j = 0; j < num_slices; j++) configure(j, services[i], word);
+    wait_cycles(200);
+    pulses_all(6);
+    wait_cycles(30);
+    foreach (services[i])
+      for (int j = 0; j < num_slices; j++) send(j, j, services[i], 64, 0);
+
+    for (int waited = 0; waited < 3000; waited += 60) begin
+      wait_cycles(60);
+      granted = 1'b1;
+      for (int j = 0; j < num_slices; j++)
+        foreach (services[i])
+          if (model.svc[j][services[i]].visits.size() == 0) granted = 1'b0;
+      if (granted) break;
+    end
+    for (int j = 0; j < num_slices; j++) model.check_pick_order(j, services);
+    drain(20000);
   endtask
 
   task automatic test_registers();
@@ -2408,7 +2466,7 @@ module dalton_pol_tb;
         test_calendar_rates();
       end
       "calendar_hazards": begin
-        watchdog_cycles = 140000;
+        watchdog_cycles = 220000;
         test_calendar_hazards();
       end
       "registers": begin

@@ -993,6 +993,57 @@ package pol_model;
       if (count < 2) return 0.0;
       return real'(v_last - v_first) / real'(count - 1);
     endfunction
+
+    // new entries placed on an empty wheel fill consecutive slots, so the first grants give the order of placement
+    function void check_pick_order(int slice, int services[$]);
+      service_state s;
+      int placed[$];
+      longint visit[$];
+      longint woken[$];
+      longint bound;
+      longint earliest;
+      longint latest;
+      int errors_before;
+      int k;
+
+      errors_before = errors;
+      foreach (services[i]) begin
+        s = svc[slice][services[i]];
+        if (s.add_e.size() == 0 || s.visits.size() == 0) begin
+          fail($sformatf("pick order: slice %0d service %03h %s", slice, slice * 512 + services[i],
+                         (s.add_e.size() == 0) ? "not colored green" : "never granted"));
+          return;
+        end
+        k = placed.size();
+        while (k > 0 && visit[k - 1] > s.visits[0]) k--;
+        placed.insert(k, services[i]);
+        visit.insert(k, s.visits[0]);
+        woken.insert(k, s.add_e[0]);
+      end
+
+      for (k = 1; k < placed.size(); k++)
+        if (visit[k] != visit[k - 1] + 1)
+          fail($sformatf("pick order: slice %0d granted new entries %03h and %03h at visits %0d and %0d, and none at the visits between",
+                         slice, slice * 512 + placed[k - 1], slice * 512 + placed[k], visit[k - 1], visit[k]));
+
+      // a pick comes two cycles after the one before at the earliest, and never before the picked service woke. A
+      // service that woke before that bound and lies between the two picks in round-robin order was passed over
+      bound = woken[0];
+      earliest = woken[0];
+      latest = woken[0];
+      for (k = 1; k < placed.size(); k++) begin
+        earliest = min2(earliest, woken[k]);
+        latest = max2(latest, woken[k]);
+        bound = max2(woken[k], bound + 2);
+        for (int m = k + 1; m < placed.size(); m++)
+          if (woken[m] < bound && (placed[m] - placed[k - 1] + 512) % 512 < (placed[k] - placed[k - 1] + 512) % 512)
+            fail($sformatf("pick order: slice %0d placed %03h next after %03h and passed over %03h, waiting since its E in cycle %0d",
+                           slice, slice * 512 + placed[k], slice * 512 + placed[k - 1], slice * 512 + placed[m], woken[m]));
+      end
+      if (errors == errors_before)
+        $display("pick order: slice %0d, %0d services woken over %0d cycles, granted in round-robin order at visits %0d to %0d",
+                 slice, placed.size(), latest - earliest, visit[0], visit[visit.size() - 1]);
+    endfunction
   endclass
 
 endpackage
