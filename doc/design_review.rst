@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second reading of the plan later added the cases S1 to S6, and the rows D1 to D4
-record faults that the first runs of the RTL and the flow showed in the specification itself. Every finding below
+record faults that the first runs of the RTL and the flow showed in the specification itself. The rows V1 to V4
+record faults found in the plan of the eight-slice derivative. Every finding below
 was taken into the specification. The last column names the testbench run (``+test=NAME`` of the top-level bench) or
 the flow run that covers it, and the run records give the results.
 
@@ -167,3 +168,40 @@ the flow run that covers it, and the run records give the results.
      - The wheel write is held one cycle in a register. The visit patches the placements of V0 - 1 and V0, whose
        writes land at or after its read.
      - ``calendar_hazards``, ``calendar_rates``, slice global route after the change
+   * - V1
+     - A slice asked at 116 um tall rounds up to 117.72 um, where its rows meet the M4 track grid. At 130 um wide it
+       is about 15,190 um2, and the die with 12 um channels about 568 x 284 um (161,400 um2), so both area goals
+       fail.
+     - serious
+     - The slice is set at the highest legal height below 116 um and its width follows from 54% utilization.
+     - floorplan logs of runs E1 (``pol_slice8``, 129.33 x 115.56 um) and F1 (``dalton_pol8``), sign-off goals of
+       both, and the own level targets (utilization, channels) on runs E1 and F1
+   * - V2
+     - Grant registers placed by slice column repeat the miss of top run T4 (82 to 85 ps after repair, with the
+       registers up to 330 um from the port), because ``grant_ready`` arrives 555 ps after the clock and enables
+       them. Slice 0's grant pins are about 425 um from the east pins in the eight-slice die.
+     - serious
+     - The grant output registers stay in the east-edge region and the crossbar at the west end, so the long wires
+       lie between a top register and a slice pin, inside the slice's 800 ps port budget.
+     - spine report of run F1 (grant and descriptor paths of slices 0, 3, 4 and 7, placed and final, at SS)
+   * - V3
+     - The kit update scales the layer RC values but not the signal wire average that placement and repair estimate
+       with, so the derivative's estimates would be about 10% light on capacitance. The rise costs the bucket pipe's
+       E stage 11.4 ps and the calendar search up to 18.4 ps, against 18.6 and 21.7 ps of margin after the slice ECO.
+     - serious
+     - Every RC estimate of the derivative's flow uses the updated values, the signal wire average raised as its
+       layers were (1.100) and the clock wires on the updated M5. The memory-facing paths are judged at global route
+       against the 20 ps repair margin.
+     - the RC lines of every stage log of runs E1 and F1, and the memory-facing path report of run E1 at global
+       route and on the final extraction
+   * - V4
+     - The stage scripts branch on the level names ``pol_slice`` and ``dalton_pol``, synthesis takes ``DESIGN`` as
+       the module, and the Makefile picks routing layers by name, so ``pol_slice8`` would fail synthesis and
+       ``dalton_pol8`` would route on M2 to M5. Editing those scripts or the shared don't-use list would rerun every
+       released stage and both ECOs. Two abstracts of one module name stopped the GDS of top ECO run K3.
+     - serious
+     - The derivative has its own make include and settings, and runs the released stage scripts through a loader
+       of the updated kit. ``DESIGN`` stays the module name, each level has its own build folder, and the
+       derivative's top reads exactly one slice abstract, that of ``pol_slice8``.
+     - ``make -n`` on the released targets after the derivative landed (run record Eight-slice derivative), and the
+       lock and design checks of both new levels in CI
