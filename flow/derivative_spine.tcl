@@ -25,8 +25,18 @@ proc worst {label args} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# slices 6 and 7 stand in a generate block of the eight-slice design file
+proc slice_instance {number} {
+  foreach cell [get_cells -hierarchical -filter "ref_name == pol_slice" *] {
+    if {[regexp "(^|\\.)u_slice$number\$" [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+  }
+  error "spine: no slice $number"
+}
+
 foreach slice {0 3 4 7} {
-  set prefix u_slice$slice
+  set prefix [slice_instance $slice]
   worst "$prefix grants out" -through [get_pins "$prefix/grant_valid $prefix/grant_data*"]
   worst "$prefix grant ready in" -through [get_pins $prefix/grant_ready]
   worst "$prefix descriptors in" -through [get_pins "$prefix/desc_valid $prefix/desc_data*"]
