@@ -3,7 +3,10 @@
 source flow/derivative_kit.tcl
 read_db $::env(INPUT)
 read_timing SS
-set ::clock_tree_built 1
+# ideal clocks before the tree
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -11,7 +14,7 @@ if {[info exists ::env(SPEF)]} {
 } else {
   set_parasitics
   estimate_parasitics -placement
-  puts "spine: placement estimates"
+  puts "spine: placement estimates, ideal clocks"
 }
 report_worst_slack -max -digits 1
 
