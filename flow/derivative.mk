@@ -83,13 +83,15 @@ $(eval $(call stage8,$(SLICE8),2_1_floorplan,$(SLICE8_DIR)/1_synth.v,,flow/deriv
 $(eval $(call stage8,$(TOP8),2_1_floorplan,$(TOP8_DIR)/1_synth.v,$(SLICE8_VIEW_FILES),flow/derivative_floorplan.tcl))
 # the top places its slices in number order (flow/derivative_top_macros.tcl)
 MACROS8_SCRIPT_$(TOP8) := flow/derivative_top_macros.tcl
+# and puts its scan output buffers at their ports (flow/derivative_scan_stitch.tcl)
+SCAN8_SCRIPT_$(TOP8) := flow/derivative_scan_stitch.tcl
 define level8_stages
 $$(eval $$(call stage8,$(1),2_2_scan_swap,build/$(1)/2_1_floorplan.odb))
 $$(eval $$(call stage8,$(1),2_3_macros,build/$(1)/2_2_scan_swap.odb,,$(MACROS8_SCRIPT_$(1))))
 $$(eval $$(call stage8,$(1),2_4_pins,build/$(1)/2_3_macros.odb))
 $$(eval $$(call stage8,$(1),2_5_pdn,build/$(1)/2_4_pins.odb))
 $$(eval $$(call stage8,$(1),3_1_global_place,build/$(1)/2_5_pdn.odb))
-$$(eval $$(call stage8,$(1),3_2_scan_stitch,build/$(1)/3_1_global_place.odb))
+$$(eval $$(call stage8,$(1),3_2_scan_stitch,build/$(1)/3_1_global_place.odb,,$(SCAN8_SCRIPT_$(1))))
 $$(eval $$(call stage8,$(1),3_3_resize,build/$(1)/3_2_scan_stitch.odb))
 $$(eval $$(call stage8,$(1),3_4_detail_place,build/$(1)/3_3_resize.odb))
 $$(eval $$(call stage8,$(1),4_1_cts,build/$(1)/3_4_detail_place.odb))
