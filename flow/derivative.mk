@@ -85,6 +85,8 @@ $(eval $(call stage8,$(TOP8),2_1_floorplan,$(TOP8_DIR)/1_synth.v,$(SLICE8_VIEW_F
 MACROS8_SCRIPT_$(TOP8) := flow/derivative_top_macros.tcl
 # and puts its scan output buffers at their ports (flow/derivative_scan_stitch.tcl)
 SCAN8_SCRIPT_$(TOP8) := flow/derivative_scan_stitch.tcl
+# and keeps them there when its clock tree stage orders the chains again (flow/derivative_top_cts.tcl)
+CTS8_SCRIPT_$(TOP8) := flow/derivative_top_cts.tcl
 define level8_stages
 $$(eval $$(call stage8,$(1),2_2_scan_swap,build/$(1)/2_1_floorplan.odb))
 $$(eval $$(call stage8,$(1),2_3_macros,build/$(1)/2_2_scan_swap.odb,,$(MACROS8_SCRIPT_$(1))))
@@ -94,7 +96,7 @@ $$(eval $$(call stage8,$(1),3_1_global_place,build/$(1)/2_5_pdn.odb))
 $$(eval $$(call stage8,$(1),3_2_scan_stitch,build/$(1)/3_1_global_place.odb,,$(SCAN8_SCRIPT_$(1))))
 $$(eval $$(call stage8,$(1),3_3_resize,build/$(1)/3_2_scan_stitch.odb))
 $$(eval $$(call stage8,$(1),3_4_detail_place,build/$(1)/3_3_resize.odb))
-$$(eval $$(call stage8,$(1),4_1_cts,build/$(1)/3_4_detail_place.odb))
+$$(eval $$(call stage8,$(1),4_1_cts,build/$(1)/3_4_detail_place.odb,,$(CTS8_SCRIPT_$(1))))
 $$(eval $$(call stage8,$(1),5_1_global_route,build/$(1)/4_1_cts.odb))
 $$(eval $$(call stage8,$(1),5_2_detail_route,build/$(1)/5_1_global_route.odb))
 $$(eval $$(call stage8,$(1),5_3_repair,build/$(1)/5_2_detail_route.odb,build/$(1)/5_2_detail_route.spef))
