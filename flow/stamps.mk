@@ -7,7 +7,7 @@
 # a result that a record also hashes (a frozen database, the hand-off's sources) counts both ways.
 
 # $(1) files, $(2) settings: the hash line that a record holds
-content_hash = $(shell { echo '$(2)'; cat $(1); } | sha1sum)
+content_hash = $(shell { echo '$(2)'; cat $(1) 2>/dev/null; } | sha1sum)
 
 # $(1) record, $(2) hash, $(3) target: FORCE when the record holds another hash. A target that exists without a
 # record is taken as made from the present content and given its record at once, with a note; this serves
