@@ -4,7 +4,8 @@ Testbench, coverage and mutants
 The top-level bench has twelve runs, which take about 14 s together on the six-slice build. Its figures come from
 ``signoff run signoff/pol_slice.toml --only bench,coverage,mutants`` and
 ``signoff run signoff/dalton_pol.toml --only bench,coverage,mutants`` at commit 3739539, on the RTL of commit
-2cca967. The eight-slice build passes the ``malformed``, ``latency`` and ``workload`` runs in
+2cca967. The order check of section Round-robin order of new entries came later (out folders ``build/exp/pick_check``
+and ``build/exp/pick_check_slice``). The eight-slice build passes the ``malformed``, ``latency`` and ``workload`` runs in
 ``signoff run signoff/dalton_pol.toml -D design_file=designs/dalton_pol_eight.json --only bench`` at the same commit.
 
 .. list-table::
@@ -30,10 +31,10 @@ The top-level bench has twelve runs, which take about 14 s together on the six-s
      - 99.8% and 99.1%
    * - mutants caught, all draw
      - 29 of 30 (1 set aside)
-     - 27 of 30 (2 proved equivalent)
+     - 27 of 30 (2 proved equivalent); 29 of 30 with the order check
    * - mutants caught, control draw
      - 19 of 20 (2 proved equivalent)
-     - 19 of 20 (1 proved equivalent, 1 set aside)
+     - 19 of 20 (1 proved equivalent, 1 set aside); 20 of 20 with the order check
 
 The first mutant runs left survivors that only one slice copy showed, because each mutant lands in one random copy
 and the directed tests ran on one slice. The calendar, grant and state checks now run on every slice, with a parked
