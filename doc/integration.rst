@@ -393,7 +393,53 @@ and reads 8 in ``BUILD``. Descriptors for slices 6 and 7 are then policed instea
 ``ERROR_COUNT``. It needs a new floorplan. With four columns of the slice (149.1 um wide), 10 um channels
 and 8 um edge strips, the die becomes about 643 um wide at the same height, about 2.6 to 1, and the north pins move
 with the centre of the edge. The eight-slice build has passed the testbench runs ``malformed``,
-``latency`` and ``workload`` at commit 3739539, and it has not been laid out or signed off.
+``latency`` and ``workload`` at commit 3739539. It is built as its own block, with a narrower and taller slice, in
+section Eight-slice block.
+
+Eight-slice block
+-----------------
+
+The eight-slice block ``dalton_pol8`` holds eight placements of the slice ``pol_slice8`` (module ``pol_slice``,
+129.33 x 115.56 um), slices 0 to 3 in the north row and 4 to 7 in the south row, west to east, and is built on the
+updated kit only. Its die is 563.76 x 279.72 um (157,695 um2, 2.02 to 1). Its ports, their edges, layers and order
+are those of the table in Outline and pins, spread over the longer edges: the west and east pins from 4 um below
+the north corner to 4 um above the south corner, and the north groups at a quarter of the width, the centre, and 2
+um east of the centre to three quarters of the width. ``make handoff8`` writes its views under ``build/handoff8``,
+with the same files and manifest as the six-slice block. The slice keeps the released pin order on its spine edge,
+over its narrower width.
+
+Its insertion at the clock pin, power, IR drop and scan chain file come from its sign-off run and hand-off views,
+which are still to run (run record Eight-slice derivative). The slice ``pol_slice8`` alone draws 40.3 mW at the
+sign-off workload, with 0.26% of IR drop on each rail, and its clock reaches its sinks 290.1 ps after its pin at SS,
+with 76.5 ps of skew (run E1).
+
+It differs from the six-slice block in these points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - six-slice block
+     - eight-slice block
+   * - slices built
+     - 0 to 5; the ports of 6 and 7 are tied or unread
+     - 0 to 7, every port in use
+   * - die
+     - 479.1 x 245.2 um
+     - 563.76 x 279.72 um
+   * - slice
+     - 149.1 x 98.3 um
+     - 129.33 x 115.56 um
+   * - kit
+     - installed, or updated by ECO
+     - updated, from synthesis on
+   * - scan chains
+     - 28 (24 in the slices, 4 at the top)
+     - 36 (32 in the slices, 4 at the top)
+   * - top scan outputs
+     - buffer at each chain's last flop
+     - buffer at each scan output port, the long net inside the block repaired
 
 Open items
 ----------
@@ -418,4 +464,5 @@ Open items
      - the step that writes the slices' trees into the top's view has run on runs T7, T8, T10, T11 and T12. The views' other
        figures (the scan chain file and pin order of the top) were written but not read against the netlist.
    * - eight-slice build
-     - not laid out or signed off.
+     - the slice ``pol_slice8`` signs off (run E1); the top ``dalton_pol8`` is routed (run F1), and its hold stage,
+       sign-off run, own checks and hand-off views are still to run.

@@ -696,3 +696,97 @@ ECO report (K1d).
 The slice's figures are those of its sign-off and release runs on S15 and K1d; both ``--release`` runs were made
 again at commit eb15e9e on the same databases and passed (29 and 30 checks). The frozen top's hold at SS is read from
 the sign-off run's figures (``hold_slack_func_SS_ns``).
+
+Rebuild by make from a clean checkout (run R1)
+----------------------------------------------
+
+The ECO chain had been finished by hand in run K4: ``make eco-top`` started the slice ECO's replace stage again, for
+a reason that ``make --trace`` gave as unknown, so a slice database was dated back and the top's last stages ran from
+the commands that ``make -n`` printed. The stages then depended on their scripts by date, behind stamps with an
+always-run recipe. Under ``-n`` or ``--trace`` make takes such a target as remade, so every later stage looked out
+of date, and a checkout that gives every file a new date makes every stage out of date. The restart itself was not
+reproduced: on a copy of the build folder in a new checkout (commit f30237c, the files dated back as that session
+did), ``make --trace eco-top`` with a stand-in for OpenROAD reported nothing to do, before and after the K4 stages
+were removed. Commit 89fc125 replaced every stamp by a content record that make compares while it reads its files
+(``flow/stamps.mk``), and no file has been re-dated since.
+
+Run R1 is ``make kit-update kit-check eco-slice eco-top eco-own-checks`` in a clean clone of commit 2ce95b7, with
+an empty build folder beside the frozen levels S15 and T12 of the release's build folder, on four threads for the
+slice and eight for the top (the pinned counts), with the eight-slice derivative running beside it. No step was run
+by hand. The first attempt (commit db9bd5f) stopped after 12 s on a wrong record line in the kit's rule, which
+commit 2ce95b7 fixed; the run was then started again from an empty folder.
+
+``make`` ended with exit status 0 after 4 h 51 min (14:30 to 19:22 by the machine's clock). Every database that
+the chain wrote is equal, byte for byte, to the one of runs K1d and K4 in the release's build folder: the slice's
+``5_2_detail_route.odb`` to ``6_final.odb``, its netlist, DEF, LEF and the three Liberty views, and the top's
+``1_replace.odb`` to ``6_final.odb``, its netlist and DEF. The extractions are equal after their date line, and the
+GDS files have the same length and differ only in their time stamps. The slice's ``5_1_global_route.odb`` is the
+one file that differs, while the slice's next stage, which reads it, wrote an equal database. The ECO reports and
+the own checks repeat K1d's and K4's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - K1d and K4
+     - R1
+   * - slice against frozen: cells added, removed, resized, moved
+     - 3,604, 1,737, 2,804, 1,025
+     - equal
+   * - top against frozen
+     - 257, 39, 1,365, 536
+     - equal
+   * - banned cells in both netlists
+     - 0
+     - 0
+   * - SLVT share, slice, top, whole block
+     - 7.9%, 6.9%, 7.8%
+     - equal
+   * - flat insertion and skew
+     - 474.6 ps, 70.3 ps
+     - equal
+   * - flat timing, ``func``: setup at SS, hold at FF
+     - +2.3 ps, +3.3 ps
+     - equal
+   * - flat timing, ``shift``: setup at SS, hold at FF
+     - +47.4 ps, +7.4 ps
+     - equal
+   * - scan flush
+     - 4 of 4, 28 of 28
+     - equal
+
+Since the sign-off command reads these databases and GDS files, its verdicts on R1 are those of K1d (SIGNOFF PASS,
+29 checks) and K4 (SIGNOFF PASS, 30 checks). @@R1SIGNOFF@@
+
+Stage times of R1, on a machine shared with the derivative's runs (7 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice ECO, 4 threads (s)
+     - top ECO, 8 threads (s)
+   * - replace
+     - 3
+     - 8
+   * - global route with repair
+     - 305
+     - 110
+   * - detailed route
+     - 5,096
+     - 3,323
+   * - repair on extraction
+     - 80
+     - 50
+   * - reroute
+     - 2,038
+     - 1,698
+   * - hold and its route
+     -
+     - 32 and 1,632
+   * - setup repair and its route
+     -
+     - 43 and 1,490
+   * - fill and final
+     - 28
+     - 24

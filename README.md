@@ -4,49 +4,91 @@ Dalton-POL is the OSU ingress policer and service shaper of a 1.6 Tb/s OTN edge 
 Descriptors from the packet switch cross an 8x8 crossbar to the slice that owns their service. Each slice colors the
 descriptor with a color-aware two-rate three-color policer, returns the color, and grants OSU payload blocks to the
 mapper from a 1,024-slot calendar wheel. The design has two levels: the slice partition `pol_slice`, hardened once
-and placed six times, and the top level `dalton_pol` with the crossbar, time base and register-ring controller.
+and placed several times, and the top level `dalton_pol` with the crossbar, time base and register-ring controller.
+
+Two builds come from the same frozen RTL:
+
+| build | levels | kit | slices | state |
+|---|---|---|---|---|
+| release 1.0 | `pol_slice` (run S15), `dalton_pol` (run T12) | installed | six (1.2 Tb/s) | SIGNOFF PASS, plain and `--release`; own checks pass |
+| release 1.0, kit update | `pol_slice_eco` (run K1d), `dalton_pol_eco` (run K4), ECOs of S15 and T12 | updated | six | SIGNOFF PASS, plain and `--release`; own checks pass |
+| eight-slice derivative | `pol_slice8` (run E1), `dalton_pol8` (run F1) | updated, from synthesis on | eight (1.6 Tb/s) | `pol_slice8` SIGNOFF PASS (28 checks); `dalton_pol8` routed, its hold stage and sign-off still to run |
 
 ![pol_slice after detailed routing and fill, run S14](runs/pol_slice_routed.png)
 
-Both levels pass the sign-off command at the installed kit, and the project's own checks pass on the same databases,
-flat timing across both levels among them. `make signoff`, run once from a clean checkout of commit 5d5b2d0 (75 min
-7 s), ran the slice's sign-off run on slice run S15, which ends SIGNOFF PASS (27 checks), and the top's on top run
-T12, which ends SIGNOFF PASS (28 checks): setup +22.2 ps, hold +11.2 ps, clock slew 38.3 ps at TT, crossings,
-levels, rtl, DRC, LVS and IR drop among them; the own checks followed and passed. T12 is run T11 from its hold stage
-on (commit 5d5b2d0): each slice output whose view slew exceeds 140 ps gets a buffer next to its pin (49 of them),
-the seven clock nets that reach a register or clock gate over 40 um from their driver take the tree's double
-spacing, and hold is repaired with 12 ps to spare. On T11, flat timing had missed hold by 2.2 ps at FF on a path
-from a slice output register into a top register, and one pin's slew by 25.2 ps behind a slice output; on T12 it
-passes in both modes at SS and FF, with 2.0 ps of hold to spare at FF in `func` mode and no pin over its slew limit.
-`signoff run --release` on the same databases: T12 SIGNOFF PASS (30 checks, record and levels among them; tree of
-commit 5d5b2d0), and S15 SIGNOFF PASS (29 checks), run again at commit eb15e9e.
+**Release 1.0 is commit f30237c.** It is the first commit at which the design, the run records (runs/signoff.csv
+holds the figures of S15, T12, K1d and K4) and an empty `signoff/pending` agree. An earlier version of this file named
+commit eb15e9e, which holds the same design and scripts, but whose pending list still held two rows (one of them
+saying that release 1.0 was not made) and whose run records still held the ECO figures of run K3.
 
-The kit update is taken by ECO on both frozen levels and signs off. The slice ECO (run K1d on S15) replaces all
-4,282 banned cells, keeps the frozen clock wires and ends SIGNOFF PASS (29 checks): setup +18.6 ps, hold +5.0 ps,
-clock slew 49.1 ps at TT against 60. The top ECO (run K4 on T12, with K1d's abstract and views in every placement)
-replaces its 1,358 banned cells and ends SIGNOFF PASS (30 checks; commit eb15e9e): setup +2.3 ps at SS, hold +11.8
-ps at FF, clock slew 40.3 ps at TT, IR drop 1.19% and 1.36%, 247.0 mW. K3, the top ECO on T11, had missed the clock
-slew at TT by 0.5 ps on one register, whose clock net gained coupling from the signal nets routed again beside it;
-T12 gives the seven clock nets with a sink over 40 um from their driver the tree's double spacing. The first K4 then
-left two paths 32.7 and 20.8 ps short of setup after its hold route; the top ECO now repeats the frozen flow's
-repair stage on that route's extraction (commit eb15e9e). The own checks pass on K1d and K4: no banned cell, flat
-timing (setup +2.3 ps at SS, hold +3.3 ps at FF, no slew miss), flat insertion 474.6 ps and skew 70.3 ps, the level
-targets and the scan flush. `signoff run --release` passed on K1d (30 checks) and on K4 (31 checks, record and
-levels among them), both at commit eb15e9e. The hand-off views of both kits are written (`make handoff`, `make
-handoff-updated`): 476.4 and 499.3 ps at the top's clock pin at SS, derated.
+Release 1.0 at the installed kit: `make signoff`, run once from a clean checkout of commit 5d5b2d0 (75 min 7 s),
+ended SIGNOFF PASS on slice run S15 (27 checks) and top run T12 (28 checks): setup +22.2 ps, hold +11.2 ps, clock
+slew 38.3 ps at TT, crossings, levels, rtl, DRC, LVS and IR drop among them, and the own checks passed, flat timing
+across both levels among them (2.0 ps of hold to spare at FF in `func` mode, no pin over its slew limit). `signoff
+run --release` passed on T12 (30 checks) and S15 (29 checks). The block draws 246.0 mW at the sign-off workload
+(run T12). The die is 479.1 x 245.2 um (1.95 to 1) and a slice 149.1 x 98.3 um.
 
-**Release 1.0 is commit eb15e9e.** Its design, flow and scripts build every result above from committed files; the
-commits after it change only records and documents. Closed: both levels and both ECOs end SIGNOFF PASS, plain and
-with `--release` (S15, T12, K1d and K4); the own checks pass on the frozen and on the ECO'd levels; the hand-off
-views of both kits are written. `signoff/pending` is empty. Still to watch, as the run records give: flat hold at FF
-keeps 2.0 ps on T12 and the top ECO's setup at SS 2.3 ps; the memories have only a typical Liberty view, so every
-slack through them is an estimate; the eight-slice build is not laid out; three top mutants and one control mutant
-survive (listed by sign-off); `make eco-top` can start the slice ECO's replace stage again for a reason that `make
---trace` calls unknown, so the top ECO's last stages and the ECO own checks of this release were run from the
-commands that `make -n` printed; stage scripts still repeat their legalising block.
+Release 1.0 at the updated kit: the slice ECO (run K1d on S15) replaces all 4,282 banned cells and ends SIGNOFF
+PASS (29 checks; setup +18.6 ps, hold +5.0 ps, clock slew 49.1 ps at TT). The top ECO (run K4 on T12, with K1d's
+views) replaces its 1,358 banned cells and ends SIGNOFF PASS (30 checks; setup +2.3 ps at SS, hold +11.8 ps at FF,
+clock slew 40.3 ps at TT, IR drop 1.19% and 1.36%, 247.0 mW). `--release` passed on K1d (30 checks) and K4 (31
+checks). The own checks pass on K1d and K4.
 
-The block draws 246.0 mW at the sign-off workload (run T12). The die is 479.1 x 245.2 um (1.95 to 1) and a slice
-149.1 x 98.3 um.
+The updated-kit release was rebuilt by make alone (run R1): `make kit-update kit-check eco-slice eco-top
+eco-own-checks` in a clean clone of commit 2ce95b7, beside the frozen levels, ended with exit status 0 after 4 h 51
+min on a machine shared with the derivative. Every database it wrote equals K1d's and K4's byte for byte (netlists,
+DEF, LEF, Liberty, final databases; the extractions after their date line, the GDS files but for their time stamps),
+and its ECO reports and own checks repeat their figures, so its sign-off verdicts are K1d's and K4's (run record Kit
+update by ECO, section Rebuild by make from a clean checkout).
+
+Every stage now reruns when the content of its scripts, constraints or settings changes, and only then
+(`flow/stamps.mk`): the records are compared while make reads its files, so `make -n` tells what a real make does,
+and a new checkout of the same commit leaves a returned build folder as it is. On the release's build folder, at
+commit c105a55:
+
+```
+$ make -n slice top eco-slice eco-top handoff handoff-updated own-checks eco-own-checks
+make: Nothing to be done for 'slice'.
+make: Nothing to be done for 'top'.
+make: Nothing to be done for 'eco-slice'.
+make: Nothing to be done for 'eco-top'.
+make: Nothing to be done for 'handoff'.
+make: Nothing to be done for 'handoff-updated'.
+make: Nothing to be done for 'own-checks'.
+make: Nothing to be done for 'eco-own-checks'.
+```
+
+The eight-slice derivative builds the planned block of eight slices from the frozen RTL directly on the updated
+kit, with its own make include (`flow/derivative.mk`) and the released stage scripts, whose content is unchanged.
+The slice `pol_slice8` (run E1) is 129.33 x 115.56 um (14,945 um2) and ends SIGNOFF PASS with 28 checks: setup +23.5
+ps, hold +11.0 ps, clock slew 50.4 ps at TT, IR drop 0.26%, 40.3 mW. Its memory-facing paths kept the 20 ps repair
+margin at global route (+25.4 ps at the least). Its own checks so far: no banned cell, insertion 290.1 ps and skew
+76.5 ps in the slice, scan flush of its four chains. The top `dalton_pol8` (run F1) is 563.76 x 279.72 um (157,695
+um2, 2.02 to 1), with slices 0 to 3 in the north row and 4 to 7 in the south row; it has been routed with no
+violation, and its repair, hold stage, sign-off run, own checks and hand-off views are still to come. Release 1.1 is
+not made. Run records: Eight-slice derivative.
+
+Still open, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's setup at SS 2.3 ps; the
+memories have only a typical Liberty view, so every slack through them is an estimate; top mutant 17 survives (the
+order check of commit 6a73cb0 now catches mutants 4, 11 and control mutant 109, run record Testbench, coverage and
+mutants); stage scripts still repeat their legalising block.
+
+## Stage times
+
+Stage times vary with the machine's load. Each level pins its thread count, so that a rerun repeats exactly.
+
+| level | threads | stage times | run |
+|---|---|---|---|
+| `pol_slice` | 8 | detailed route 30 min, reroute 18 min | S15 |
+| `dalton_pol` | 8 | detailed route 31 min, reroute 10 and 27 min (two attempts), hold route 28 min; `make signoff` from the hold stage on, with both sign-off runs and the own checks, 75 min | T12 |
+| `pol_slice_eco` | 4 | global route 5 min, detailed route 85 min, reroute 34 min | rebuild R1, shared with the derivative |
+| `dalton_pol_eco` | 8 | detailed route 55 min, reroute 28 min, hold route 27 min, setup route 25 min | rebuild R1, shared with the derivative |
+| `pol_slice8` | 7 | synthesis to placement 3 min, tree 3 min, global route 6 min, detailed route 42 min, reroute 53 min (three attempts) | E1, shared with the rebuild |
+| `dalton_pol8` | 7 | synthesis to placement 5 min, tree 7 min, global route 3 min, detailed route 47 min, reroute about 35 min an attempt (three attempts) | F1, shared with the rebuild |
+
+A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
+machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute
+repeated most of that.
 
 ## Targets and results
 
@@ -56,7 +98,7 @@ The block draws 246.0 mW at the sign-off workload (run T12). The die is 479.1 x 
 | granted bandwidth per slice | at least 200 Gb/s | 230.4 Gb/s | bench `workload`, sign-off run S15 |
 | descriptor to color, uncontended | at most 11 cycles | 9 cycles | bench `latency`, sign-off run S15 |
 | line and branch coverage | at least 90% | 100% and 100% at the slice, 99.8% and 99.1% at the top | sign-off `coverage`, runs S15 and T12 |
-| mutants caught | at least 85% | slice 29 of 30 (96.7%), top 27 of 30 (90%) | sign-off `mutants`, runs S15 and T12 |
+| mutants caught | at least 85% | slice 29 of 30 (96.7%), top 27 of 30 (90%); top 29 of 30 and 20 of 20 in the control draw with the order check of commit 6a73cb0 | sign-off `mutants`, runs S15 and T12; out folder `build/exp/pick_check` |
 | setup and hold at the slice, extracted | 0 | setup +22.9 ps, hold +4.3 ps, every corner and mode | runs S14 and S15 |
 | setup and hold at the top, extracted, slice views | 0 | setup +22.2 ps, hold +11.2 ps, every corner and mode | run T12 |
 | flat timing across both levels | WNS 0 at SS and FF, both modes, no pin over its slew limit | func setup +22.2 ps at SS, hold +2.0 ps at FF; shift setup +67.5 ps at SS, hold +7.7 ps at FF; no pin over its slew limit | `scripts/flat_timing.tcl`, runs S15 and T12 |
@@ -73,6 +115,9 @@ The block draws 246.0 mW at the sign-off workload (run T12). The die is 479.1 x 
 | DRC and LVS | clean | passed at both levels | runs S15 and T12 |
 | RTL against netlist | equal | rtl and equiv passed at both levels | runs S15 and T12 |
 | kit update by ECO | no banned cell, all targets | slice ECO K1d: SIGNOFF PASS, no banned cell, setup +18.6 ps, hold +5.0 ps, clock slew 49.1 ps; top ECO K4: SIGNOFF PASS, no banned cell, setup +2.3 ps, hold +11.8 ps, clock slew 40.3 ps; flat on K1d and K4: setup +2.3 ps at SS, hold +3.3 ps at FF, no pin over its slew limit | runs K1d and K4, run record Kit update by ECO |
+| eight-slice partition, die area | at most 15,100 um2 | 14,945 um2 (129.33 x 115.56 um) | run E1 |
+| eight-slice partition, timing and checks | SIGNOFF PASS | PASS, 28 checks; setup +23.5 ps, hold +11.0 ps, clock slew 50.4 ps at TT, IR 0.26%, 40.3 mW, 0 banned cells | run E1 |
+| eight-slice top, die area | at most 160,000 um2 | 157,695 um2 (563.76 x 279.72 um) | run F1, floorplan |
 
 The memories have only a typical Liberty view, so every slack through them is an estimate. The layout pictures, the
 slice's congestion map after global route and the top's IR map are in `runs/`, each named by its run.
@@ -80,6 +125,12 @@ slice's congestion map after global route and the top's IR map are in `runs/`, e
 ![dalton_pol after detailed routing and fill, run T12](runs/dalton_pol_routed.png)
 
 ![dalton_pol static VSS drop by 4 um tile, run T12](runs/dalton_pol_ir_vss.png)
+
+![pol_slice8 after detailed routing and fill, run E1](runs/pol_slice8_routed.png)
+
+![pol_slice8 congestion after global route and its repair, run E1](runs/pol_slice8_congestion.png)
+
+![dalton_pol8 after detailed routing, before its repair stage, run F1](runs/dalton_pol8_routed.png)
 
 ## Layout of the repository
 
@@ -107,6 +158,9 @@ make -j2 signoff                       # both levels to GDS, the sign-off comman
 make signoff SIGNOFF_FLAGS=--release   # the same with the release bars (after a run that wrote runs/signoff.csv)
 make handoff                           # hand-off views of both levels with their manifest
 make kit-update kit-check eco-slice eco-top eco-own-checks   # the updated kit, both ECOs onto it and their own checks
+make slice8 top8                       # the eight-slice derivative on the updated kit, both levels to GDS
+make signoff8                          # both derivative levels, their sign-off runs and their own checks
+make handoff8                          # hand-off views of both derivative levels
 make slice-place top-place             # both levels through detailed placement
 make own-checks                        # insertion and skew, flat timing, scan flush, reset, level targets
 make ci-flow                           # the slice through placement, with the constraint and floorplan checks
@@ -114,4 +168,5 @@ signoff run signoff/dalton_pol.toml --only design,bench
 bash .ci/run                           # the landing checks
 ```
 
-`make` keeps a checkpoint for each stage under `build/` and restarts from the stage whose inputs changed.
+`make` keeps a checkpoint for each stage under `build/` and restarts from the stage whose scripts, constraints, settings or
+input checkpoint changed.
