@@ -128,23 +128,38 @@ its port, and global route read -654.5 ps again. Run F1 keeps the buffers at the
      - F1a, global route
      - F1, global route
      - F1, first extraction
+     - F1, after the reroute
    * - worst setup (ps)
      - -656.6 (``scan_out[34]``)
      - -51.1 (``scan_out[32]``)
      - -38.4 (``u_slice4/scan_in[3]``)
+     - -23.5 (``u_slice4/scan_in[3]``)
    * - worst hold (ps)
      - 
      - +4.1 (FF)
      - -21.2 (FF, ``u_color.color_data``)
+     - +4.1
    * - overflow
      - 0
      - 0
+     - 
      - 
 
 The remaining setup misses at global route were all scan paths that cross the die in ``func`` mode: the scan
 inputs of slices 0 and 4 (-39.1 to -19.4 ps), whose ports stand on the north edge east of the centre, and
 ``scan_out[32]``. The flow's own mode also times ``scan_en`` into the ``ring_clk`` registers' scan enables and into
 clock-gate enables against the one-period bound of the crossings (-102.1 ps); sign-off's modes hold ``scan_en``
-constant, so those paths exist only in the flow. Detailed routing ended with no violation in 47 min. The reroute of
-the repaired nets stopped on a pin without an access point (DRT-1231) after each of its first two attempts, each
-about 35 min, on scan inputs of ``u_reg_master`` and ``u_response_fifo``.
+constant, so those paths exist only in the flow. Detailed routing ended with no violation in 47 min. The repair stage on
+the first extraction changed 329 cells. The reroute of the repaired nets stopped on a pin without an access point
+(DRT-1231) after each of its first two attempts, about 35 min each, on scan inputs of ``u_reg_master`` and
+``u_response_fifo``, and routed on the third (106 min in all). On its extraction, before the hold stage, setup in the
+flow's mode is -23.5 ps on ``u_slice4/scan_in[3]`` and hold +4.1 ps. The hold stage buffered the slice outputs whose
+view slew exceeds 140 ps, gave seven clock nets the tree's double spacing (sinks up to 151.8 um from their driver)
+and changed 213 cells. Its route was running when this record was written; fill, the final database, GDS, the
+sign-off run, the own checks and the hand-off views were not reached.
+
+The slice's scan inputs are the paths to close. Their ports stand on the north edge east of the centre, as released,
+and the scan inputs of slices 0 and 4 lie up to 400 um away. The released flow's repair stage has not closed them
+on its extraction, and the hold stage does not repair setup. The next step is the setup stage that the top ECO
+already runs after its hold route (repair on the hold route's extraction, then a route of the changed nets), added
+to the derivative's top.

@@ -756,7 +756,9 @@ the own checks repeat K1d's and K4's figures:
      - equal
 
 Since the sign-off command reads these databases and GDS files, its verdicts on R1 are those of K1d (SIGNOFF PASS,
-29 checks) and K4 (SIGNOFF PASS, 30 checks). @@R1SIGNOFF@@
+29 checks) and K4 (SIGNOFF PASS, 30 checks). The slice's sign-off run was made again on R1, in its own checkout
+(``signoff run signoff/pol_slice_eco.toml -j 2``, 43 min): SIGNOFF PASS with 29 checks, its record check matching
+all 18 recorded figures of K1d. The top's was not repeated, since its inputs equal K4's.
 
 Stage times of R1, on a machine shared with the derivative's runs (7 threads):
 

@@ -64,9 +64,11 @@ The slice `pol_slice8` (run E1) is 129.33 x 115.56 um (14,945 um2) and ends SIGN
 ps, hold +11.0 ps, clock slew 50.4 ps at TT, IR drop 0.26%, 40.3 mW. Its memory-facing paths kept the 20 ps repair
 margin at global route (+25.4 ps at the least). Its own checks so far: no banned cell, insertion 290.1 ps and skew
 76.5 ps in the slice, scan flush of its four chains. The top `dalton_pol8` (run F1) is 563.76 x 279.72 um (157,695
-um2, 2.02 to 1), with slices 0 to 3 in the north row and 4 to 7 in the south row; it has been routed with no
-violation, and its repair, hold stage, sign-off run, own checks and hand-off views are still to come. Release 1.1 is
-not made. Run records: Eight-slice derivative.
+um2, 2.02 to 1), with slices 0 to 3 in the north row and 4 to 7 in the south row. It has been routed with no
+violation and repaired, and after its reroute setup in the flow's mode misses by 23.5 ps on a slice scan input
+(`u_slice4/scan_in[3]`, whose port stands about 400 um away). Its hold stage ran; the route of that stage, the
+sign-off run, the own checks and the hand-off views are still to come. Release 1.1 is not made. Run records:
+Eight-slice derivative.
 
 Still open, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's setup at SS 2.3 ps; the
 memories have only a typical Liberty view, so every slack through them is an estimate; top mutant 17 survives (the
@@ -84,7 +86,7 @@ Stage times vary with the machine's load. Each level pins its thread count, so t
 | `pol_slice_eco` | 4 | global route 5 min, detailed route 85 min, reroute 34 min | rebuild R1, shared with the derivative |
 | `dalton_pol_eco` | 8 | detailed route 55 min, reroute 28 min, hold route 27 min, setup route 25 min | rebuild R1, shared with the derivative |
 | `pol_slice8` | 7 | synthesis to placement 3 min, tree 3 min, global route 6 min, detailed route 42 min, reroute 53 min (three attempts) | E1, shared with the rebuild |
-| `dalton_pol8` | 7 | synthesis to placement 5 min, tree 7 min, global route 3 min, detailed route 47 min, reroute about 35 min an attempt (three attempts) | F1, shared with the rebuild |
+| `dalton_pol8` | 7 | synthesis to placement 5 min, tree 7 min, global route 3 min, detailed route 47 min, reroute 106 min (three attempts) | F1, shared with the rebuild |
 
 A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
 machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute
