@@ -64,11 +64,11 @@ $(eval $(call synth8,$(SLICE8)))
 $(eval $(call synth8,$(TOP8)))
 
 # $(1) level, $(2) stage, $(3) previous checkpoint, $(4) other inputs, $(5) the released stage script if not the
-# level's own or the shared one
+# level's own or the shared one, $(6) other files that the script sources
 stage8_script = $(if $(3),$(3),$(call stage_script,$(call module8,$(1)),$(2)))
 define stage8
 $$(eval $$(call content_rule,build/$(1)/$(2).odb,build/$(1)/$(2).inputs,flow/derivative_stage.tcl $(call stage8_script,$(1),$(2),$(5)) \
-  $(DERIVATIVE_SHARED) constraints/$(call module8,$(1)).sdc,$(call level8_settings,$(1))))
+  $(DERIVATIVE_SHARED) constraints/$(call module8,$(1)).sdc $(6),$(call level8_settings,$(1))))
 build/$(1)/$(2).odb: $(3) $(4) $(KIT_STAMP)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$(call level8_env,$(1)) FLOW_SCRIPT=$(call stage8_script,$(1),$(2),$(5)) INPUT=$(3) OUTPUT=$$@ \
@@ -120,7 +120,12 @@ $(eval $(call stage8,$(TOP8),5_9_eco_route,$(TOP8_DIR)/5_8_eco.odb,,flow/hold_ro
 $(eval $(call stage8,$(TOP8),5_10_clock,$(TOP8_DIR)/5_9_eco_route.odb,$(TOP8_DIR)/5_9_eco_route.spef,flow/derivative_clock_eco.tcl))
 $(eval $(call stage8,$(TOP8),5_11_supply,$(TOP8_DIR)/5_10_clock.odb,,flow/derivative_supply.tcl))
 $(eval $(call stage8,$(TOP8),5_12_route,$(TOP8_DIR)/5_11_supply.odb,,flow/hold_route.tcl))
-$(eval $(call stage8,$(TOP8),5_13_fill,$(TOP8_DIR)/5_12_route.odb,,flow/fill.tcl))
+# then the flat ECO (flow/derivative_flat_eco.tcl) from flat timing of that route with the slices' netlists: delay
+# on the inputs that the flat reference register sees short of hold, faster flavours on the paths short of setup;
+# one route of its nets, and fill
+$(eval $(call stage8,$(TOP8),5_13_flat,$(TOP8_DIR)/5_12_route.odb,$(TOP8_DIR)/5_12_route.spef $(TOP8_DIR)/reports/5_12_route_flat.txt,flow/derivative_flat_eco.tcl,flow/derivative_eco_common.tcl))
+$(eval $(call stage8,$(TOP8),5_14_route,$(TOP8_DIR)/5_13_flat.odb,,flow/hold_route.tcl))
+$(eval $(call stage8,$(TOP8),5_15_fill,$(TOP8_DIR)/5_14_route.odb,,flow/fill.tcl))
 
 # extraction with the updated kit's rules, for the repair and hold stages
 # $(1) level, $(2) checkpoint name
@@ -136,6 +141,26 @@ $(eval $(call extract8,$(TOP8),5_2_detail_route))
 $(eval $(call extract8,$(TOP8),5_4_reroute))
 $(eval $(call extract8,$(TOP8),5_7_hold_route))
 $(eval $(call extract8,$(TOP8),5_9_eco_route))
+$(eval $(call extract8,$(TOP8),5_12_route))
+
+# flat timing of the top's route before its flat ECO, with the slices' final netlists and extraction: the
+# endpoints under 20 ps in each mode (scripts/flat_timing.tcl, FLAT_FIGURES), one session a mode, side by side.
+# A session exits 1 when the route misses, which is why the stage runs; the stage checks each mode's count line.
+FLAT8_FILES := flow/derivative_netlist.tcl scripts/flat_timing.tcl constraints/$(TOP).sdc
+flat8_session = SIGNOFF_MODE=$(1) FLAT_FIGURES=$(2).$(1) FLAT_FIGURE_SLACK=20 SLICE_NETLIST=$(SLICE8_DIR)/6_final.v \
+  TOP_NETLIST=$(TOP8_DIR)/5_12_route.v SLICE_SPEF=$(SLICE8_DIR)/6_final.spef TOP_SPEF=$(TOP8_DIR)/5_12_route.spef \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(TOP8_DIR)/logs/5_12_route_flat_$(1).log 2>&1
+$(eval $(call content_rule,$(TOP8_DIR)/reports/5_12_route_flat.txt,$(TOP8_DIR)/reports/5_12_route_flat.inputs,$(FLAT8_FILES),20))
+$(TOP8_DIR)/reports/5_12_route_flat.txt: $(TOP8_DIR)/5_12_route.odb $(TOP8_DIR)/5_12_route.spef $(SLICE8_DIR)/6_final.v \
+    $(SLICE8_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	$(call level8_env,$(TOP8)) INPUT=$< NETLIST=$(TOP8_DIR)/5_12_route.v \
+	  $(OPENROAD) -exit -no_init -no_splash -log $(TOP8_DIR)/logs/5_12_route_netlist.log flow/derivative_netlist.tcl > /dev/null
+	$(call flat8_session,func,$@) & func=$$!; $(call flat8_session,shift,$@) & shift=$$!; \
+	wait $$func; first=$$?; wait $$shift; second=$$?; \
+	if [ $$first -gt 1 ] || [ $$second -gt 1 ]; then tail -5 $(TOP8_DIR)/logs/5_12_route_flat_*.log; exit 1; fi
+	cat $@.func $@.shift > $@
+	$(call content_record,$@)
 
 # database, netlists and parasitics at the updated rules, written before extraction drops the router's patches
 # $(1) level, $(2) last stage
@@ -161,7 +186,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/klayout.lyt $(CELL_GDS
 	  || { tail -20 build/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
 endef
 $(eval $(call finish8,$(SLICE8),5_5_fill))
-$(eval $(call finish8,$(TOP8),5_13_fill))
+$(eval $(call finish8,$(TOP8),5_15_fill))
 
 # slice views for the top from the routed slice, one corner a session
 VIEW8_FILES := flow/eco_abstract.tcl flow/view.tcl constraints/$(SLICE).sdc $(DERIVATIVE_SHARED)

@@ -171,4 +171,29 @@ puts [format "flat timing: %s %s slew: %d pins over their limit%s" [expr {$slews
 if {$slews} {
   incr failures
 }
+
+# With FLAT_FIGURES (a session of one mode), the endpoints that the eight-slice top's flat ECO stage reads
+# (flow/derivative_flat_eco.tcl): each endpoint under FLAT_FIGURE_SLACK ps at the slow corner's setup and at the
+# fast corner's hold, with the start of its worst path. The last line counts them, so that a file cut short reads
+# as one.
+if {[info exists ::env(FLAT_FIGURES)]} {
+  set figure_slack $::env(FLAT_FIGURE_SLACK)
+  set file [open $::env(FLAT_FIGURES) w]
+  set count 0
+  foreach {corner side check} {SS max setup FF min hold} {
+    foreach path [find_timing_paths -corner $corner -path_delay $side -slack_max $figure_slack \
+                    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack]} {
+        stop "$mode $corner: no slack on a $check path ($slack)"
+      }
+      puts $file [format "%s %s %s %.2f %s %s" $mode $check $corner $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      incr count
+    }
+  }
+  puts $file "end $count"
+  close $file
+  puts "flat timing: $mode, $count endpoints under $figure_slack ps written to $::env(FLAT_FIGURES)"
+}
 exit [expr {$failures ? 1 : 0}]
