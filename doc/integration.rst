@@ -408,22 +408,24 @@ um east of the centre to three quarters of the width. ``make handoff8`` writes i
 with the same files and manifest as the six-slice block. The slice keeps the released pin order on its spine edge,
 over its narrower width.
 
-Pins by edge, from its hand-off views (``make handoff8``, run F1): 584 on the west edge (descriptors and colors), 280
+Pins by edge, from its hand-off views (``make handoff8``, run F2): 584 on the west edge (descriptors and colors), 280
 on the east edge (grants and slot pulses), 144 on the north edge (ring, time base, test and clocks), none on the
 south edge; the order and layer of each pin are in ``dalton_pol_pins.txt`` of the hand-off, in the order of the
 table in Outline and pins. Insertion at the block's clock pin, read from its views with the 5% late derate, is
-591.4 ps at SS (412.8 to 519.1 ps rise, up to 563.3 ps fall), 466.5 ps at TT (324.8 to 416.8 ps) and 403.6 ps at FF
-(274.0 to 362.3 ps), against 600. Flat insertion at SS is 560.6 ps and flat skew 95.6 ps: the clock stage delays
-each slice's clock pin to 251.5 to 265.5 ps so that the slices' registers fall inside the top's range. The block
+591.4 ps at SS (412.8 to 519.2 ps rise, up to 563.3 ps fall), 466.6 ps at TT (324.8 to 416.8 ps) and 403.8 ps at FF
+(274.0 to 362.3 ps), against 600. Flat insertion at SS is 560.7 ps and flat skew 95.6 ps: the clock stage delays
+each slice's clock pin to 251.4 to 265.5 ps so that the slices' registers fall inside the top's range. The block
 draws 328.6 mW at the sign-off workload and its static IR drop is 1.59% at worst, with the slices' own power (limit 2.0% on
 each rail). The scan chain file lists 36 chains, 32 through the slices and 4 of the top's own, each with its scan
 port pair. A slice ``pol_slice8`` alone draws 40.3 mW at the sign-off workload, with 0.26% of IR drop on each rail,
 and its clock reaches its sinks 213.6 to 290.1 ps after its pin at SS (76.5 ps of skew, run E1).
 
-Flat timing across both levels, with each slice copy's extraction, misses by 0.3 ps of setup at SS (slice 3's
-descriptor-ready output into the clock gate ``_18295_``) and 7.2 ps of hold at FF (``slot_pulse[6]`` into
-``u_slot.slot_stage[6]``, against a reference register that flat timing picks among the slices' registers), while
-sign-off on the slices' views passes. An integrator who times the block flat sees these two paths.
+Flat timing across both levels, with each slice copy's extraction, passes in both modes at SS and FF (run F2:
+``func`` setup +18.8 ps at SS and hold +7.3 ps at FF, ``shift`` setup +88.4 ps and hold +9.1 ps). The input ports'
+hold is taken against the register at the mean clock arrival, which flat timing picks among the slices' registers
+and sign-off among the top's own; the block's inputs carry delay buffers at their first registers so that both
+readings pass (a flat ECO stage, 403 buffers behind 354 inputs). An integrator who times the block flat has 7.3 ps
+of hold to spare at FF on those inputs.
 
 It differs from the six-slice block in these points:
 
@@ -461,6 +463,9 @@ It differs from the six-slice block in these points:
    * - long spine wires
      - as routed
      - 67 runs of 52 nets on failing paths moved from M2 to M5 up to M6 and M7 (ECO stage)
+   * - input hold
+     - repaired against sign-off's reference register, with 15 ps to spare
+     - also against flat timing's: delay buffers on 354 input paths (flat ECO stage)
 
 Open items
 ----------
@@ -485,5 +490,6 @@ Open items
      - the step that writes the slices' trees into the top's view has run on runs T7, T8, T10, T11 and T12. The views' other
        figures (the scan chain file and pin order of the top) were written but not read against the netlist.
    * - eight-slice build
-     - the slice ``pol_slice8`` signs off (run E1, ``--release`` too); the top ``dalton_pol8`` signs off (SIGNOFF PASS, 29 checks; ``--release`` passed (30 checks, record 19 of 19)) (run F1).
-       Flat timing misses by 0.3 ps (setup, SS) and 7.2 ps (hold, FF); release 1.1 is not made.
+     - the slice ``pol_slice8`` signs off (run E1, ``--release`` too); the top ``dalton_pol8`` signs off (run F2:
+       SIGNOFF PASS, 29 checks; ``--release`` passed, 30 checks, record 19 of 19). Flat timing passes (hold +7.3 ps at FF); the top's clock
+       slew at TT keeps 1.8 ps to its limit of 60 ps.

@@ -1,7 +1,7 @@
 Eight-slice derivative
 ======================
 
-The derivative builds ``pol_slice8`` (run E1) and ``dalton_pol8`` (runs F1a and F1) from the frozen RTL on the
+The derivative builds ``pol_slice8`` (run E1) and ``dalton_pol8`` (runs F1a, F1 and F2) from the frozen RTL on the
 updated kit, with ``make slice8 top8`` (``flow/derivative.mk``) at 7 threads. Each stage runs a released stage script
 through ``flow/derivative_stage.tcl``, which loads the updated kit's Liberty, don't-use list and layer values and
 raises the signal wire average as its layers were raised. Every stage log opens with the RC values it used::
@@ -158,7 +158,7 @@ flow's mode is -23.5 ps on ``u_slice4/scan_in[3]`` and hold +4.1 ps. The hold st
 whose view slew exceeds 140 ps, gave seven clock nets the tree's double spacing (sinks up to 151.8 um from their
 driver) and changed 213 cells.
 
-Closing the top, stages 5_6 to 5_13
+Closing the top, stages 5_6 to 5_12
 -----------------------------------
 
 The released flow's repair stage times each net that it changes with no wire at all (EST-0027), which at the top's
@@ -228,12 +228,13 @@ the two slow leaf nets; hold buffers (3) followed, and the stage's report read s
 the new nets estimated. Stage 5_11 (``flow/derivative_supply.tcl``) carries the two easternmost M5 straps across the
 spine with the rails' V2 to V4 stacks copied from the spine's last strap (177 and 174 vias) and takes the wires off
 the 640 signal nets whose guides come within 1 um of them; on a copy of that database the ``ir`` check passed with
-1.59% and 1.35%. Stage 5_12 routes the nets of both stages, 5_13 fills.
+1.59% and 1.35%. Stage 5_12 routes the nets of both stages. In run F1, stage 5_13 then filled that route; since
+run F2 the flat ECO stages follow it.
 
-Final database of run F1
-------------------------
+Database of run F1, stage 5_12 filled
+-------------------------------------
 
-After stage 5_12 (0 violations, first attempt, 45 min) and fill, the final database gives:
+After stage 5_12 (0 violations, first attempt, 45 min) and fill, run F1's final database gave:
 
 - Sign-off: ``signoff run signoff/dalton_pol8.toml --record`` ended SIGNOFF PASS with 29 checks (64 min at 6 jobs, beside the release run): setup +6.7 ps at SS, hold +8.8 ps at FF, clock slew 56.6 ps at TT, IR drop 1.59% at worst (``dalton_pol8_ir_vss.png``), 328.6 mW, mutants passed with the twelve tests, DRC and LVS clean, 501,360 um of wire; recorded in runs/signoff.csv. ``--release`` passed (30 checks, record 19 of 19).
 - Own checks (``make derivative-own-checks``, then the scan and reset steps by their commands, since make stops at
@@ -251,10 +252,76 @@ After stage 5_12 (0 violations, first attempt, 45 min) and fill, the final datab
     against its reference register, which the flat run picks among the slices' registers too; sign-off's modes read
     hold +8.8 ps on the same database.
 
-  Sign-off times the top on the slices' views and passes; the flat misses stay open. A hold stage with the flat
-  figures, or a reference register that flat timing and sign-off share, is the next step; neither was run.
+  Sign-off times the top on the slices' views and passes. Run F2 below closes both paths with a stage on the flat
+  figures; of the two ways named here the shared reference register was not tried.
+
+Flat ECO, stages 5_13 to 5_15 (run F2)
+--------------------------------------
+
+Run F2 is run F1's chain up to its route 5_12, followed by three stages (commit e9dc295):
+
+- The flat figures (``make build/dalton_pol8/reports/5_12_route_flat.txt``): the route's netlist
+  (``flow/derivative_netlist.tcl``) and extraction, read flat with the slices' final netlists and extraction by
+  ``scripts/flat_timing.tcl`` in one session a mode, which with ``FLAT_FIGURES`` writes each endpoint under 20 ps at
+  the slow corner's setup and the fast corner's hold, with its worst path's start (21,057 endpoints in ``func``,
+  7,119 in ``shift``, most of them inside the slices). The verdicts were those of run F1's final database: ``func``
+  setup -0.3 ps at SS, hold -7.2 ps at FF (TNS -185.3 ps).
+- Stage 5_13 (``flow/derivative_flat_eco.tcl``) on that route's extraction. 354 top endpoints read under 8 ps of
+  flat hold at FF, every one a register behind an input port (284 behind ``desc_data``, 51 ``grant_ready``, 11
+  ``desc_valid``, 4 ``slot_pulse``, 2 ``scan_in``, 2 ring inputs), and none inside a slice. The port budgets'
+  reference register (``at_mean_arrival`` in the constraints) is a register at the mean clock arrival: the flat run
+  counts the slices' registers and picks one of theirs, whose clock arrives earlier at FF than the top register
+  that sign-off picks, and the flow had repaired the inputs' hold with 15 ps to spare against its own pick. Each
+  endpoint took delay buffers (BUFx2, LVT) at its pin, one at a time, until the session's hold slack there had risen
+  by its shortfall: 403 buffers, 305 endpoints with one and 49 with two, about 10 ps each at FF; none was left short,
+  and the session's setup slack at those pins stayed at 49.3 ps or more (a buffer that left less than 40 ps would
+  have come out). The one setup endpoint under 10 ps, ``_18295_/ENA``, had the cells of its worst path moved to
+  their SLVT flavour one at a time where the endpoint gained and the session's worst hold stayed: the slice output
+  buffer and ``place11943`` (BUFx4, BUFx3), +6.7 to +27.0 ps in the session, same footprints, so no new wire. 757
+  nets lost their wires. 50 s.
+- Stage 5_14 routes those nets (``flow/hold_route.tcl``: 0 violations, first attempt, 45 min at 7 threads), stage
+  5_15 fills, then the final database and GDS.
+
+The legalising steps that the stage shares with later derivative stages are in ``flow/derivative_eco_common.tcl``;
+the earlier derivative stages keep their copies, since a change to their text would start the top's chain again
+from stage 5_6 (``duplicates --change`` lists the pairs).
+
+Final database of run F2
+------------------------
+
+After stage 5_14 and fill, run F2's final database gives:
+
+- Sign-off: ``signoff run signoff/dalton_pol8.toml --record`` ended SIGNOFF PASS with 29 checks (65 min at 6 jobs,
+  beside the release run): setup +27.1 ps at SS (``g_port[1]`` head data into the crossbar's slice 6 output), hold
+  +8.6 ps at FF (``u_slot.slot_stage[5]`` into the scan input of ``u_color.color_valid[6]``), the ``shift`` reset
+  path +69.9 ps, clock slew 58.2 ps at TT (limit 60, on ``u_color.color_data[173]``; 56.6 ps on run F1; stage 5_13
+  touched no clock net, and the cause in the route of stage 5_14 was not traced), IR drop 1.59% on VSS and 1.35% on VDD
+  (``dalton_pol8_ir_vss.png``), 328.6 mW, mutants 28 of 30 caught with the twelve tests (survivors 17 and 22, below),
+  DRC and LVS clean, 502,405 um of wire; recorded in runs/signoff.csv. ``signoff run --release``: SIGNOFF PASS, 30 checks, record 19 of 19 (79 min at 5 jobs).
+- Flat timing (``scripts/flat_timing.tcl`` in ``make derivative-own-checks``): passes in both modes at both corners,
+  ``func`` setup +18.8 ps at SS and hold +7.3 ps at FF, ``shift`` setup +88.4 ps at SS and hold +9.1 ps at FF, no
+  pin over its slew limit. The views give the spine path from slice 3's ``desc_ready`` into ``_18295_`` +30.7 ps
+  (``make top8-spine``, +6.7 ps on run F1).
+- Own checks (``make derivative-own-checks``, every step in one run): no banned cell (37,082 instances in the slice,
+  21,170 in the top); SLVT 10.1% of the slice's cells, 7.1% of the top's and 9.9% of the whole block's 317,754
+  cells (limit 35%); slice utilization 55.4%; widest channel 10.01 um; flat insertion 560.7 ps and flat skew 95.6
+  ps, the top's own sinks 79.7 ps apart and the slices' pins 251.4 to 265.5 ps; the slice's four chains and the
+  top's 36 flushed (8 slice instances found, 36 chains on the 36 scan inputs that the netlist reads, 482 to 1,133
+  flops, 39,648 in all); reset check passed (0 unknown samples of 25 control bits over 2,000 cycles).
+- Hand-off (``make handoff8``): 25 views with their manifest; insertion at the block's clock pin from the views with
+  the 5% late derate 591.4 ps at SS, 466.6 ps at TT and 403.8 ps at FF (limit 600).
+
+Mutant 22 of this draw is not in the six-slice top's list (whether run F1's draw had it was not read, since this run
+wrote over F1's report): ``u_grant.grant_ready[0]`` stuck at 1 in the load
+condition of slice 0's grant skid register (``rtl/pol_grant_path.sv``), so that the skid never loads. By reasoning,
+not by a run, it shows only when slice 0 sends a second grant in the cycle after its first while grant port 0 is
+not ready; the twelve tests stall the grant ports at random (80 and 90% ready), and the mutant's survival shows
+that none of them exposes it. No test was written for it in this session, since a new or changed test
+changes the bench that release 1.0's records were made with. It is listed open. Mutant 17 is the survivor of the six-slice
+top's list (run record Testbench, coverage and mutants).
 
 Stage times of the top at 7 threads (the machine shared with other runs at times): synthesis to placement 5 min,
 clock tree 7 min, global route 3 min, detailed route 47 min, repair 1 min, reroute 106 min (three attempts), hold and
 setup stages 1 min each, the route of their nets 38 min, the ECO stage 1 min and its route 36 min, the clock and
-supply stages 1 min and their route 45 min, fill, final database and GDS 2 min.
+supply stages 1 min and their route 45 min, the flat figures 6 min (two sessions side by side), the flat ECO stage
+1 min and its route 45 min, fill, final database and GDS 2 min.

@@ -362,3 +362,51 @@ The flat misses are listed open: the setup path is slice 3's ``desc_ready`` into
 the clock stage made 43.6 ps later at its launch; the hold path is ``slot_pulse[6]`` into ``u_slot.slot_stage[6]``,
 an input port whose reference register flat timing takes among the slices' registers as well (run record
 Eight-slice derivative).
+
+The top's scan check in that run was wrong, and is corrected at commit cd6dca1: ``scripts/scan_shift_sim`` now takes
+every slice instance, escaped generate names too, stops on one whose name gives no slice number, and requires a
+chain on each scan input that the netlist reads and a read input under each chain. On run F1's final database it
+then found 8 slice instances and flushed 36 of 36 chains. Bad inputs made it fail: a slice instance renamed
+without its number, and a six-slice netlist with chain 23's input moved onto ``scan_in[24]``. Its first form,
+which wanted a chain on every bit of the bus, failed the six-slice top (``scan_in[24]`` to ``[31]`` unread there).
+
+Since the corrected check and ``scripts/flat_timing.tcl`` (which gained the figures output of the flat ECO stage)
+are inputs of the released own checks, ``make own-checks`` (runs S15 and T12) and ``make eco-own-checks`` (runs K1d
+and K4) ran again on the release's build folder and passed with their recorded figures: flat timing ``func`` hold
++2.0 ps at FF on T12 and +3.3 ps on K4 (setup +2.3 ps at SS), insertion 474.6 ps and skew 70.3 ps on K4, scan flush
+4 of 4 in the slice and 28 of 28 at the top on each. (The frozen levels' run stopped once at the scan step on the
+first form of the correction; ``make own-checks`` then ran again from that step.)
+
+
+Own checks on the eight-slice derivative (runs E1 and F2)
+---------------------------------------------------------
+
+``make derivative-own-checks`` on the final databases of the slice E1 and the top F2 (after the flat ECO stage and
+its route), every step in one run, exit status 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - result
+   * - ``scripts/banned_cells.py``
+     - ``PASS``: 37,082 instances in the slice and 21,170 in the top, 0 banned
+   * - ``scripts/level_targets.tcl``
+     - ``pass, slvt 10.1/7.1/9.9%, utilization 55.4%, widest channel 10.01 um`` (317,754 cells with eight slices)
+   * - ``scripts/clock_insertion.tcl``
+     - slice ``pass, pol_slice insertion 290.1 ps, skew 76.5 ps``; top ``pass, flat insertion 560.7 ps, skew 95.6
+       ps`` (the top's own insertion 560.7 ps and skew 79.7 ps, slice pins 251.4 to 265.5 ps)
+   * - ``scripts/flat_timing.tcl``
+     - ``pass SS func setup WNS 18.8 hold WNS 26.3``, ``pass FF func setup WNS 195.1 hold WNS 7.3``, ``pass SS shift
+       setup WNS 88.4 hold WNS 38.6``, ``pass FF shift setup WNS 425.4 hold WNS 9.1``; slew ``0 pins over their
+       limit`` in each mode
+   * - ``scripts/scan_shift_sim``
+     - slice ``pass, 4 of 4 chains flushed (1132 to 1133 flops, 4530 in all)``; top ``8 slice instances``, ``36
+       chains on the 36 scan inputs that the netlist reads``, ``pass, 36 of 36 chains flushed (482 to 1133 flops,
+       39648 in all)``
+   * - ``scripts/reset_xcheck``
+     - ``pass, 0 unknown samples of 25 control bits over 2000 cycles after both resets at minimum length``
+
+Flat hold at FF keeps 7.3 ps in ``func``: the flat ECO stage aimed at 8 ps against the figures of the route before
+it (run record Eight-slice derivative).

@@ -12,7 +12,7 @@ Two builds come from the same frozen RTL:
 |---|---|---|---|---|
 | release 1.0 | `pol_slice` (run S15), `dalton_pol` (run T12) | installed | six (1.2 Tb/s) | SIGNOFF PASS, plain and `--release`; own checks pass |
 | release 1.0, kit update | `pol_slice_eco` (run K1d), `dalton_pol_eco` (run K4), ECOs of S15 and T12 | updated | six | SIGNOFF PASS, plain and `--release`; own checks pass |
-| eight-slice derivative | `pol_slice8` (run E1), `dalton_pol8` (run F1) | updated, from synthesis on | eight (1.6 Tb/s) | `pol_slice8` SIGNOFF PASS (28 checks), `--release` too; `dalton_pol8` SIGNOFF PASS (29 checks), `--release` passed (30 checks, record 19 of 19); flat timing misses by 0.3 ps (setup) and 7.2 ps (hold); release 1.1 not made |
+| eight-slice derivative | `pol_slice8` (run E1), `dalton_pol8` (run F2) | updated, from synthesis on | eight (1.6 Tb/s) | `pol_slice8` SIGNOFF PASS (28 checks), `--release` too; `dalton_pol8` SIGNOFF PASS (29 checks), `--release` passed (30 checks, record 19 of 19); own checks pass, flat timing among them |
 
 ![pol_slice after detailed routing and fill, run S14](runs/pol_slice_routed.png)
 
@@ -44,7 +44,8 @@ update by ECO, section Rebuild by make from a clean checkout).
 Every stage now reruns when the content of its scripts, constraints or settings changes, and only then
 (`flow/stamps.mk`): the records are compared while make reads its files, so `make -n` tells what a real make does,
 and a new checkout of the same commit leaves a returned build folder as it is. On the release's build folder, at
-commit c105a55:
+commit c105a55, and again at commit cd6dca1 once the released own checks had run again with the corrected scan check
+(same output; `make -n slice8 top8 handoff8 derivative-own-checks` reports nothing to do too):
 
 ```
 $ make -n slice top eco-slice eco-top handoff handoff-updated own-checks eco-own-checks
@@ -69,21 +70,29 @@ scripted stages on the routed database, each followed by a route of the nets it 
 on long hops (`flow/derivative_setup.tcl`), an ECO stage that moves the long runs of 52 nets on failing paths from
 M2 to M5 up to M6 and M7, sizes and adds hold buffers (`flow/derivative_eco.tcl`), a clock stage that delays the
 slices' clock pins by about 40 ps and splits two slow leaf nets (`flow/derivative_clock_eco.tcl`), and a supply stage
-that carries the spine's two easternmost M5 straps across it (`flow/derivative_supply.tcl`). On its final database:
-SIGNOFF PASS with 29 checks, DRC and LVS among them: setup +6.7 ps at SS, hold +8.8 ps at FF, clock slew 56.6 ps at TT, IR drop 1.59% at worst, 328.6 mW, mutants passed with the twelve tests, 501,360 um of wire; `--release` passed (30 checks, record 19 of 19). Own checks: no banned cell, SLVT 9.9% of 317,351 cells, utilization 55.4%, channels 10.01 um,
-flat insertion 560.6 ps and flat skew 95.6 ps, insertion at the block's clock pin 591.4 ps at SS from its views
-(limit 600), scan flush of 28 of its 36 chains (the script finds six of the eight slice instances and skips chains 24 to 31, a miss of the check), reset check passed. Flat timing across both levels misses by 0.3 ps of setup at SS and 7.2 ps of hold at FF (an input
-port against a reference register that flat timing picks among the slices' registers), while sign-off on the slice
-views passes; so release 1.1 is not made. Run records: Eight-slice derivative.
+that carries the spine's two easternmost M5 straps across it (`flow/derivative_supply.tcl`). That database (run F1)
+signed off, but flat timing across both levels missed by 0.3 ps of setup at SS and 7.2 ps of hold at FF, on input
+ports timed against a reference register that flat timing picks among the slices' registers. Run F2 adds a flat ECO
+stage (`flow/derivative_flat_eco.tcl`) from flat timing of F1's route: 403 delay buffers at the 354 top endpoints
+under 8 ps of flat hold, and the SLVT flavour on two cells of the one setup path, then a route of its 757 nets. On
+F2's final database: SIGNOFF PASS with 29 checks, DRC and LVS among them: setup +27.1 ps at SS, hold +8.6 ps at FF,
+clock slew 58.2 ps at TT (limit 60), IR drop 1.59% at worst, 328.6 mW, mutants 28 of 30 caught with the twelve
+tests, 502,405 um of wire; `--release` passed (30 checks, record 19 of 19). Own checks (`make derivative-own-checks`): no banned cell,
+SLVT 9.9% of 317,754 cells, utilization 55.4%, channels 10.01 um, flat insertion 560.7 ps and flat skew 95.6 ps,
+insertion at the block's clock pin 591.4 ps at SS from its views (limit 600), scan flush of all 36 chains, reset
+check passed, and flat timing passes in both modes at SS and FF (`func` setup +18.8 ps, hold +7.3 ps; `shift` setup
++88.4 ps, hold +9.1 ps). Run records: Eight-slice derivative.
 
 Still open, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's setup at SS 2.3 ps; the
 memories have only a typical Liberty view, so every slack through them is an estimate; top mutant 17 survives (the
 order check of commit 6a73cb0 now catches mutants 4, 11 and control mutant 109, run record Testbench, coverage and
-mutants); stage scripts still repeat their legalising block. In the derivative: flat timing of the eight-slice block misses by 0.3 ps of setup
-at SS and 7.2 ps of hold at FF; its top's setup at SS keeps 6.7 ps in sign-off; the clock stage's slice delay and the
-supply stage's straps are ECOs on the routed database that the floorplan and tree stages do not yet give by
-themselves; the derivative's sign-off target has not been run from a clean checkout (its top alone took about 7 h
-of stages); the derivative's scripts repeat the released repair stage's legalising and wire clean-up blocks.
+mutants); stage scripts still repeat their legalising block. In the derivative: flat hold at FF keeps 7.3 ps and the
+top's clock slew at TT 58.2 ps against 60; the eight-slice draw's mutant 22 (slice 0's grant skid never loading)
+survives, with no test written for it yet; the flat ECO, clock stage's slice delay and supply stage's straps are ECOs
+on the routed database that the floorplan and tree stages do not yet give by themselves; the derivative's sign-off
+target has not been run from a clean checkout (its top alone took about 8 h of stages); the derivative's earlier
+ECO scripts repeat the released repair stage's legalising and wire clean-up blocks (the flat ECO stage uses the
+shared `flow/derivative_eco_common.tcl`).
 
 ## Stage times
 
@@ -96,7 +105,7 @@ Stage times vary with the machine's load. Each level pins its thread count, so t
 | `pol_slice_eco` | 4 | global route 5 min, detailed route 85 min, reroute 34 min | rebuild R1, shared with the derivative |
 | `dalton_pol_eco` | 8 | detailed route 55 min, reroute 28 min, hold route 27 min, setup route 25 min | rebuild R1, shared with the derivative |
 | `pol_slice8` | 7 | synthesis to placement 3 min, tree 3 min, global route 6 min, detailed route 42 min, reroute 53 min (three attempts) | E1, shared with the rebuild |
-| `dalton_pol8` | 7 | synthesis to placement 5 min, tree 7 min, global route 3 min, detailed route 47 min, reroute 106 min (three attempts), routes of the hold and setup stages 38 min, of the ECO stage 36 min, of the clock and supply stages 45 min; the top's sign-off run about 45 min | F1, shared with other runs |
+| `dalton_pol8` | 7 | synthesis to placement 5 min, tree 7 min, global route 3 min, detailed route 47 min, reroute 106 min (three attempts), routes of the hold and setup stages 38 min, of the ECO stage 36 min, of the clock and supply stages 45 min, flat figures 6 min, route of the flat ECO stage 45 min; the top's sign-off run 65 min at 6 jobs | F1 and F2, shared with other runs |
 
 A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
 machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute
@@ -129,9 +138,10 @@ repeated most of that.
 | kit update by ECO | no banned cell, all targets | slice ECO K1d: SIGNOFF PASS, no banned cell, setup +18.6 ps, hold +5.0 ps, clock slew 49.1 ps; top ECO K4: SIGNOFF PASS, no banned cell, setup +2.3 ps, hold +11.8 ps, clock slew 40.3 ps; flat on K1d and K4: setup +2.3 ps at SS, hold +3.3 ps at FF, no pin over its slew limit | runs K1d and K4, run record Kit update by ECO |
 | eight-slice partition, die area | at most 15,100 um2 | 14,945 um2 (129.33 x 115.56 um) | run E1 |
 | eight-slice partition, timing and checks | SIGNOFF PASS | PASS, 28 checks; setup +23.5 ps, hold +11.0 ps, clock slew 50.4 ps at TT, IR 0.26%, 40.3 mW, 0 banned cells | run E1 |
-| eight-slice top, die area | at most 160,000 um2 | 157,695 um2 (563.76 x 279.72 um) | run F1, floorplan |
-| eight-slice top, timing and checks | SIGNOFF PASS | PASS, 29 checks; setup +6.7 ps, hold +8.8 ps, clock slew 56.6 ps at TT, IR 1.59%, 328.6 mW, 0 banned cells; `--release` passed (30 checks, record 19 of 19) | run F1 |
-| eight-slice block, flat clock and timing | insertion 600 ps, skew 100 ps; flat WNS 0 | insertion 560.6 ps, skew 95.6 ps; flat setup -0.3 ps at SS, hold -7.2 ps at FF (missed) | `make derivative-own-checks`, runs E1 and F1 |
+| eight-slice top, die area | at most 160,000 um2 | 157,695 um2 (563.76 x 279.72 um) | runs F1 and F2, floorplan |
+| eight-slice top, timing and checks | SIGNOFF PASS | PASS, 29 checks; setup +27.1 ps, hold +8.6 ps, clock slew 58.2 ps at TT, IR 1.59%, 328.6 mW, mutants 28 of 30, 0 banned cells; `--release` passed (30 checks, record 19 of 19) | run F2 |
+| eight-slice block, flat clock and timing | insertion 600 ps, skew 100 ps; flat WNS 0 | insertion 560.7 ps, skew 95.6 ps; func setup +18.8 ps at SS, hold +7.3 ps at FF; shift setup +88.4 ps, hold +9.1 ps; no pin over its slew limit | `make derivative-own-checks`, runs E1 and F2 |
+| eight-slice block, scan chains flushed | every chain | slice 4 of 4, top 36 of 36 (482 to 1,133 flops, 39,648 in all) | `scripts/scan_shift_sim`, runs E1 and F2 |
 
 The memories have only a typical Liberty view, so every slack through them is an estimate. The layout pictures, the
 slice's congestion map after global route and the top's IR map are in `runs/`, each named by its run.
@@ -144,9 +154,9 @@ slice's congestion map after global route and the top's IR map are in `runs/`, e
 
 ![pol_slice8 congestion after global route and its repair, run E1](runs/pol_slice8_congestion.png)
 
-![dalton_pol8 after detailed routing, its ECO stages and fill, run F1](runs/dalton_pol8_routed.png)
+![dalton_pol8 after detailed routing, its ECO stages and fill, run F2 (at this scale the same picture as run F1's)](runs/dalton_pol8_routed.png)
 
-![dalton_pol8 static VSS drop by 4 um tile, run F1](runs/dalton_pol8_ir_vss.png)
+![dalton_pol8 static VSS drop by 4 um tile, run F2](runs/dalton_pol8_ir_vss.png)
 
 ## Layout of the repository
 
