@@ -12,7 +12,7 @@ Two builds come from the same frozen RTL:
 |---|---|---|---|---|
 | release 1.0 | `pol_slice` (run S15), `dalton_pol` (run T12) | installed | six (1.2 Tb/s) | SIGNOFF PASS, plain and `--release`; own checks pass |
 | release 1.0, kit update | `pol_slice_eco` (run K1d), `dalton_pol_eco` (run K4), ECOs of S15 and T12 | updated | six | SIGNOFF PASS, plain and `--release`; own checks pass |
-| eight-slice derivative | `pol_slice8` (run E1), `dalton_pol8` (run F2) | updated, from synthesis on | eight (1.6 Tb/s) | `pol_slice8` SIGNOFF PASS (28 checks), `--release` too; `dalton_pol8` SIGNOFF PASS (29 checks), `--release` passed (30 checks, record 19 of 19); own checks pass, flat timing among them |
+| eight-slice derivative | `pol_slice8` (run E1), `dalton_pol8` (run F2) | updated, from synthesis on | eight (1.6 Tb/s) | `pol_slice8` SIGNOFF PASS (28 checks), `--release` too; `dalton_pol8` SIGNOFF PASS (29 checks), `--release` passed (30 checks, record 19 of 19); own checks pass, flat timing among them; release 1.1, commit 77fb64a |
 
 ![pol_slice after detailed routing and fill, run S14](runs/pol_slice_routed.png)
 
@@ -20,6 +20,13 @@ Two builds come from the same frozen RTL:
 holds the figures of S15, T12, K1d and K4) and an empty `signoff/pending` agree. An earlier version of this file named
 commit eb15e9e, which holds the same design and scripts, but whose pending list still held two rows (one of them
 saying that release 1.0 was not made) and whose run records still held the ECO figures of run K3.
+
+**Release 1.1 is commit 77fb64a**, the eight-slice derivative on the updated kit: `pol_slice8` (run E1) and
+`dalton_pol8` (run F2) end SIGNOFF PASS and pass `signoff run --release`, runs/signoff.csv holds their figures,
+`signoff/pending` is empty, and the own checks pass on the same databases. One check of its issue is not made yet:
+the derivative's sign-off target (`make signoff8`) has not been run once from a clean checkout, so a rebuild's
+verdicts are not yet compared with these; the stages of its top alone took about 8 h at 7 threads, longer than one
+working session; a run of it on a clean clone of 77fb64a had started and not ended when this was written.
 
 Release 1.0 at the installed kit: `make signoff`, run once from a clean checkout of commit 5d5b2d0 (75 min 7 s),
 ended SIGNOFF PASS on slice run S15 (27 checks) and top run T12 (28 checks): setup +22.2 ps, hold +11.2 ps, clock
