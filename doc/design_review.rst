@@ -175,7 +175,7 @@ the flow run that covers it, and the run records give the results.
      - serious
      - The slice is set at the highest legal height below 116 um and its width follows from 54% utilization.
      - floorplan logs of runs E1 (``pol_slice8``, 129.33 x 115.56 um) and F1 (``dalton_pol8``), sign-off goals of
-       both, and the own level targets (utilization, channels) on runs E1 and F1
+       both, and the own level targets (utilization, channels) on runs E1 and F2 (F1 before its flat ECO stage)
    * - V2
      - Grant registers placed by slice column repeat the miss of top run T4 (82 to 85 ps after repair, with the
        registers up to 330 um from the port), because ``grant_ready`` arrives 555 ps after the clock and enables
@@ -183,7 +183,7 @@ the flow run that covers it, and the run records give the results.
      - serious
      - The grant output registers stay in the east-edge region and the crossbar at the west end, so the long wires
        lie between a top register and a slice pin, inside the slice's 800 ps port budget.
-     - spine report of run F1 (grant and descriptor paths of slices 0, 3, 4 and 7, placed and final, at SS)
+     - spine report (grant and descriptor paths of slices 0, 3, 4 and 7 at SS) of run F1 placed and run F2 final
    * - V3
      - The kit update scales the layer RC values but not the signal wire average that placement and repair estimate
        with, so the derivative's estimates would be about 10% light on capacitance. The rise costs the bucket pipe's
@@ -192,7 +192,7 @@ the flow run that covers it, and the run records give the results.
      - Every RC estimate of the derivative's flow uses the updated values, the signal wire average raised as its
        layers were (1.100) and the clock wires on the updated M5. The memory-facing paths are judged at global route
        against the 20 ps repair margin.
-     - the RC lines of every stage log of runs E1 and F1, and the memory-facing path report of run E1 at global
+     - the RC lines of every stage log of runs E1, F1 and F2, and the memory-facing path report of run E1 at global
        route and on the final extraction
    * - V4
      - The stage scripts branch on the level names ``pol_slice`` and ``dalton_pol``, synthesis takes ``DESIGN`` as
