@@ -1157,8 +1157,12 @@ module dalton_pol_tb;
         model.skip_known[j] = longint'(data[31:0]);
         if (model.grants[j] != held_grants[j])
           model.fail($sformatf("held grants: slice %0d passed a grant while grant_ready was low", j));
+        // the held grants leave against a port that is ready half the time, so that a grant sent in the cycle
+        // after another meets a stalled port and waits in the grant path's skid register
+        ready_percent[j] = 50;
+        wait_cycles(120);
         ready_percent[j] = 100;
-        wait_cycles(40);
+        wait_cycles(20);
         held_grants[j] = model.grants[j] - held_grants[j];
         if (held_grants[j] < 5 || held_grants[j] > 6)
           model.fail($sformatf("held grants: slice %0d let %0d grants wait, expected 5 or 6", j, held_grants[j]));
