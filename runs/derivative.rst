@@ -312,13 +312,17 @@ After stage 5_14 and fill, run F2's final database gives:
   the 5% late derate 591.4 ps at SS, 466.6 ps at TT and 403.8 ps at FF (limit 600).
 
 Mutant 22 of this draw is not in the six-slice top's list (whether run F1's draw had it was not read, since this run
-wrote over F1's report): ``u_grant.grant_ready[0]`` stuck at 1 in the load
-condition of slice 0's grant skid register (``rtl/pol_grant_path.sv``), so that the skid never loads. By reasoning,
-not by a run, it shows only when slice 0 sends a second grant in the cycle after its first while grant port 0 is
-not ready; the twelve tests stall the grant ports at random (80 and 90% ready), and the mutant's survival shows
-that none of them exposes it. No test was written for it in this session, since a new or changed test
-changes the bench that release 1.0's records were made with. It is listed open. Mutant 17 is the survivor of the six-slice
-top's list (run record Testbench, coverage and mutants).
+wrote over F1's report): ``u_grant.grant_ready[0]`` stuck at 1 in the load condition of slice 0's grant skid
+register (``rtl/pol_grant_path.sv``), so that the skid never loads. The skid takes a grant only when the slice sends
+one in the cycle after another while the port is stalled; the latency test's held-grant rounds released the port
+fully ready, so no test reached it. Since commit 62beb85 those rounds release the port at 50% ready for 120 cycles.
+A local Verilator build of the bench with the mutation (on slice 0, and on slice 4) fails the latency test with
+stale grants on that port, and the twelve tests pass on the unmutated RTL with eight and with six slices.
+``signoff run signoff/dalton_pol8.toml --only bench,coverage,mutants --out build/signoff/exp_bench8 -j 6`` on that
+commit: bench passed (16 of 16; note: the runs took 55 s in all, against 40 s, with a clean build running beside
+it), lines 100% and branches 99.8% (the skid's branch now covered), mutants 29 of 30 (survivor 17) and control 20 of
+20. Run F2's sign-off record and release 1.1 were made with the bench before that commit. Mutant 17 is the survivor
+of the six-slice top's list (run record Testbench, coverage and mutants).
 
 Stage times of the top at 7 threads (the machine shared with other runs at times): synthesis to placement 5 min,
 clock tree 7 min, global route 3 min, detailed route 47 min, repair 1 min, reroute 106 min (three attempts), hold and

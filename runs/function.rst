@@ -209,6 +209,20 @@ not covered. Only service 3 of each group follows a lower service of its own gro
 and 15 (and to group 26 after the reset) are reached, so a stuck bit at other places of the same logic may still
 survive. Gate-level simulation was not run again with the longer run.
 
+Grant path skid register (commit 62beb85)
+-----------------------------------------
+
+The eight-slice top's draw (run F2's sign-off) left mutant 22 alive: ``u_grant.grant_ready[0]`` stuck at 1 in the
+load condition of slice 0's grant skid register, so that the skid never takes a grant. The skid loads only when a
+slice sends a grant in the cycle after another while the grant port is stalled, and the held-grant rounds of the
+``latency`` run released their ports fully ready. They now release each port at 50% ready for 120 cycles, then
+fully ready for 20, before counting the grants that waited. A local Verilator build of the bench with the mutation
+on slice 0, and with it on slice 4, fails ``latency`` (stale skid data on that grant port); the twelve runs pass on
+the unmutated RTL with eight and with six slices. ``signoff run signoff/dalton_pol8.toml --only
+bench,coverage,mutants --out build/signoff/exp_bench8 -j 6`` then caught 29 of 30 (survivor 17) and 20 of 20 in the
+control draw, with 100% of lines and 99.8% of branches (the skid's output branch now covered). The released levels'
+and run F2's sign-off records were made with the bench before this change.
+
 Survivors that remain, and why
 ------------------------------
 
