@@ -26,7 +26,9 @@ saying that release 1.0 was not made) and whose run records still held the ECO f
 `signoff/pending` is empty, and the own checks pass on the same databases. One check of its issue is not made yet:
 the derivative's sign-off target (`make signoff8`) has not been run once from a clean checkout, so a rebuild's
 verdicts are not yet compared with these; the stages of its top alone took about 8 h at 7 threads, longer than one
-working session; a run of it on a clean clone of 77fb64a had started and not ended when this was written.
+working session; a run of it on a clean clone of 77fb64a had started and not ended when this was written. Its
+slice synthesis, floorplan, placement and clock tree databases were equal byte for byte to run E1's; its slice global
+route logged the same figures as E1's, and its database is 44 bytes longer (the difference was not traced).
 
 Release 1.0 at the installed kit: `make signoff`, run once from a clean checkout of commit 5d5b2d0 (75 min 7 s),
 ended SIGNOFF PASS on slice run S15 (27 checks) and top run T12 (28 checks): setup +22.2 ps, hold +11.2 ps, clock
