@@ -220,8 +220,11 @@ fully ready for 20, before counting the grants that waited. A local Verilator bu
 on slice 0, and with it on slice 4, fails ``latency`` (stale skid data on that grant port); the twelve runs pass on
 the unmutated RTL with eight and with six slices. ``signoff run signoff/dalton_pol8.toml --only
 bench,coverage,mutants --out build/signoff/exp_bench8 -j 6`` then caught 29 of 30 (survivor 17) and 20 of 20 in the
-control draw, with 100% of lines and 99.8% of branches (the skid's output branch now covered). The released levels'
-and run F2's sign-off records were made with the bench before this change.
+control draw, with 100% of lines and 99.8% of branches (the skid's output branch now covered). On the same commit
+``--only gatesim`` passed on ``dalton_pol8`` (24 of 24, out folder ``build/signoff/exp_gatesim8``), and ``--only
+bench,coverage,mutants,gatesim`` on ``pol_slice8`` (``build/signoff/exp_slice8``) passed every check, mutants 29 of
+30 with survivor 15 as listed below. The released levels' and run F2's full sign-off records were made with the
+bench before this change, and no full sign-off run has read it yet.
 
 Survivors that remain, and why
 ------------------------------
