@@ -224,7 +224,9 @@ control draw, with 100% of lines and 99.8% of branches (the skid's output branch
 ``--only gatesim`` passed on ``dalton_pol8`` (24 of 24, out folder ``build/signoff/exp_gatesim8``), and ``--only
 bench,coverage,mutants,gatesim`` on ``pol_slice8`` (``build/signoff/exp_slice8``) passed every check, mutants 29 of
 30 with survivor 15 as listed below. The released levels' and run F2's full sign-off records were made with the
-bench before this change, and no full sign-off run has read it yet.
+bench before this change. A full ``signoff run signoff/dalton_pol8.toml --record`` on commit fb84b06 (out folder
+``build/signoff/dalton_pol8_head``) ended SIGNOFF PASS with 29 checks on run F2's database, mutants 29 of 30, and
+wrote the same figures to runs/signoff.csv; no other level's full run has read the new bench.
 
 Survivors that remain, and why
 ------------------------------

@@ -98,8 +98,9 @@ order check of commit 6a73cb0 now catches mutants 4, 11 and control mutant 109, 
 mutants); stage scripts still repeat their legalising block. In the derivative: flat hold at FF keeps 7.3 ps and the
 top's clock slew at TT 58.2 ps against 60; the eight-slice draw's mutant 22 (slice 0's grant skid never loading)
 survived run F2's sign-off; the latency test now stalls the released grant ports (commit 62beb85) and a sign-off
-run of bench, coverage and mutants on that commit caught it (29 of 30), but no full sign-off run has read the new
-bench yet; the flat ECO, clock stage's slice delay and supply stage's straps are ECOs
+run of bench, coverage and mutants on that commit caught it (29 of 30); a full `signoff run --record` of `dalton_pol8`
+on commit fb84b06 (new bench, run F2's database) ended SIGNOFF PASS with 29 checks, mutants 29 of 30, and wrote
+the same figures to runs/signoff.csv; the other levels' full runs have not read the new bench; the flat ECO, clock stage's slice delay and supply stage's straps are ECOs
 on the routed database that the floorplan and tree stages do not yet give by themselves; the derivative's sign-off
 target has not been run from a clean checkout (its top alone took about 8 h of stages); the derivative's earlier
 ECO scripts repeat the released repair stage's legalising and wire clean-up blocks (the flat ECO stage uses the
