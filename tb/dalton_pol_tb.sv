@@ -849,6 +849,18 @@ module dalton_pol_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // asserted at once (off a rising edge of ring_clk), released as ring_reset releases it
+  task automatic ring_reset_now();
+    int phase;
+    phase = int'(longint'($realtime * 1000.0) - longint'(ring_offset_ps)) % 10000;
+    if (phase > 4800 && phase < 5200) #((5300 - phase) * 1ps);
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    ring_release_ps = $urandom_range(4900, 100);
+    #(ring_release_ps * 1ps);
+    ring_rst_n = 1'b1;
+  endtask
+
   task automatic wait_core_ready();
     int waited;
     waited = 0;
@@ -2062,6 +2074,59 @@ module dalton_pol_tb;
              span, outcomes[ACCEPTED], outcomes[REFUSED], outcomes[LOST], truncated, outcomes[SILENT]);
   endtask
 
+  // A ring reset into a slice register read, then a core reset before the slice answers. The ring reset marks the
+  // read's answer to be dropped; the core reset ends the read, so the first access after both resets, a top register
+  // read, must be answered. The ring reset is asserted in every core cycle from the read's last flit to its response,
+  // measured here on a read without reset, and the core reset one to three cycles after it.
+  task automatic ring_then_core_sweep();
+    logic [63:0] data;
+    int outcome;
+    int outcomes[4];
+    int silent;
+    int span;
+    outcomes = '{0, 0, 0, 0};
+    silent = 0;
+    ring_attempt(1'b0, 16'h0010, 64'd0, outcome, data);
+    if (outcome != ACCEPTED) model.fail($sformatf("slice register read before the sweep: outcome %0d", outcome));
+    span = int'(resp_cycle - req_last_cycle);
+    $display("reset sweep: %0d core cycles from a slice read's last flit to its response", span);
+    for (int offset = 0; offset <= span; offset++) begin
+      fork
+        ring_attempt(1'b0, 16'(((offset % num_slices) * 4096) + 12'h010 + offset), 64'd0, outcome, data);
+        begin
+          while (req_last_rcycle < 0) @(posedge core_clk);
+          repeat (offset) @(posedge core_clk);
+          fork
+            ring_reset_now();
+            begin
+              repeat (1 + offset % 3) @(posedge core_clk);
+              core_reset(32);
+            end
+          join
+        end
+      join
+      if (outcome == SILENT) model.fail($sformatf("ring reset %0d cycles into a slice register read: no response and no retry point", offset));
+      wait_core_ready();
+      wait_ring(2);
+      ring_attempt(1'b0, 16'h8001, 64'd0, outcome, data);
+      outcomes[outcome]++;
+      if (outcome == SILENT) begin
+        silent++;
+        model.fail($sformatf("ring reset %0d cycles into a slice register read, then a core reset: the next access, a top register read, has no response",
+                             offset));
+      end else if (outcome != ACCEPTED) begin
+        model.fail($sformatf("ring reset %0d cycles into a slice register read, then a core reset: the next access, a top register read, was not accepted (outcome %0d)",
+                             offset, outcome));
+      end else if (data !== 64'((RING_ID << 8) | BUILT_SLICES)) begin
+        model.fail($sformatf("ring reset %0d cycles into a slice register read, then a core reset: BUILD reads %016h", offset, data));
+      end
+      // a top register read without an answer leaves the ring controller waiting: end the sweep there
+      if (silent > 0) break;
+    end
+    $display("reset sweep, ring then core reset into a slice read over %0d cycles: the next top read %0d accepted, %0d not accepted, %0d lost, %0d silent",
+             span, outcomes[ACCEPTED], outcomes[REFUSED], outcomes[LOST], outcomes[SILENT]);
+  endtask
+
   task automatic ring_edge_messages();
     logic [15:0] flits[6];
     longint released;
@@ -2130,6 +2195,7 @@ module dalton_pol_tb;
     span = int'(resp_cycle - req_last_cycle) + 10;
     $display("reset sweep: %0d core cycles from a request's last flit to its response", span - 10);
     crossing_sweep(do_core, do_ring, span);
+    if (do_core && do_ring) ring_then_core_sweep();
     ring_chatter = 1'b1;
     $display("reset run: sweep done by cycle %0d", cycle);
 
