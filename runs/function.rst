@@ -228,6 +228,28 @@ bench before this change. A full ``signoff run signoff/dalton_pol8.toml --record
 ``build/signoff/dalton_pol8_head``) ended SIGNOFF PASS with 29 checks on run F2's database, mutants 29 of 30, and
 wrote the same figures to runs/signoff.csv; no other level's full run has read the new bench.
 
+Ring reset, then core reset, into a slice read (commit 904f4e4)
+---------------------------------------------------------------
+
+The reg master's discard flag is set when a ring reset comes while a slice register read is in progress, so that the
+slice's answer is dropped, and it is cleared by the answer or by a core reset. No run checked that a core reset
+clears it. ``reset_both`` now ends its sweeps with one more: a slice register read, a ring reset asserted in one core
+cycle from the read's last flit to its response (every cycle of the span, 72 cycles, measured on a read without
+reset), and a core reset one to three cycles after the ring reset; after both resets the first access is a top
+register read, which must be answered with ``BUILD``. A local Verilator build of the bench with the flag's reset
+removed fails ``reset_both``: with the ring reset 24 cycles after the read's last flit, the slice read has started
+and not been answered when the core reset comes, and the top read that follows gets no response (seeds 1 to 3 with
+eight slices, 1 and 2 with six). Unmutated, ``reset_both`` passes on the same seeds: 80,644 cycles with eight slices
+and 77,980 with six (38,673 before), about 6 s and 3 s. In the unmutated runs the read's request is taken 25 cycles
+after its last flit and the slice answers 8 or 9 cycles later, under the sweep's traffic.
+
+That mutation is not one of the draw. ``signoff run signoff/dalton_pol.toml --only bench,coverage,mutants,gatesim
+--out build/signoff/exp_m17_6 -j 4`` and the same on ``signoff/dalton_pol8.toml`` (``build/signoff/exp_m17_8``) on
+this commit passed all four checks: mutants 29 of 30 and control 20 of 20 at both levels (survivor 17), lines 100%,
+branches 99.5% (six slices) and 99.8% (eight slices), gate-level simulation 24 of 24. The bench's runs took 27.8 s
+of simulation with six slices and 52.7 s with eight, with a clean rebuild running beside them (the check's note asks
+for 40 s; the eight-slice runs took about 60 s in the runs before this change too).
+
 Survivors that remain, and why
 ------------------------------
 
@@ -243,6 +265,13 @@ Mutant 111 of the slice's control draw, the reset value of ``desc_ready``, was l
 
 ``dalton_pol``:
 
-- Mutant 17, the reset value of the ``pol_reg_master`` discard flag. A ring reset of minimum length holds the
-  response FIFO's write side in reset longer than a slice takes to answer, so no stimulus within the specification
-  reaches it.
+- Mutant 17, the ``pol_reg_master`` discard flag's next value stuck at 0 outside reset, so that the flag is never
+  set and no slice answer is dropped. (Earlier versions of this list called it the flag's reset value; the mutated
+  netlist of the draw, ``mutants/mutated.v`` of the out folders above, forces the flag's input to 0.) The flag
+  matters only when a slice answers after the response FIFO's write side leaves the ring reset. That side is held
+  from the ring reset's assertion until two core edges after its release, at least 20 ns (18 core cycles) at the
+  specification's minimum of three ``ring_clk`` edges. A slice answers a ``PARAM`` or ``BUCKET`` access at the edge
+  after E, and its register operation gives way only to a debit (one per slot pulse, and slot pulses are at least
+  six cycles apart) and to a descriptor, which issues at most every second cycle; in the runs above it answered 8 or
+  9 cycles after the master took the request. So no stimulus within the specification reaches it. This is argued from the RTL and the
+  specification, not proved.

@@ -93,9 +93,11 @@ check passed, and flat timing passes in both modes at SS and FF (`func` setup +1
 +88.4 ps, hold +9.1 ps). Run records: Eight-slice derivative.
 
 Still open, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's setup at SS 2.3 ps; the
-memories have only a typical Liberty view, so every slack through them is an estimate; top mutant 17 survives (the
-order check of commit 6a73cb0 now catches mutants 4, 11 and control mutant 109, run record Testbench, coverage and
-mutants); stage scripts still repeat their legalising block. In the derivative: flat hold at FF keeps 7.3 ps and the
+memories have only a typical Liberty view, so every slack through them is an estimate; top mutant 17 survives at both
+top levels (the discard flag of the register master never set; argued unreachable within the specification's
+minimum ring reset, not proved; the order check of commit 6a73cb0 now catches mutants 4, 11 and control mutant 109,
+and commit 904f4e4 adds a ring-then-core reset sweep that catches a lost reset of the same flag, run record
+Testbench, coverage and mutants); stage scripts still repeat their legalising block. In the derivative: flat hold at FF keeps 7.3 ps and the
 top's clock slew at TT 58.2 ps against 60; the eight-slice draw's mutant 22 (slice 0's grant skid never loading)
 survived run F2's sign-off; the latency test now stalls the released grant ports (commit 62beb85) and a sign-off
 run of bench, coverage and mutants on that commit caught it (29 of 30); a full `signoff run --record` of `dalton_pol8`
