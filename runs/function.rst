@@ -248,7 +248,10 @@ That mutation is not one of the draw. ``signoff run signoff/dalton_pol.toml --on
 this commit passed all four checks: mutants 29 of 30 and control 20 of 20 at both levels (survivor 17), lines 100%,
 branches 99.5% (six slices) and 99.8% (eight slices), gate-level simulation 24 of 24. The bench's runs took 27.8 s
 of simulation with six slices and 52.7 s with eight, with a clean rebuild running beside them (the check's note asks
-for 40 s; the eight-slice runs took about 60 s in the runs before this change too).
+for 40 s; the eight-slice runs took about 60 s in the runs before this change too). The slice levels read the same
+bench: ``--only bench,coverage,mutants,gatesim`` on ``signoff/pol_slice.toml`` (``build/signoff/exp_m17_s6``) and
+``signoff/pol_slice8.toml`` (``build/signoff/exp_m17_s8``) passed all four checks, lines and branches 100%, mutants
+29 of 30 (1 set aside; survivor 15) and control 20 of 20 (2 proved equivalent), gate-level simulation 24 of 24.
 
 Survivors that remain, and why
 ------------------------------
