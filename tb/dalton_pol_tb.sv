@@ -836,12 +836,8 @@ module dalton_pol_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic ring_reset(int phase_ps = -1);
-    int offset;
-    if (phase_ps >= 0) #(phase_ps * 1ps);
-    @(negedge ring_clk);
-    offset = off_edge(5000, 10000, 100);
-    #(offset * 1ps);
+  // asserted now, held for three rising edges of ring_clk, released anywhere in the high phase after the third
+  task automatic ring_reset_hold();
     ring_rst_n = 1'b0;
     repeat (3) @(posedge ring_clk);
     ring_release_ps = $urandom_range(4900, 100);
@@ -849,16 +845,21 @@ module dalton_pol_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  task automatic ring_reset(int phase_ps = -1);
+    int offset;
+    if (phase_ps >= 0) #(phase_ps * 1ps);
+    @(negedge ring_clk);
+    offset = off_edge(5000, 10000, 100);
+    #(offset * 1ps);
+    ring_reset_hold();
+  endtask
+
   // asserted at once (off a rising edge of ring_clk), released as ring_reset releases it
   task automatic ring_reset_now();
     int phase;
     phase = int'(longint'($realtime * 1000.0) - longint'(ring_offset_ps)) % 10000;
     if (phase > 4800 && phase < 5200) #((5300 - phase) * 1ps);
-    ring_rst_n = 1'b0;
-    repeat (3) @(posedge ring_clk);
-    ring_release_ps = $urandom_range(4900, 100);
-    #(ring_release_ps * 1ps);
-    ring_rst_n = 1'b1;
+    ring_reset_hold();
   endtask
 
   task automatic wait_core_ready();
