@@ -252,6 +252,11 @@ for 40 s; the eight-slice runs took about 60 s in the runs before this change to
 bench: ``--only bench,coverage,mutants,gatesim`` on ``signoff/pol_slice.toml`` (``build/signoff/exp_m17_s6``) and
 ``signoff/pol_slice8.toml`` (``build/signoff/exp_m17_s8``) passed all four checks, lines and branches 100%, mutants
 29 of 30 (1 set aside; survivor 15) and control 20 of 20 (2 proved equivalent), gate-level simulation 24 of 24.
+Commit 091b014 moved the ring reset's hold and release into one task that both reset tasks call (same calls in the
+same order; ``reset_both``, ``reset_ring`` and ``reset_core`` print the same lines on seed 1). On it, ``--only
+bench,coverage,mutants,gatesim`` passed again on ``dalton_pol`` (``build/signoff/exp_m17b_6``) and ``dalton_pol8``
+(``build/signoff/exp_m17b_8``) with the same counts: mutants 29 of 30 (survivor 17), control 20 of 20, gate-level
+simulation 24 of 24.
 
 Survivors that remain, and why
 ------------------------------

@@ -133,7 +133,7 @@ repeated most of that.
 | granted bandwidth per slice | at least 200 Gb/s | 230.4 Gb/s | bench `workload`, sign-off run S15 |
 | descriptor to color, uncontended | at most 11 cycles | 9 cycles | bench `latency`, sign-off run S15 |
 | line and branch coverage | at least 90% | 100% and 100% at the slice, 99.8% and 99.1% at the top | sign-off `coverage`, runs S15 and T12 |
-| mutants caught | at least 85% | slice 29 of 30 (96.7%), top 27 of 30 (90%); top 29 of 30 and 20 of 20 in the control draw with the order check of commit 6a73cb0 | sign-off `mutants`, runs S15 and T12; out folder `build/exp/pick_check` |
+| mutants caught | at least 85% | slice 29 of 30 (96.7%), top 27 of 30 (90%); top 29 of 30 and 20 of 20 in the control draw with the order check of commit 6a73cb0, and on commit 091b014 at both top levels | sign-off `mutants`, runs S15 and T12; out folders `build/exp/pick_check`, `build/signoff/exp_m17b_6` and `exp_m17b_8` |
 | setup and hold at the slice, extracted | 0 | setup +22.9 ps, hold +4.3 ps, every corner and mode | runs S14 and S15 |
 | setup and hold at the top, extracted, slice views | 0 | setup +22.2 ps, hold +11.2 ps, every corner and mode | run T12 |
 | flat timing across both levels | WNS 0 at SS and FF, both modes, no pin over its slew limit | func setup +22.2 ps at SS, hold +2.0 ps at FF; shift setup +67.5 ps at SS, hold +7.7 ps at FF; no pin over its slew limit | `scripts/flat_timing.tcl`, runs S15 and T12 |
