@@ -329,3 +329,41 @@ clock tree 7 min, global route 3 min, detailed route 47 min, repair 1 min, rerou
 setup stages 1 min each, the route of their nets 38 min, the ECO stage 1 min and its route 36 min, the clock and
 supply stages 1 min and their route 45 min, the flat figures 6 min (two sessions side by side), the flat ECO stage
 1 min and its route 45 min, fill, final database and GDS 2 min.
+
+Sign-off target from a clean checkout (run C1)
+----------------------------------------------
+
+Run C1 is ``make signoff8`` in a clean clone of commit 77fb64a (release 1.1), outside the repository, with the locked
+limits beside it and the pinned thread counts (7 threads a stage, 6 jobs a sign-off run). Its top takes longer than
+one working session, so it runs in parts: a working session's stop ends the run, and ``make signoff8`` in the same
+folder starts again from the last stage whose database and content record were both written. Stage times are those
+of the stage logs (``logs/*.seconds``); the machine ran other work beside it.
+
+- Part 1 (started 05:31 UTC on 2026-12-27, ``make signoff8``, serial): the slice from synthesis to its final database
+  and views in 2 h 28 min of stages (synthesis 43 s, floorplan to placement 3 min 45 s, tree 3 min 54 s, global route
+  8 min 7 s, detailed route 55 min 10 s, repair 1 min 21 s, reroute 74 min 52 s in three attempts, fill and final
+  database 30 s), beside a CI run; then the top from synthesis to global route in 15 min. The session's stop ended
+  the top's detailed route.
+- Part 2 (08:42 UTC, ``make -j2 signoff8``, so that the slice's sign-off run goes beside the top's stages; a first
+  start a minute earlier found no locked files beside the clone, reported ``lock`` as not applicable, and was stopped
+  and started again with them): the slice's sign-off run (20 min 11 s), then the top's detailed route (56 min 15 s),
+  repair (1 min 4 s), reroute (146 min 52 s in three attempts, the first two stopped on one pin without an access
+  point, as in run F2), hold and setup stages (47 s each), and the routes that follow.
+
+Compared with the databases of runs E1 and F2:
+
+- Slice: every database up to the clock tree is equal byte for byte. The global route database is 44 bytes longer
+  and logs the same figures, and the later databases differ in content at equal length, but the final DEF, both
+  final netlists, the LEF abstract and the Liberty views at SS, TT and FF are equal byte for byte, and the final SPEF
+  differs only in its date line. ``signoff run signoff/pol_slice8.toml --record`` ended SIGNOFF PASS with 28 checks
+  (lock among them), and the figures it wrote to the clone's runs/signoff.csv are those of the commit (no line
+  changed): setup +23.5 ps, hold +11.0 ps, 40.34 mW, 241,723 um of wire.
+- Top: the synthesis, floorplan, placement and clock tree databases are equal byte for byte to run F2's. The global
+  route database is 60 bytes longer and the detailed route database differs at equal length (what differs was not
+  traced), but both stage logs are equal to F2's but for times and memory, and the detailed route's extraction is
+  equal but for its date line. From the reroute on, the databases are equal byte for byte again: reroute, hold and
+  setup stages, the route of their nets (55 min 9 s) and the ECO stage 5_8.
+
+When this was written, part 2 was in the route of the ECO stage (5_9). Left: stages 5_9 to 6_final (about 3 h of
+routes at run F2's times), the top's sign-off run (about 65 min) and the own checks. Part 3 is ``make -j2 signoff8``
+in the same folder; when it ends, its verdicts are compared with runs E1 and F2 here.

@@ -226,7 +226,12 @@ bench,coverage,mutants,gatesim`` on ``pol_slice8`` (``build/signoff/exp_slice8``
 30 with survivor 15 as listed below. The released levels' and run F2's full sign-off records were made with the
 bench before this change. A full ``signoff run signoff/dalton_pol8.toml --record`` on commit fb84b06 (out folder
 ``build/signoff/dalton_pol8_head``) ended SIGNOFF PASS with 29 checks on run F2's database, mutants 29 of 30, and
-wrote the same figures to runs/signoff.csv; no other level's full run has read the new bench.
+wrote the same figures to runs/signoff.csv. The released levels' full runs read the bench again on commit 07e6750
+(with the reset sweep of the next section): ``signoff run --record`` on ``signoff/pol_slice.toml`` (SIGNOFF PASS, 28
+checks), ``signoff/dalton_pol.toml`` (29), ``signoff/pol_slice_eco.toml`` (29) and ``signoff/dalton_pol_eco.toml``
+(30), on the databases of runs S15, T12, K1d and K4, each with mutants 29 of 30 and control 20 of 20 (survivor 15 at
+the slices, 17 at the tops); runs/signoff.csv kept every figure (no line changed). Out folders are the configurations'
+own, ``build/signoff/NAME``.
 
 Ring reset, then core reset, into a slice read (commit 904f4e4)
 ---------------------------------------------------------------

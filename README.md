@@ -24,11 +24,14 @@ saying that release 1.0 was not made) and whose run records still held the ECO f
 **Release 1.1 is commit 77fb64a**, the eight-slice derivative on the updated kit: `pol_slice8` (run E1) and
 `dalton_pol8` (run F2) end SIGNOFF PASS and pass `signoff run --release`, runs/signoff.csv holds their figures,
 `signoff/pending` is empty, and the own checks pass on the same databases. One check of its issue is not made yet:
-the derivative's sign-off target (`make signoff8`) has not been run once from a clean checkout, so a rebuild's
-verdicts are not yet compared with these; the stages of its top alone took about 8 h at 7 threads, longer than one
-working session; a run of it on a clean clone of 77fb64a had started and not ended when this was written. Its
-slice synthesis, floorplan, placement and clock tree databases were equal byte for byte to run E1's; its slice global
-route logged the same figures as E1's, and its database is 44 bytes longer (the difference was not traced).
+the derivative's sign-off target (`make signoff8`) has not ended from a clean checkout, so the top's rebuilt
+verdicts are not yet compared with these. Run C1, `make signoff8` in a clean clone of 77fb64a, runs in parts across
+working sessions, since the top's stages alone take about 8 h at 7 threads; `make` starts each part from the last
+finished stage. So far its slice ended SIGNOFF PASS (28 checks, the lock among them) and wrote the recorded figures
+unchanged, with its final DEF, netlists, LEF and Liberty views equal byte for byte to run E1's; its top's databases
+are equal byte for byte to run F2's from synthesis to the clock tree and from the reroute to stage 5_8 (the global
+and detailed route databases differ, not traced, while their logs are equal but for times). Run record Eight-slice derivative,
+section Sign-off target from a clean checkout.
 
 Release 1.0 at the installed kit: `make signoff`, run once from a clean checkout of commit 5d5b2d0 (75 min 7 s),
 ended SIGNOFF PASS on slice run S15 (27 checks) and top run T12 (28 checks): setup +22.2 ps, hold +11.2 ps, clock
@@ -102,9 +105,10 @@ top's clock slew at TT 58.2 ps against 60; the eight-slice draw's mutant 22 (sli
 survived run F2's sign-off; the latency test now stalls the released grant ports (commit 62beb85) and a sign-off
 run of bench, coverage and mutants on that commit caught it (29 of 30); a full `signoff run --record` of `dalton_pol8`
 on commit fb84b06 (new bench, run F2's database) ended SIGNOFF PASS with 29 checks, mutants 29 of 30, and wrote
-the same figures to runs/signoff.csv; the other levels' full runs have not read the new bench; the flat ECO, clock stage's slice delay and supply stage's straps are ECOs
+the same figures to runs/signoff.csv; the released levels' full runs passed with the current bench on commit
+07e6750 and kept their figures; the flat ECO, clock stage's slice delay and supply stage's straps are ECOs
 on the routed database that the floorplan and tree stages do not yet give by themselves; the derivative's sign-off
-target has not been run from a clean checkout (its top alone took about 8 h of stages); the derivative's earlier
+target's run from a clean checkout (run C1) has not ended (see release 1.1 above); the derivative's earlier
 ECO scripts repeat the released repair stage's legalising and wire clean-up blocks (the flat ECO stage uses the
 shared `flow/derivative_eco_common.tcl`).
 
