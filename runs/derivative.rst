@@ -362,8 +362,9 @@ Compared with the databases of runs E1 and F2:
   route database is 60 bytes longer and the detailed route database differs at equal length (what differs was not
   traced), but both stage logs are equal to F2's but for times and memory, and the detailed route's extraction is
   equal but for its date line. From the reroute on, the databases are equal byte for byte again: reroute, hold and
-  setup stages, the route of their nets (55 min 9 s) and the ECO stage 5_8.
+  setup stages, the route of their nets (55 min 9 s), the ECO stage 5_8, its route 5_9 (49 min 55 s), and the clock
+  and supply stages 5_10 and 5_11.
 
-When this was written, part 2 was in the route of the ECO stage (5_9). Left: stages 5_9 to 6_final (about 3 h of
-routes at run F2's times), the top's sign-off run (about 65 min) and the own checks. Part 3 is ``make -j2 signoff8``
+When this was written, part 2 was in the route 5_12. Left: stages 5_12 to 6_final (two routes of about 45 min each
+and the flat figures, at run F2's times), the top's sign-off run (about 65 min) and the own checks. Part 3 is ``make -j2 signoff8``
 in the same folder; when it ends, its verdicts are compared with runs E1 and F2 here.

@@ -29,7 +29,7 @@ verdicts are not yet compared with these. Run C1, `make signoff8` in a clean clo
 working sessions, since the top's stages alone take about 8 h at 7 threads; `make` starts each part from the last
 finished stage. So far its slice ended SIGNOFF PASS (28 checks, the lock among them) and wrote the recorded figures
 unchanged, with its final DEF, netlists, LEF and Liberty views equal byte for byte to run E1's; its top's databases
-are equal byte for byte to run F2's from synthesis to the clock tree and from the reroute to stage 5_8 (the global
+are equal byte for byte to run F2's from synthesis to the clock tree and from the reroute to stage 5_11 (the global
 and detailed route databases differ, not traced, while their logs are equal but for times). Run record Eight-slice derivative,
 section Sign-off target from a clean checkout.
 
