@@ -1809,8 +1809,11 @@ module dalton_pol_tb;
     traffic_off();
     settle_ports();
     reg_read(16'h8000, data);
-    $display("malformed: ERROR_COUNT %0d, %0d descriptors for absent slices colored %0d to %0d cycles after they were sampled",
-             data[31:0], model.absent_accepted, model.absent_latency_min, model.absent_latency_max);
+    if (model.absent_accepted == 0)
+      $display("malformed: ERROR_COUNT %0d, no descriptor for an absent slice", data[31:0]);
+    else
+      $display("malformed: ERROR_COUNT %0d, %0d descriptors for absent slices colored %0d to %0d cycles after they were sampled",
+               data[31:0], model.absent_accepted, model.absent_latency_min, model.absent_latency_max);
     if (num_slices < 8 && data[31:0] == 0) model.fail("ERROR_COUNT stayed zero with descriptors for absent slices");
     reg_write(16'h8000, 64'd1);
     reg_read(16'h8000, data);

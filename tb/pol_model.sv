@@ -212,6 +212,8 @@ package pol_model;
     endfunction
 
     function void core_reset(longint at_cycle);
+      // only the descriptors of this reset may be matched by a late color
+      lost.delete();
       for (int p = 0; p < PORTS; p++) begin
         foreach (outstanding[p][i]) lost.push_back(outstanding[p][i]);
         outstanding[p].delete();
