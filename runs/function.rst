@@ -263,6 +263,38 @@ bench,coverage,mutants,gatesim`` passed again on ``dalton_pol`` (``build/signoff
 (``build/signoff/exp_m17b_8``) with the same counts: mutants 29 of 30 (survivor 17), control 20 of 20, gate-level
 simulation 24 of 24.
 
+Late colors after a core reset (commit 780ad12)
+-----------------------------------------------
+
+The model keeps the descriptors that a core reset leaves uncolored, so that a color for one of them within three
+cycles of the reset is accepted. The list was never emptied, so a color carrying the tag of a descriptor lost at an
+earlier reset also passed in the three cycles after a later one. Each core reset now empties the list before it adds
+its own descriptors. No bad design was built to show the stricter match failing; a stale color now takes the model's
+usual path for a tag that matches no descriptor. The same commit makes the ``malformed`` run at eight slices, where
+no slice is absent, print that no descriptor went to an absent slice in place of its unset latency bounds.
+
+Local Verilator builds of the bench before and after, at eight and six slices, printed the same lines in all twelve
+runs on seeds 1 and 7, but for that ``malformed`` line and the source path in Verilator's ``$finish`` line. ``signoff
+run --only bench,coverage,mutants,gatesim -j 2`` on this commit passed all four checks at every level, with the same
+counts as before:
+
+=============  ==============================  ==================  ===============  ==========  ========
+level          out folder                      lines, branches     mutants          control     gatesim
+=============  ==============================  ==================  ===============  ==========  ========
+pol_slice      ``build/signoff/exp_lost_s6``   100%, 100%          29 of 30 (15)    20 of 20    24 of 24
+pol_slice8     ``build/signoff/exp_lost_s8``   100%, 100%          29 of 30 (15)    20 of 20    24 of 24
+dalton_pol     ``build/signoff/exp_lost_6``    100%, 99.5%         29 of 30 (17)    20 of 20    24 of 24
+dalton_pol8    ``build/signoff/exp_lost_8``    100%, 99.8%         29 of 30 (17)    20 of 20    24 of 24
+=============  ==============================  ==================  ===============  ==========  ========
+
+The survivor is in brackets. The eight-slice bench check gave no note on its runs' time this time. On the local
+builds the twelve runs took 29.6 s at eight slices, one after another with the machine lightly loaded, against 47 to
+60 s in the runs above, which had other work beside them. A profile of the eight-slice runs (perf and cachegrind
+instruction counts) put 88 to 89% of the instructions in the slices' own evaluated RTL, once per core edge and
+slice, about 7% in Verilator's scheduler, and 0.1 to 8% in the reference model, so the runs' time follows their
+cycle count and the machine's load, and no change to the bench itself would save much. The model's pulse and visit
+lists grow without bound over a run, which costs memory only.
+
 Survivors that remain, and why
 ------------------------------
 
