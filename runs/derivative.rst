@@ -350,6 +350,15 @@ of the stage logs (``logs/*.seconds``); the machine ran other work beside it.
   repair (1 min 4 s), reroute (146 min 52 s in three attempts, the first two stopped on one pin without an access
   point, as in run F2), hold and setup stages (47 s each), and the routes that follow.
 
+- Part 3 (14:18 UTC, ``make -j2 signoff8`` in the same folder, 2 h 43 min 42 s, exit status 0): the slice's sign-off
+  run again, since the target always runs it (SIGNOFF PASS, 28 checks, 18 min 58 s, beside the top's route), the
+  route 5_12 (43 min 38 s), the flat figures (4 min), the flat ECO stage 5_13 (37 s), its route 5_14 (40 min 8 s),
+  fill, final database and GDS (1 min), the top's sign-off run (50 min 1 s, DRC the last to end) and ``make
+  derivative-own-checks`` (24 min).
+
+The top's stages took 413 min in all at 7 threads, the slice's 148 min. With both sign-off runs and the own checks,
+run C1 took about 11 h 20 min of wall time over the three parts.
+
 Compared with the databases of runs E1 and F2:
 
 - Slice: every database up to the clock tree is equal byte for byte. The global route database is 44 bytes longer
@@ -364,7 +373,22 @@ Compared with the databases of runs E1 and F2:
   equal but for its date line. From the reroute on, the databases are equal byte for byte again: reroute, hold and
   setup stages, the route of their nets (55 min 9 s), the ECO stage 5_8, its route 5_9 (49 min 55 s), and the clock
   and supply stages 5_10 and 5_11.
+- Top, stages 5_12 to 6_final: the databases of the route 5_12, the flat ECO stage, its route 5_14, fill and the
+  final database, and the final DEF and netlist, are equal byte for byte to run F2's. The final GDS differs in 189
+  records, all of them the date stamps of the library and its structures (BGNLIB, BGNSTR), and in nothing else.
+- Verdicts: ``signoff run signoff/dalton_pol8.toml --record`` ended SIGNOFF PASS with 29 checks, and left the clone's
+  runs/signoff.csv unchanged (setup +27.1 ps at SS, hold +8.6 ps at FF, 328.62 mW). Every item of every check in
+  both levels' sign-off reports (251 items in the slice's, 264 in the top's) has the status and text of the reports
+  of runs E1 and F2, out folder paths aside: clock slew 58.2 ps at TT, IR drop 1.59% on VSS and 1.35% on VDD, DRC
+  passed on its 258 rules, LVS passed, mutants 28 of 30 (survivors 17 and 22, with the bench of that commit) and
+  control 20 of 20, lines 100% and branches 99.5%.
+- Own checks: the result lines that ``make derivative-own-checks`` printed equal those recorded for runs E1 and F2
+  (run record Own checks, section on runs E1 and F2): no banned cell in 37,082 and 21,170 instances, SLVT 10.1, 7.1
+  and 9.9%, utilization 55.4%, widest channel 10.01 um, slice insertion 290.1 ps and skew 76.5 ps, flat insertion
+  560.7 ps and skew 95.6 ps, flat timing ``func`` +18.8/+7.3 ps and ``shift`` +88.4/+9.1 ps (setup at SS, hold at FF), 36 of
+  36 chains flushed, and no unknown sample after both resets.
 
-When this was written, part 2 was in the route 5_12. Left: stages 5_12 to 6_final (two routes of about 45 min each
-and the flat figures, at run F2's times), the top's sign-off run (about 65 min) and the own checks. Part 3 is ``make -j2 signoff8``
-in the same folder; when it ends, its verdicts are compared with runs E1 and F2 here.
+So the derivative's sign-off target, run from a clean checkout of release 1.1, gives the released verdicts and
+figures. What was not compared: the global and detailed route databases of the top (5_1 and 5_2) and the slice's
+intermediate route databases, which differ while their logs and every later database agree, and the hand-off views,
+which ``make signoff8`` does not write.

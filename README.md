@@ -23,15 +23,14 @@ saying that release 1.0 was not made) and whose run records still held the ECO f
 
 **Release 1.1 is commit 77fb64a**, the eight-slice derivative on the updated kit: `pol_slice8` (run E1) and
 `dalton_pol8` (run F2) end SIGNOFF PASS and pass `signoff run --release`, runs/signoff.csv holds their figures,
-`signoff/pending` is empty, and the own checks pass on the same databases. One check of its issue is not made yet:
-the derivative's sign-off target (`make signoff8`) has not ended from a clean checkout, so the top's rebuilt
-verdicts are not yet compared with these. Run C1, `make signoff8` in a clean clone of 77fb64a, runs in parts across
-working sessions, since the top's stages alone take about 8 h at 7 threads; `make` starts each part from the last
-finished stage. So far its slice ended SIGNOFF PASS (28 checks, the lock among them) and wrote the recorded figures
-unchanged, with its final DEF, netlists, LEF and Liberty views equal byte for byte to run E1's; its top's databases
-are equal byte for byte to run F2's from synthesis to the clock tree and from the reroute to stage 5_11 (the global
-and detailed route databases differ, not traced, while their logs are equal but for times). Run record Eight-slice derivative,
-section Sign-off target from a clean checkout.
+`signoff/pending` is empty, and the own checks pass on the same databases. The derivative's sign-off target (`make
+signoff8`), run once from a clean clone of 77fb64a with the locked limits beside it (run C1, 7 threads a stage, 6 jobs
+a sign-off run), ended with exit status 0 after about 11 h 20 min of wall time in three parts, since a working
+session's stop ends a run and `make` starts again from the last finished stage. Both levels ended SIGNOFF PASS (28
+and 29 checks, the lock among them) and left runs/signoff.csv unchanged, every item of both sign-off reports equals
+that of runs E1 and F2, and the own checks printed the recorded results. The top's final database, DEF and netlist are
+equal byte for byte to run F2's, and its GDS differs only in date stamps. Run record Eight-slice derivative, section
+Sign-off target from a clean checkout.
 
 Release 1.0 at the installed kit: `make signoff`, run once from a clean checkout of commit 5d5b2d0 (75 min 7 s),
 ended SIGNOFF PASS on slice run S15 (27 checks) and top run T12 (28 checks): setup +22.2 ps, hold +11.2 ps, clock
@@ -100,15 +99,18 @@ memories have only a typical Liberty view, so every slack through them is an est
 top levels (the discard flag of the register master never set; argued unreachable within the specification's
 minimum ring reset, not proved; the order check of commit 6a73cb0 now catches mutants 4, 11 and control mutant 109,
 and commit 904f4e4 adds a ring-then-core reset sweep that catches a lost reset of the same flag, run record
-Testbench, coverage and mutants); stage scripts still repeat their legalising block. In the derivative: flat hold at FF keeps 7.3 ps and the
+Testbench, coverage and mutants); slice mutant 15 survives at both slice levels (the memory clear's address bit 1
+inverted, which writes each group of four words in another order; argued equivalent, not proved); stage scripts still
+repeat their legalising block. In the derivative: flat hold at FF keeps 7.3 ps and the
 top's clock slew at TT 58.2 ps against 60; the eight-slice draw's mutant 22 (slice 0's grant skid never loading)
 survived run F2's sign-off; the latency test now stalls the released grant ports (commit 62beb85) and a sign-off
 run of bench, coverage and mutants on that commit caught it (29 of 30); a full `signoff run --record` of `dalton_pol8`
 on commit fb84b06 (new bench, run F2's database) ended SIGNOFF PASS with 29 checks, mutants 29 of 30, and wrote
-the same figures to runs/signoff.csv; the released levels' full runs passed with the current bench on commit
-07e6750 and kept their figures; the flat ECO, clock stage's slice delay and supply stage's straps are ECOs
-on the routed database that the floorplan and tree stages do not yet give by themselves; the derivative's sign-off
-target's run from a clean checkout (run C1) has not ended (see release 1.1 above); the derivative's earlier
+the same figures to runs/signoff.csv; the released levels' full runs passed with the bench of commit
+07e6750 and kept their figures, and bench, coverage, mutants and gate-level simulation passed at all four levels
+with the bench of commit 780ad12 (a late color after a core reset now matched only against that reset's lost
+descriptors) with the same counts; the flat ECO, clock stage's slice delay and supply stage's straps are ECOs
+on the routed database that the floorplan and tree stages do not yet give by themselves; the derivative's earlier
 ECO scripts repeat the released repair stage's legalising and wire clean-up blocks (the flat ECO stage uses the
 shared `flow/derivative_eco_common.tcl`).
 
@@ -124,10 +126,13 @@ Stage times vary with the machine's load. Each level pins its thread count, so t
 | `dalton_pol_eco` | 8 | detailed route 55 min, reroute 28 min, hold route 27 min, setup route 25 min | rebuild R1, shared with the derivative |
 | `pol_slice8` | 7 | synthesis to placement 3 min, tree 3 min, global route 6 min, detailed route 42 min, reroute 53 min (three attempts) | E1, shared with the rebuild |
 | `dalton_pol8` | 7 | synthesis to placement 5 min, tree 7 min, global route 3 min, detailed route 47 min, reroute 106 min (three attempts), routes of the hold and setup stages 38 min, of the ECO stage 36 min, of the clock and supply stages 45 min, flat figures 6 min, route of the flat ECO stage 45 min; the top's sign-off run 65 min at 6 jobs | F1 and F2, shared with other runs |
+| `pol_slice8` | 7 | synthesis to placement 4 min, tree 4 min, global route 8 min, detailed route 55 min, reroute 75 min (three attempts); 148 min of stages; sign-off run 19 to 20 min at 6 jobs | C1 (`make signoff8` from a clean checkout), shared with other runs |
+| `dalton_pol8` | 7 | synthesis to placement 4 min, tree 8 min, global route 3 min, detailed route 56 min, reroute 147 min (three attempts), routes of the hold and setup stages 55 min, of the ECO stage 50 min, of the clock and supply stages 44 min, route of the flat ECO stage 40 min; 413 min of stages; sign-off run 50 min at 6 jobs, own checks 24 min | C1, shared with other runs |
 
 A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
 machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute
-repeated most of that.
+repeated most of that. Run C1, the derivative's whole sign-off target from a clean checkout,
+took about 11 h 20 min of wall time in three parts.
 
 ## Targets and results
 
