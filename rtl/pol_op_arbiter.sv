@@ -25,14 +25,31 @@ module pol_op_arbiter (
   logic [5:0] refresh_timer;
   logic       refresh_pending;
   logic [8:0] refresh_service;
+  logic       desc_owed;
+  logic       desc_free;
 
-  // fixed priority: debit, descriptor, register access, refresh
+  // fixed priority: debit, descriptor, register access, refresh. A descriptor issues only if none issued in the
+  // cycle before, or once after a debit took a cycle in which a descriptor could have issued (desc_owed), so that
+  // a debit costs no descriptor slot at any slot-pulse spacing
+  assign desc_free = !desc_last || desc_owed;
   assign issue_debit = clear_done && debit_request;
-  assign issue_desc = clear_done && !debit_request && head_valid && !desc_last;
-  assign reg_op_take = clear_done && !debit_request && !(head_valid && !desc_last) && reg_op_request;
-  assign issue_refresh = clear_done && !debit_request && !(head_valid && !desc_last) && !reg_op_request
+  assign issue_desc = clear_done && !debit_request && head_valid && desc_free;
+  assign reg_op_take = clear_done && !debit_request && !(head_valid && desc_free) && reg_op_request;
+  assign issue_refresh = clear_done && !debit_request && !(head_valid && desc_free) && !reg_op_request
                          && refresh_pending;
   assign head_take = issue_desc;
+
+  // set when a debit takes a cycle in which the head descriptor could have issued. The delayed descriptor issues
+  // in the next cycle, and the one behind it may follow at once; a gap in the queue ends the debt too
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      desc_owed <= 1'b0;
+    end else if (clear_done && debit_request && head_valid && !desc_last) begin
+      desc_owed <= 1'b1;
+    end else if ((issue_desc && desc_last) || !head_valid) begin
+      desc_owed <= 1'b0;
+    end
+  end
 
   always_comb begin
     issue_service = refresh_service;
