@@ -14,13 +14,15 @@ SLICE_SOURCES := rtl/pol_priority_pkg.sv rtl/clock_gate.sv rtl/sram_1r1w_128x64.
 FORMAL_PROOFS := $(patsubst %,$(FORMAL_DIR)/mem_clear_%/PASS,proof reach) \
   $(patsubst %,$(FORMAL_DIR)/clear_reach_%/PASS,idle param both) \
   $(patsubst %,$(FORMAL_DIR)/reg_master_%/PASS,proof8 proof6) \
-  $(FORMAL_DIR)/register_latency_proof/PASS
+  $(FORMAL_DIR)/register_latency_proof/PASS \
+  $(FORMAL_DIR)/op_arbiter_proof/PASS
 
 FORMAL_REFUTED := $(patsubst %,$(FORMAL_DIR)/mem_clear_%/FAIL,state_bit0 enables_bit0 groups_bit2 once_bit0 \
   contents_bit0) \
   $(patsubst %,$(FORMAL_DIR)/clear_reach_%/FAIL,idle_hold param_hold both_data param_read) \
   $(patsubst %,$(FORMAL_DIR)/reg_master_%/FAIL,short_reset slow_slice busy) \
-  $(FORMAL_DIR)/register_latency_clearing/FAIL
+  $(FORMAL_DIR)/register_latency_clearing/FAIL \
+  $(patsubst %,$(FORMAL_DIR)/op_arbiter_%/FAIL,run refresh)
 
 formal: $(FORMAL_PROOFS)
 
@@ -68,3 +70,8 @@ REGISTER_LATENCY_INPUTS := formal/register_latency.sby formal/register_latency_c
 
 $(FORMAL_DIR)/register_latency_%/PASS $(FORMAL_DIR)/register_latency_%/FAIL: $(REGISTER_LATENCY_INPUTS)
 	$(SBY) -f -d $(FORMAL_DIR)/register_latency_$* formal/register_latency.sby $*
+
+OP_ARBITER_INPUTS := formal/op_arbiter.sby formal/op_arbiter_check.sv rtl/pol_op_arbiter.sv
+
+$(FORMAL_DIR)/op_arbiter_%/PASS $(FORMAL_DIR)/op_arbiter_%/FAIL: $(OP_ARBITER_INPUTS)
+	$(SBY) -f -d $(FORMAL_DIR)/op_arbiter_$* formal/op_arbiter.sby $*

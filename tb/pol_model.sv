@@ -158,7 +158,9 @@ package pol_model;
     longint block_hi[SLICES];
     longint last_hold[SLICES];
     longint accept_cycles[SLICES][$];
+    longint accepted[SLICES];
     longint last_color[SLICES];
+    longint before_color[SLICES];
     longint colors[SLICES];
     longint granted_bytes[SLICES];
     longint grants[SLICES];
@@ -237,7 +239,9 @@ package pol_model;
         block_hi[j] = -1;
         last_hold[j] = -100000;
         accept_cycles[j].delete();
+        accepted[j] = 0;
         last_color[j] = -100000;
+        before_color[j] = -100000;
         rr_mask[j] = 8'h00;
         rr_last[j] = -1;
       end
@@ -271,6 +275,7 @@ package pol_model;
       d.length = int'(data[25:12]);
       outstanding[port].push_back(d);
       accept_cycles[d.slice].push_back(at_cycle);
+      accepted[d.slice]++;
       if (accept_cycles[d.slice].size() > 64) void'(accept_cycles[d.slice].pop_front());
       port_seq[port].push_back(d.seq);
       port_cycle[port].push_back(at_cycle);
@@ -542,10 +547,17 @@ package pol_model;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
       end
-      // a slice takes one descriptor every two cycles at most, and its pipe keeps that spacing
-      if (d.slice < num_slices && at_cycle - last_color[slice] < 2)
-        fail($sformatf("color port %0d: decisions in cycles %0d and %0d, a slice colors one every two cycles at most",
-                       slice, last_color[slice], at_cycle));
+      // one decision every two cycles, or two in a row behind a descriptor that a grant debit delayed, the second
+      // in the 13th cycle after the slot pulse
+      if (d.slice < num_slices && at_cycle - last_color[slice] < 2) begin
+        if (!pulse_near(slice, at_cycle - 13, at_cycle - 13))
+          fail($sformatf("color port %0d: decisions in cycles %0d and %0d with no slot pulse 13 cycles before the second",
+                         slice, last_color[slice], at_cycle));
+        if (last_color[slice] - before_color[slice] < 2)
+          fail($sformatf("color port %0d: decisions in cycles %0d, %0d and %0d, three in a row",
+                         slice, before_color[slice], last_color[slice], at_cycle));
+      end
+      before_color[slice] = last_color[slice];
       last_color[slice] = at_cycle;
       colors[slice]++;
 
