@@ -204,8 +204,9 @@ the flow run that covers it, and the run records give the results.
      - The derivative has its own make include and settings, and runs the released stage scripts through a loader
        of the updated kit. ``DESIGN`` stays the module name, each level has its own build folder, and the
        derivative's top reads exactly one slice abstract, that of ``pol_slice8``.
-     - ``make -n`` on the released targets after the derivative landed (run record Eight-slice derivative), and the
-       lock and design checks of both new levels in CI
+     - ``make -n`` on the released targets after the derivative landed (run record Eight-slice derivative), and in
+       CI the lock, design and early checks of both new levels and the partition's flow through placement with its
+       constraint, floorplan, scan and Vt checks
    * - W1
      - Aiming each slice tap at the top's arrival less the slice's latest sink puts the slice sinks at T - 76.5 to T
        while the top's own sinks sit at T +- 20 ps, so flat skew is 96.5 ps with equal pins and 110.6 ps with

@@ -1,4 +1,9 @@
-source flow/common.tcl
+# the eight-slice levels are built and signed off on the updated kit
+if {[info exists ::env(KIT_DIR)]} {
+  source flow/derivative/common.tcl
+} else {
+  source flow/common.tcl
+}
 read_db $::env(INPUT)
 read_timing SS
 

@@ -194,6 +194,22 @@ top8-floorplan-check: $(TOP8_DIR)/3_4_detail_place.odb
 	  || { tail -40 $(TOP8_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep "^check" $(TOP8_DIR)/logs/check_floorplan.log
 
+# the placed partition in CI: the committed SDC in each mode, then its floorplan, scan and Vt targets
+.PHONY: slice8-vt-check slice8-ci-flow
+slice8-vt-check: $(SLICE8_DIR)/3_4_detail_place.odb
+	$(call level8_env,$(SLICE8)) INPUT=$< \
+	$(OPENROAD) -exit -no_init -no_splash -log $(SLICE8_DIR)/logs/vt_check.log flow/vt_check.tcl > /dev/null \
+	  || { tail -20 $(SLICE8_DIR)/logs/vt_check.log; exit 1; }
+	@grep "^vt" $(SLICE8_DIR)/logs/vt_check.log
+slice8-ci-flow: $(SLICE8_DIR)/3_4_detail_place.odb
+	@for mode in func shift flow; do \
+	  $(call level8_env,$(SLICE8)) SDC_MODE=$$mode INPUT=$< \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log $(SLICE8_DIR)/logs/ci_check_$$mode.log flow/ci_check.tcl > /dev/null; \
+	  status=$$?; grep "^ci" $(SLICE8_DIR)/logs/ci_check_$$mode.log; \
+	  [ $$status -eq 0 ] || { grep -i "error" $(SLICE8_DIR)/logs/ci_check_$$mode.log | tail -5; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory slice8-floorplan-check slice8-vt-check
+
 .PHONY: slice8-synth slice8-floorplan slice8-place slice8-cts slice8-route slice8 slice8-views slice8-report
 .PHONY: top8-synth top8-floorplan top8-place top8-cts top8-route top8 top8-report derivative
 slice8-synth: $(SLICE8_DIR)/1_synth.v
