@@ -1,9 +1,11 @@
 Dalton-POL integration notes
 ============================
 
-Dalton-POL is delivered to chip integration as one hardened block, ``dalton_pol``, which contains six placements
-of the hardened slice ``pol_slice`` (``u_slice0`` to ``u_slice5``) and the spine logic between them. The block
-takes descriptors from the packet switch on its west edge, returns a color for each one on the same edge, and
+Dalton-POL is delivered to chip integration as one hardened block, ``dalton_pol`` built with eight slices, which
+contains eight placements of the hardened slice ``pol_slice`` (``u_slice0`` to ``u_slice7``) and the spine logic
+between them. Its own figures and pin plan are in section Eight-slice block. The sections before it give the
+six-slice block of release 1.0, whose ports, clocks, resets, registers and scan the eight-slice block shares. The
+block takes descriptors from the packet switch on its west edge, returns a color for each one on the same edge, and
 sends OSU payload-block grants to the mapper on its east edge. Register access is over the register ring on the
 north edge. What the ports and registers do is defined in the Dalton-POL interface document, and the internal
 structure in the Dalton-POL specification. These notes give what the chip level needs to place, connect, time,
@@ -386,7 +388,7 @@ estimates, because the memories' power is only what their Liberty and the assump
 Eight-slice build
 -----------------
 
-``NUM_SLICES`` selects six slices (the delivered build) or eight, through the macro ``DALTON_POL_NUM_SLICES``.
+``NUM_SLICES`` selects six slices or eight, through the macro ``DALTON_POL_NUM_SLICES``.
 The ports and the pin order are the same in both builds. An eight-slice build adds ``u_slice6`` and ``u_slice7``
 and 16 memories, brings the ports of slices 6 and 7 into use (colors, grants, slot pulses and chains 24 to 31),
 and reads 8 in ``BUILD``. Descriptors for slices 6 and 7 are then policed instead of colored red and counted in

@@ -15,8 +15,8 @@ rising edges of ``core_clk`` from the edge that samples the first event to the e
 one. Bit 0 is the least significant bit of every field. Reserved bits read as zero and are ignored on write.
 
 A service number is 12 bits. Bits [11:9] select the slice and bits [8:0] are the local service of that slice. The
-top level is built with ``NUM_SLICES`` of 6 (the delivered build) or 8. The ports are eight slices wide in both
-builds, and the ports of a slice that is not built are idle.
+top level is built with ``NUM_SLICES`` of 6 or 8, and the integration notes name the build that is delivered. The
+ports are eight slices wide in both builds, and the ports of a slice that is not built are idle.
 
 Top-level ports
 ---------------
@@ -354,13 +354,17 @@ Descriptors and colors
 Each input port accepts a descriptor in any cycle in which ``desc_ready`` is high. The top sends it to the slice
 that its service selects. Descriptors from one input port to one slice keep their order. Where several input ports
 hold descriptors for the same slice, the slice's allocator takes one per cycle in round-robin order over the ports,
-starting after the port it took last. A port whose head descriptor waits for its slice does not block descriptors
-behind it for other slices beyond the two entries of its input buffer.
+starting after the port it took last. A port's two entries leave in order, so a descriptor waits behind a head
+that waits for its slice, whatever its own slice.
 
 A slice takes one descriptor every two cycles at most (450 million per second). Descriptors for one slice are
 colored in the order in which the slice accepted them. A descriptor that meets no contention is colored 9 cycles
 after it was sampled at the pin: its ``color_valid`` pulse is in the ninth cycle after the cycle in which
 ``desc_valid`` and ``desc_ready`` were high.
+
+A color port carries at most one decision every two cycles, except after a grant debit that delays a descriptor:
+the descriptor behind it may then be colored in the next cycle. Two decisions in consecutive cycles therefore
+occur only when the second is in the 13th cycle after a cycle in which that slice's ``slot_pulse`` was sampled.
 
 ``desc_ready`` of a port falls when its two-entry input buffer is full. It is low throughout a core reset and until
 the memory clear of every slice has finished.
@@ -368,8 +372,8 @@ the memory clear of every slice has finished.
 Color decision
 ~~~~~~~~~~~~~~
 
-Each service has a committed bucket (C) and an excess bucket (E). Both refill continuously from the tick count and
-never exceed their burst. The decision follows the color-aware mode of RFC 4115 (A Differentiated Service Two-Rate,
+Each service has a committed bucket (C) and an excess bucket (E). Both refill continuously from the tick count, and
+every decision uses at most the burst (min(burst, tokens + F)). The decision follows the color-aware mode of RFC 4115 (A Differentiated Service Two-Rate,
 Three-Color Marker with Efficient Handling of in-Profile Traffic), with the tokens and the length both counted in
 the bucket's own unit:
 
@@ -462,8 +466,9 @@ message is forwarded to ``ring_out`` unchanged, two ``ring_clk`` cycles after it
 The ring master keeps at most one request outstanding on the whole ring. A response leaves once no forwarded message
 is in progress and ``ring_out`` was idle in the cycle before. A message whose first flit would leave on ``ring_out``
 during the second to sixth flit of a response, or in the idle cycle after it, is discarded whole. A message that
-would start in the same cycle as a response goes first, and the response waits. A request for the block that
-arrives while another is in progress (from its first flit to the idle cycle after its response) is discarded. The
+would start in the same cycle as a response goes first, and the response waits. A request for the block whose first
+flit arrives while another is in progress, from that request's first flit until flit 4 of its response is on
+``ring_out``, is discarded. The
 block decides at flit 0 whether to forward a message, and forwards a run of any length.
 
 A request is answered as not accepted while the core domain is in reset or clearing its memories, and when a core
@@ -495,7 +500,9 @@ Slice registers
    * - 0x200 + s
      - ``BUCKET[s]``
      - rw
-     - bucket state of service s; a write sets the two token fields and sets the last update to the current tick
+     - bucket state of service s; a write sets the two token fields and sets the last update to the current tick;
+       token values above the burst read back as written until the next operation on the service, which clamps them
+       to the burst
    * - 0x400
      - ``BLOCK_BYTES``
      - rw
@@ -578,8 +585,9 @@ Where requests meet
      - ordered with the traffic: operations taken after the write use the new value, those taken before use the old
    * - a register read of ``BUCKET[s]`` against traffic on s
      - returns the state after the operations taken before it
-   * - a slot pulse and a descriptor for the same slice in one cycle
-     - the grant debit of the slot goes first; the descriptor is taken a cycle later (no longer uncontended)
+   * - a slot pulse sampled two cycles before a descriptor for the same slice
+     - the grant debit of the slot goes first, and the descriptor is colored 10 cycles after its transfer (no longer
+       uncontended); a pulse sampled one cycle before the descriptor or in the same cycle comes after it
    * - two services due in one slot (calendar collision)
      - the later one is placed in the first free slot after its target and keeps its nominal slot
    * - a slot with nothing due
@@ -587,8 +595,9 @@ Where requests meet
    * - several input ports to one slice (crossbar contention)
      - round robin over ports, one per cycle; order kept per port
    * - a descriptor for a slice that is not built
-     - colored red on the color port of that slice number two cycles after it was taken, in the order of the round
-       robin for that slice number, and counted in ``ERROR_COUNT``
+     - colored red on the color port of that slice number in the second cycle after its transfer at the pin, one
+       cycle later for each descriptor that the round robin for that slice number takes before it, and counted in
+       ``ERROR_COUNT``
    * - a held grant and further slot pulses
      - five or six grants wait; pulses beyond that are skipped and counted
    * - a descriptor whose service has an entry and zero backlog after an empty debit
@@ -631,5 +640,9 @@ Counting the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high a
 a message whose flit 0 is sampled at edge 4 or later and discards one sampled at edge 2 or earlier. At edge 3 either
 can happen, because the synchronizer may resolve either way. After ``core_rst_n`` rises, ``desc_ready`` rises within 300 cycles, and a
 descriptor sampled in the first cycle in which it is high is taken. ``time_value`` restarts from zero.
+
+Slot pulses are taken during the memory clear too. Counting the first rising edge of ``core_clk`` at which
+``core_rst_n`` is high as edge 1, a pulse sampled at edge 5 or later is taken and one sampled at edge 3 or earlier is
+ignored. At edge 4 either can happen, for the same reason as on the ring. The first pulse taken visits slot 0.
 
 In ``test_mode`` both resets are taken straight from their pins and every clock gate is open.

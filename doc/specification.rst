@@ -26,7 +26,7 @@ Levels, clocks and modes
    * - partition
      - ``pol_slice``, the south row mirrored about the x axis
    * - ``NUM_SLICES``
-     - 6 in the delivered build (see Sizing); 8 is supported
+     - 6 or 8 (see Sizing and Eight-slice derivative)
    * - ``core_clk``
      - 900 MHz (1.111 ns), both levels
    * - ``ring_clk``
@@ -237,7 +237,8 @@ The arbiter issues at most one operation per cycle, in this order of priority:
      - the calendar's visit, in its cycle V2; never delayed
    * - 2
      - descriptor
-     - the port register when the FIFO is empty, else the FIFO head; only if no descriptor issued in the cycle before
+     - the port register when the FIFO is empty, else the FIFO head; only if no descriptor issued in the cycle
+       before, or once right after a debit that took its cycle
    * - 3
      - register access
      - a ``PARAM`` or ``BUCKET`` read or write from the register port
@@ -246,8 +247,12 @@ The arbiter issues at most one operation per cycle, in this order of priority:
      - one service every 64 cycles, round robin over 0 to 511
 
 A descriptor therefore issues in the cycle after it reaches the port register unless a debit or the previous
-descriptor takes that cycle. In any six cycles at most one debit and three descriptors issue, so a register access or
-a refresh waits at most six cycles. Before the memory clear ends the arbiter issues nothing.
+descriptor takes that cycle. A debit that takes the cycle of a waiting descriptor sets the flag ``desc_owed``, and
+the descriptor behind the delayed one may then follow it in the next cycle, so the debits cost no descriptor slot at
+any slot-pulse spacing. The flag clears when it is used or when no descriptor waits. Debits and descriptors take at
+most three cycles in a row, so a register access waits at most three cycles and a refresh at most five, with debits
+at least six cycles apart and register accesses at least eight (``make formal`` proves both bounds on the arbiter
+alone, and ``make formal-bad`` refutes each one cycle lower). Before the memory clear ends the arbiter issues nothing.
 
 Bucket pipe
 ~~~~~~~~~~~
