@@ -472,7 +472,8 @@ flit arrives while another is in progress, from that request's first flit until 
 block decides at flit 0 whether to forward a message, and forwards a run of any length.
 
 A request is answered as not accepted while the core domain is in reset or clearing its memories, and when a core
-reset happens while the request is in progress. A write of ``ERROR_COUNT`` clears it, and descriptors for absent
+reset is asserted while the request is in progress, at least 5 ``ring_clk`` cycles before its response starts to
+leave. A response that has started leaves whole. A write of ``ERROR_COUNT`` clears it, and descriptors for absent
 slices counted in the same cycle are added after the clear.
 
 Register map
@@ -607,7 +608,8 @@ Where requests meet
    * - a core reset during a descriptor, color or grant transfer
      - the transfer is lost; no port of the core domain takes a transfer until the reset and the memory clear end
    * - a core reset during a register request
-     - the request is answered as not accepted
+     - answered as not accepted when the reset is asserted at least 5 ``ring_clk`` cycles before the response starts
+       to leave; a response that has started leaves whole
    * - a ring reset during a ring message or a register request
      - the message and any response are lost; the core completes a request it has already taken, and its response is
        discarded

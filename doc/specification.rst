@@ -588,8 +588,8 @@ flits followed by an idle cycle, else it is discarded. It is taken when no reque
 once as not accepted when the synchronized core-ready flag is low, and otherwise written into the request FIFO as
 {write, address, data}. Tag and address stay in the ring controller. The response FIFO carries the 64-bit read data
 back, and the response is sent once the delay line holds nothing to forward and ``ring_out`` was idle in the cycle
-before. A request still waiting when the synchronized core-ready flag falls is answered as not accepted. The block
-sends nothing else.
+before. A request still waiting when the synchronized core-ready flag falls is answered as not accepted, and so is
+one whose response has been read but has not started to leave. The block sends nothing else.
 
 On the core side the bus master pops a request, decodes the target and drives the slice's ``reg_req_*`` (through one
 register stage per slice) or a top register. The answer is pushed into the response FIFO. Core-ready is high when the
@@ -599,10 +599,16 @@ Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
 Each side of the two FIFOs is reset by its own domain's reset or by the other domain's reset, which reaches it
-through a ``reset_sync`` of its own clock. The ring controller's request tracking is reset by the ring reset only,
-so that a request in progress during a core reset can still be answered as not accepted. That synchronizer asserts
-asynchronously, before the other side can change a pointer at its next edge, and releases two edges after the other
-reset ends. A torn Gray pointer can therefore only be sampled while the reading side is in reset.
+through a ``reset_sync`` of its own clock and then one flop of that clock (``core_ring_sampled``,
+``ring_core_sampled``). The synchronizer asserts asynchronously and the flop passes the change on at the next edge,
+so the FIFO side and the logic behind it (the register master, the ring controller's response read) see the other
+reset at one edge. The ring controller's request tracking is reset by the ring reset only, so that a request in
+progress during a core reset can still be answered as not accepted. A pointer that the other side changes at or
+after its reset needs the two edges of its synchronizer, so it arrives no earlier than the sampled reset, and a torn
+Gray pointer can only be sampled while the reading side is in reset. The other reset therefore takes effect on a
+side at the second edge of its clock after the reset pin falls, and ends three edges after the pin rises (four when
+the synchronizer's first stage resolves late). The flop must stay single, because a second stage would let a
+pointer that the other side reset arrive before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +646,7 @@ Crossings and their schemes:
      - ``sync_2ff``
    * - either
      - the other domain's reset
-     - ``reset_sync``
+     - ``reset_sync``, then one flop of the receiving clock
 
 Floorplan
 ---------
@@ -802,6 +808,42 @@ The same commit moves the test enable of the clock gates that synthesis infers f
 Those registers have an enable in the RTL; a gate opened by ``test_mode`` alone loaded them in a capture cycle with
 ``scan_en`` low, which the rtl check counted as a difference. The gates of the ``clock_gate`` wrapper keep
 ``test_mode``. In both sign-off modes ``scan_en`` and ``test_mode`` are equal, so timing is unchanged.
+
+A third set of changes was made after release 1.1 for three faults that a testbench workload, a testbench run and
+a formal model of the resets found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - report
+     - change
+   * - ``pol_op_arbiter``
+     - testbench workload with slot pulses every 7 cycles: each slice took 385.8 M descriptors/s (403 at 9 cycles,
+       about 415 at a random mix of 6 and 7), because a debit that took a descriptor's cycle moved every later
+       descriptor to the other parity, where the next debit at an odd spacing landed again
+     - a debit that takes the cycle of a waiting descriptor sets ``desc_owed``, and the descriptor behind the delayed
+       one may then follow a descriptor once (section Op arbiter)
+   * - ``pol_ring_ctrl``
+     - testbench run in ``reset_core``: a register read or write whose response waits behind a forwarded message of
+       30 to 80 flits, with ``core_rst_n`` asserted after the core answered, left as accepted in every trial (a read
+       of ``BLOCK_BYTES`` carried 500, while the register read 192 after the reset), because the accepted flag was
+       cleared only by a ring reset or the next request
+     - the accepted flag is also cleared while the synchronized core-ready flag is low and the response has not
+       started to leave
+   * - ``pol_reset``
+     - formal run ``crossing_reset``: the other domain's reset came straight from its ``reset_sync``, which asserts
+       asynchronously, and reached the request FIFO's read side, the register master and the response FIFO's read
+       side through logic. With flops that see it one cycle apart, a ring reset in the cycle in which the master
+       pops a request sent a slice a write that arrived as a read, and a core reset in the ring cycle in which the
+       ring controller reads a response sent an accepted response with part of its data loaded
+     - the other domain's reset passes one flop of the receiving clock (``core_ring_sampled``, ``ring_core_sampled``,
+       without reset) before it forms ``core_ring_reset``, ``core_cross_reset`` and ``ring_cross_reset``; in
+       ``test_mode`` the ``reset_sync`` output is taken as before
+
+The testbench runs of both builds, the coverage, mutant and formal runs were repeated on the changed RTL. Only the
+eight-slice block is laid out again with it; the six-slice levels of release 1.0 keep their databases, built from the
+RTL before these changes.
 
 Eight-slice derivative
 ----------------------

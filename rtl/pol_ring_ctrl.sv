@@ -130,10 +130,11 @@ module pol_ring_ctrl #(
     end
   end
 
+  // a response that has not started when core-ready falls is sent as not accepted, because the core reset undid it
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       accepted <= 1'b0;
-    end else if (message_done) begin
+    end else if (message_done || (!ready_sync && !sending && !send_start)) begin
       accepted <= 1'b0;
     end else if (response_read) begin
       accepted <= 1'b1;

@@ -78,14 +78,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset.u_core_sync.stage", "u_reset.u_ring_core_sync.stage"]
 modes = ["func"]
-reason = "the core reset pin reaches only its synchronizers, one in each clock domain"
+reason = "the core reset pin reaches only its synchronizers, one in each clock domain; the ring_clk one reaches the ring side of the crossings through one more ring_clk flop, u_reset.ring_core_sampled, so that the logic there sees it at one edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset.u_core_ring_sync.stage", "u_reset.u_ring_sync.stage"]
 modes = ["func"]
-reason = "the ring reset pin reaches only its synchronizers, one in each clock domain"
+reason = "the ring reset pin reaches only its synchronizers, one in each clock domain; the core_clk one reaches the core side of the crossings and the register master through one more core_clk flop, u_reset.core_ring_sampled, so that the logic there sees it at one edge"
 
 # the slice number that the top writes into each grant
 [[allow]]
