@@ -75,3 +75,49 @@ OP_ARBITER_INPUTS := formal/op_arbiter.sby formal/op_arbiter_check.sv rtl/pol_op
 
 $(FORMAL_DIR)/op_arbiter_%/PASS $(FORMAL_DIR)/op_arbiter_%/FAIL: $(OP_ARBITER_INPUTS)
 	$(SBY) -f -d $(FORMAL_DIR)/op_arbiter_$* formal/op_arbiter.sby $*
+
+# slice mutant 110, the descriptor FIFO's desc_ready reset to 1: the FIFO against its mutant, and the top's window
+# in which no descriptor reaches the slice
+DESC_READY_PROOFS := $(patsubst %,$(FORMAL_DIR)/desc_ready_%/PASS,fifo window8 window6)
+DESC_READY_REFUTED := $(patsubst %,$(FORMAL_DIR)/desc_ready_%/FAIL,fifo_late window_late)
+
+formal: $(DESC_READY_PROOFS)
+
+formal-bad: $(DESC_READY_REFUTED)
+
+$(FORMAL_DIR)/pol_desc_fifo_ready.sv: rtl/pol_desc_fifo.sv
+	@mkdir -p $(@D)
+	sed -e 's/^module pol_desc_fifo /module pol_desc_fifo_mutant /' -e "s/desc_ready <= 1'b0;/desc_ready <= 1'b1;/" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 2
+	mv $@.new $@
+
+DESC_READY_INPUTS := formal/desc_ready.sby formal/desc_ready_fifo_check.sv formal/desc_ready_window_check.sv \
+  formal/boxes.sv $(SLICE_SOURCES) rtl/reset_sync.sv rtl/pol_reset.sv rtl/pol_input_stage.sv rtl/pol_rr_allocator.sv \
+  rtl/pol_crossbar.sv rtl/pol_reg_master.sv $(FORMAL_DIR)/pol_desc_fifo_ready.sv
+
+$(FORMAL_DIR)/desc_ready_%/PASS $(FORMAL_DIR)/desc_ready_%/FAIL: $(DESC_READY_INPUTS)
+	$(SBY) -f -d $(FORMAL_DIR)/desc_ready_$* formal/desc_ready.sby $*
+
+# a reset of one domain at the first edge of the other, where every flop that the other domain's reset synchronizer
+# reaches through logic may load its old or its new input; refuted with that reset taken unsampled
+CROSSING_RESET_PROOFS := $(patsubst %,$(FORMAL_DIR)/crossing_reset_%/PASS,request_proof response_proof)
+CROSSING_RESET_REFUTED := $(patsubst %,$(FORMAL_DIR)/crossing_reset_%/FAIL,request_unsampled response_unsampled)
+
+formal: $(CROSSING_RESET_PROOFS)
+
+formal-bad: $(CROSSING_RESET_REFUTED)
+
+$(FORMAL_DIR)/pol_reset_unsampled.sv: rtl/pol_reset.sv
+	@mkdir -p $(@D)
+	sed -e 's/test_mode ? !core_ring_sync_n : core_ring_sampled/!core_ring_sync_n/' \
+	  -e 's/(test_mode ? !ring_core_sync_n : ring_core_sampled)/!ring_core_sync_n/' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 2
+	mv $@.new $@
+
+CROSSING_RESET_INPUTS := formal/crossing_reset.sby formal/torn.tcl formal/torn_dff.v formal/request_reset_dut.sv \
+  formal/request_reset_check.sv formal/response_reset_dut.sv formal/response_reset_check.sv rtl/sync_2ff.sv \
+  rtl/reset_sync.sv rtl/pol_reset.sv rtl/pol_async_fifo.sv rtl/pol_reg_master.sv rtl/pol_ring_ctrl.sv \
+  $(FORMAL_DIR)/pol_reset_unsampled.sv
+
+$(FORMAL_DIR)/crossing_reset_%/PASS $(FORMAL_DIR)/crossing_reset_%/FAIL: $(CROSSING_RESET_INPUTS)
+	$(SBY) -f -d $(FORMAL_DIR)/crossing_reset_$* formal/crossing_reset.sby $*

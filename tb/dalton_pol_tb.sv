@@ -668,6 +668,12 @@ module dalton_pol_tb;
     repeat (count) @(ring_step_done);
   endtask
 
+  // a core reset at least 5 ring cycles before a response's first flit left ring_out, which the monitor samples half
+  // a ring cycle later
+  function automatic bit reset_before_response(longint assert_cycle, longint response_cycle);
+    return real'(response_cycle - assert_cycle) * period_ns >= 55.0;
+  endfunction
+
   // one request on the ring and what became of it
   task automatic ring_attempt(input bit write, input logic [15:0] address, input logic [63:0] value,
                               output int outcome, output logic [63:0] data);
@@ -719,8 +725,9 @@ module dalton_pol_tb;
     end else begin
       outcome = ACCEPTED;
       if (core_epoch != epoch || !core_rst_n) begin
-        // only a response already leaving when the core reset came may say accepted; its effect is gone
-        if (core_assert_cycle < resp_cycle - 16)
+        // only a response that began to leave less than 5 ring cycles after the core reset came may say accepted;
+        // its effect is gone
+        if (reset_before_response(core_assert_cycle, resp_cycle))
           model.fail($sformatf("ring access %04h accepted although a core reset began %0d cycles before its response",
                                address, resp_cycle - core_assert_cycle));
         outcome = LOST;
@@ -987,6 +994,7 @@ module dalton_pol_tb;
     longint colors_start[8];
     longint bytes_start[8];
     longint window;
+    longint rate_window;
     real lowest_rate;
     real lowest_gbps;
 
@@ -1015,20 +1023,52 @@ module dalton_pol_tb;
       bytes_start[j] = model.granted_bytes[j];
     end
     wait_cycles(window);
-    lowest_rate = 1.0e9;
     lowest_gbps = 1.0e9;
     for (int j = 0; j < num_slices; j++) begin
       real rate;
       real gbps;
       rate = real'(model.colors[j] - colors_start[j]) * 900.0 / real'(window);
       gbps = real'(model.granted_bytes[j] - bytes_start[j]) * 8.0 * 0.9 / real'(window);
-      $display("slice %0d: %0.1f M descriptors/s, %0.1f Gb/s granted", j, rate, gbps);
-      if (rate < lowest_rate) lowest_rate = rate;
+      $display("mixed traffic, slice %0d: %0.1f M descriptors/s, %0.1f Gb/s granted", j, rate, gbps);
       if (gbps < lowest_gbps) lowest_gbps = gbps;
     end
-    $display("FIGURE desc_rate_mps %0.1f", lowest_rate);
+
+    // every port on its own slice at full load, slot pulses every 6, 7 and 9 cycles, then a random mix of 6 and
+    // 7 (the mapper's pattern at 200 Gb/s); a slice must take one descriptor every two cycles at each
+    // The count at the pins is exact to two descriptors, since a window's ends can split an input buffer's two
+    // entries or a debit's one-cycle delay, so the rate is given to the whole M/s.
+    gen_home_percent = 100;
+    gen_len_max = 78;
+    rate_window = 10000;
+    lowest_rate = 1.0e9;
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      int period;
+      int jitter;
+      longint accepted_start[8];
+      period = (spacing == 3) ? 6 : (spacing == 2) ? 9 : 6 + spacing;
+      jitter = (spacing == 3) ? 1 : 0;
+      pulses_all(period, jitter);
+      wait_cycles(1000);
+
+      for (int j = 0; j < num_slices; j++) accepted_start[j] = model.accepted[j];
+      wait_cycles(rate_window);
+      for (int j = 0; j < num_slices; j++) begin
+        longint taken;
+        real rate;
+        taken = model.accepted[j] - accepted_start[j];
+        rate = real'(taken) * 900.0 / real'(rate_window);
+        $display("slot pulses every %0d to %0d cycles, slice %0d: %0d descriptors taken in %0d cycles, %0.2f M/s",
+                 period, period + jitter, j, taken, rate_window, rate);
+        if (taken < rate_window / 2 - 2)
+          model.fail($sformatf("workload: slice %0d took %0d descriptors in %0d cycles at slot pulses every %0d to %0d cycles, expected one every two cycles",
+                               j, taken, rate_window, period, period + jitter));
+        if (rate < lowest_rate) lowest_rate = rate;
+      end
+    end
+    $display("FIGURE desc_rate_mps %0.0f", lowest_rate);
     $display("FIGURE grant_gbps %0.1f", lowest_gbps);
-    drain(40000);
+    gen_len_max = 16383;
+    drain(60000);
   endtask
 
   task automatic test_latency();
@@ -1262,6 +1302,7 @@ module dalton_pol_tb;
     pulses_all(6);
     drain(20000);
     smallest_units();
+    write_against_stream();
   endtask
 
   // every slice: lengths from 4,096 and 8,192 bytes are over 65,535 tokens at burst exponents 0 and 1
@@ -1281,6 +1322,68 @@ module dalton_pol_tb;
           wait_cycles(4);
         end
     settle_ports();
+    drain(20000);
+  endtask
+
+  // every slice: a BUCKET write gives an idle service of zero rate the tokens of exactly one descriptor, while all
+  // eight ports keep the slice's FIFO full of descriptors for it. Those issue every second cycle, so the write takes
+  // the cycle between two of them and the first descriptor after it must take its tokens from the write-back forward.
+  // Its bytes are granted only if it also set the service's backlog flag.
+  task automatic write_against_stream();
+    int service;
+    bit feeding;
+    bit watching;
+    longint color_cycle[$];
+    int color_code[$];
+    int greens;
+
+    for (int j = 0; j < 8; j++) pulse_period[j] = 0;
+    wait_cycles(20);
+    for (int j = 0; j < num_slices; j++) begin
+      // nothing earlier in the run touches the service, so its parameters and tokens are still zero from the clear
+      service = 300 + j;
+      color_cycle.delete();
+      color_code.delete();
+      feeding = 1'b1;
+      watching = 1'b1;
+      fork
+        begin
+          wait_cycles(40);
+          reg_write(16'(j * 4096 + 12'h200 + service), 64'd16384);
+          wait_cycles(20);
+          feeding = 1'b0;
+          settle_ports();
+          watching = 1'b0;
+        end
+        while (feeding) begin
+          for (int p = 0; p < 8; p++)
+            if (port_queue[p].size() < 2) send(p, j, service, 8, 0);
+          wait_cycles(1);
+        end
+        while (watching) begin
+          wait_cycles(1);
+          if (color_valid[j] === 1'b1) begin
+            color_cycle.push_back(cycle);
+            color_code.push_back(int'(color_data[22 * j +: 2]));
+          end
+        end
+      join
+
+      // one green, decided two cycles after a red one
+      greens = 0;
+      foreach (color_code[i]) begin
+        if (color_code[i] == RED) continue;
+        greens++;
+        if (i == 0 || color_code[i - 1] != RED || color_cycle[i] - color_cycle[i - 1] != 2)
+          model.fail($sformatf("write against a stream: slice %0d service %03h colored %s %0d cycles after the color before it, so the write was not one cycle ahead",
+                               j, j * 512 + service, color_name(color_code[i]), (i == 0) ? -1 : color_cycle[i] - color_cycle[i - 1]));
+      end
+      if (greens != 1)
+        model.fail($sformatf("write against a stream: slice %0d service %03h had %0d of %0d descriptors accepted, expected 1",
+                             j, j * 512 + service, greens, color_code.size()));
+      $display("write against a stream: slice %0d service %03h, %0d descriptors, %0d accepted", j, j * 512 + service,
+               color_code.size(), greens);
+    end
     drain(20000);
   endtask
 
@@ -2066,7 +2169,7 @@ module dalton_pol_tb;
       if (outcome == SILENT) model.fail($sformatf("reset %0d cycles into a register request: no response and no retry point", offset));
       if (do_ring && !do_core && outcome == REFUSED)
         model.fail($sformatf("ring reset %0d cycles into a register request: answered as not accepted", offset));
-      if (do_core && !do_ring && outcome == ACCEPTED && core_assert_cycle < resp_cycle - 16)
+      if (do_core && !do_ring && outcome == ACCEPTED && reset_before_response(core_assert_cycle, resp_cycle))
         model.fail($sformatf("core reset %0d cycles into a register request: answered as accepted", offset));
       wait_core_ready();
       wait_ring(2);
@@ -2388,6 +2491,100 @@ module dalton_pol_tb;
     if (discarded == 0) model.fail("ring: no foreign message met a response, the discard rule went untested");
   endtask
 
+  // One register request whose response waits behind a forwarded message that starts on ring_in extra_idle cycles
+  // after the request's idle cycle, and a core reset about reset_cycle ring cycles after the request's first flit
+  // (none if negative). Gives the response's kind, its start in ring cycles after the first flit, and how long before
+  // the response's first flit left ring_out the reset was asserted.
+  task automatic held_attempt(input bit write, input logic [15:0] address, input int extra_idle, input int length,
+                              input int reset_cycle, input int phase_ps, output int kind, output int start_cycle,
+                              output real lead_ns);
+    logic [63:0] data;
+    int outcome;
+    longint first_rcycle;
+    real asserted_ns;
+    real start_ns;
+    asserted_ns = -1.0;
+    resp_kind = 2'd0;
+    fork
+      ring_attempt(write, address, 64'd700, outcome, data);
+      begin
+        while (tx_line.size() == 0) wait_ring(1);
+        push_idle(extra_idle);
+        foreign_message(length);
+        while (req_last_rcycle < 0) wait_ring(1);
+        first_rcycle = req_last_rcycle - 5;
+        if (reset_cycle >= 0) begin
+          while (rcycle < first_rcycle + reset_cycle) wait_ring(1);
+          fork
+            core_reset(32, phase_ps);
+            begin
+              @(negedge core_rst_n);
+              asserted_ns = $realtime;
+            end
+          join
+        end
+      end
+    join
+    kind = req_done ? int'(resp_kind) : -1;
+    start_cycle = int'(resp_rcycle - first_rcycle);
+    // the monitor samples ring_out at the falling edge of ring_clk, half a cycle after the flit left
+    start_ns = real'(ring_offset_ps) / 1000.0 + 10.0 * real'(resp_rcycle) - 5.0;
+    lead_ns = (req_done && reset_cycle >= 0) ? start_ns - asserted_ns : -1.0;
+    if (kind == 3 && data !== 64'd0) model.fail($sformatf("held response %04h: not accepted with data %016h", address, data));
+    wait_core_ready();
+    wait_ring(4);
+  endtask
+
+  // Responses held behind forwarded messages across a core reset. A reset asserted after the core answered and well
+  // before the response leaves undoes the access, so the response says not accepted and BLOCK_BYTES reads 192
+  // after it. Then the core reset is moved towards the response's start to find where it stops doing so.
+  task automatic test_held_response();
+    logic [63:0] data;
+    int kind;
+    int start_cycle;
+    int reference_start;
+    real lead_ns;
+    real accepted_most;
+    real refused_least;
+    int refused;
+    ring_chatter = 1'b0;
+    refused = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      bit write;
+      logic [15:0] address;
+      int length;
+      write = (trial >= 12);
+      address = 16'((trial % num_slices) * 4096 + 12'h400);
+      reg_write(address, 64'd500);
+      length = $urandom_range(80, 30);
+      held_attempt(write, address, $urandom_range(3, 1), length, $urandom_range(21, 12), $urandom_range(9999), kind,
+                   start_cycle, lead_ns);
+      if (kind == 3) refused++;
+      else model.fail($sformatf("held %s of %04h behind %0d forwarded flits, core reset %0.1f ns before the response left: kind %0d",
+                                write ? "write" : "read", address, length, lead_ns, kind));
+      reg_read(address, data);
+      if (data !== 64'd192) model.fail($sformatf("BLOCK_BYTES %04h reads %0d after a core reset", address, data));
+    end
+    $display("held responses across a core reset: %0d of 24 not accepted", refused);
+
+    // the window: resets from about half a ring cycle after to seven ring cycles before the response leaves
+    held_attempt(1'b0, 16'h0400, 1, 40, -1, 0, kind, reference_start, lead_ns);
+    accepted_most = -1.0e9;
+    refused_least = 1.0e9;
+    for (int step = 0; step < 28; step++) begin
+      held_attempt(1'b0, 16'h0400, 1, 40, reference_start - 1 - step / 4, 2500 * (step % 4) + 500, kind, start_cycle,
+                   lead_ns);
+      $display("held response, core reset %0.2f ring cycles before it left: kind %0d", lead_ns / 10.0, kind);
+      if (kind == 2 && lead_ns > accepted_most) accepted_most = lead_ns;
+      if (kind == 3 && lead_ns < refused_least) refused_least = lead_ns;
+      if (kind != 2 && kind != 3) model.fail($sformatf("held response, core reset %0.1f ns before it: kind %0d", lead_ns, kind));
+    end
+    $display("held response window: accepted with a core reset up to %0.2f ring cycles before it left, not accepted from %0.2f",
+             accepted_most / 10.0, refused_least / 10.0);
+    if (accepted_most >= 50.0)
+      model.fail($sformatf("held response accepted with a core reset %0.2f ring cycles before it left", accepted_most / 10.0));
+  endtask
+
   initial begin
     logic [63:0] build;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2524,7 +2721,7 @@ module dalton_pol_tb;
 
     case (test_name)
       "workload": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 160000;
         test_workload();
       end
       "latency": begin
@@ -2556,8 +2753,9 @@ module dalton_pol_tb;
         test_contention();
       end
       "reset_core": begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 220000;
         test_reset(1'b1, 1'b0);
+        test_held_response();
       end
       "reset_ring": begin
         watchdog_cycles = 100000;
@@ -2570,6 +2768,10 @@ module dalton_pol_tb;
       "ring": begin
         watchdog_cycles = 60000;
         test_ring();
+      end
+      "held_response": begin
+        watchdog_cycles = 250000;
+        test_held_response();
       end
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
