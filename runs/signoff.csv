@@ -67,21 +67,21 @@ pol_slice,synth_cells,32036
 pol_slice,timed_endpoints,19994
 pol_slice,wire_length_um,262638
 pol_slice8,bench_color_latency_cycles,9
-pol_slice8,bench_cycles,15891
+pol_slice8,bench_cycles,58162
 pol_slice8,bench_desc_rate_mps,450
 pol_slice8,bench_grant_gbps,230.4
-pol_slice8,cell_area_um2,4838.75
-pol_slice8,core_area_um2,14421.1
-pol_slice8,die_area_um2,14945.4
+pol_slice8,cell_area_um2,4799.9
+pol_slice8,core_area_um2,14347.6
+pol_slice8,die_area_um2,14870.5
 pol_slice8,excepted_endpoints,0
 pol_slice8,exceptions,4
-pol_slice8,hold_slack_ns,0.010984
+pol_slice8,hold_slack_ns,0.009868
 pol_slice8,period_ns,1.111
-pol_slice8,power_mw,40.3354
-pol_slice8,setup_slack_ns,0.023457
-pol_slice8,synth_cells,34076
-pol_slice8,timed_endpoints,19994
-pol_slice8,wire_length_um,241723
+pol_slice8,power_mw,43.5457
+pol_slice8,setup_slack_ns,0.003824
+pol_slice8,synth_cells,33718
+pol_slice8,timed_endpoints,19998
+pol_slice8,wire_length_um,234643
 pol_slice_eco,bench_color_latency_cycles,9
 pol_slice_eco,bench_cycles,15891
 pol_slice_eco,bench_desc_rate_mps,450

@@ -1,0 +1,121 @@
+RTL mends after release 1.1
+===========================
+
+Three faults were found in the frozen RTL after release 1.1, and all three were mended in one set of changes
+(specification, section Changes after freeze), so that the eight-slice block is laid out once with them. The six-slice
+levels of release 1.0 keep their databases and figures, which come from the RTL before these mends.
+
+Descriptor rate at odd slot-pulse spacings
+------------------------------------------
+
+A descriptor issued only if none issued in the cycle before, and the grant debit has the first priority. A debit that
+took a descriptor's cycle moved that descriptor and every later one to the other parity. At an odd pulse spacing the
+next debit landed on that parity again, so every debit cost a descriptor slot. The op arbiter now sets ``desc_owed``
+when a debit takes the cycle of a waiting descriptor, and the descriptor behind the delayed one may then follow it at
+once. A color port can therefore carry two decisions in consecutive cycles. The model allows such a pair only when
+its second decision is in the 13th cycle after a slot pulse of that slice, and never three in a row. That check
+failed at once on an arbiter that lets any descriptor follow a descriptor.
+
+The workload run now also feeds every slice from its own port at full load, with 62 to 78 byte descriptors, at pulse
+spacings of 6, 7 and 9 cycles and a random mix of 6 and 7, for 10,000 cycles each. It fails when a slice takes fewer
+than 4,998 descriptors in a window (two are allowed for the input buffer's entries at the window's ends), and
+``bench_desc_rate_mps`` is the lowest rate of all windows, to the whole M/s. Lowest rate of the six slices, from
+``+test=workload`` of the six-slice bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot pulses every
+     - before (commit 5b94436's arbiter)
+     - after
+   * - 6 cycles
+     - 449.91 M/s
+     - 449.9 to 450.1 M/s
+   * - 7 cycles
+     - 385.83 M/s
+     - 449.9 to 450.1 M/s
+   * - 9 cycles
+     - 399.96 M/s
+     - 449.9 to 450.1 M/s
+   * - 6 or 7 cycles at random
+     - 414.45 M/s
+     - 449.9 to 450.1 M/s
+
+The arbiter's wait bounds were proved on the arbiter alone (``make formal``, ``op_arbiter_proof``): with debits at
+least six cycles apart and register accesses at least eight, debits and descriptors take at most three cycles in a
+row, a register access waits at most three cycles and a refresh at most five. ``make formal-bad`` finds a trace
+against each bound one cycle lower. The slice's register latency proof (``register_latency_proof``) passes on the
+mended arbiter.
+
+A held response after a core reset
+----------------------------------
+
+The ring controller set its accepted flag when it read the response from the response FIFO and cleared it only on a
+ring reset or the next request. A response held behind a forwarded message across a core reset therefore left as
+accepted. The flag is now cleared while the synchronized core-ready flag is low and the response has not started. The
+``reset_core`` run now holds 24 responses behind messages of 30 to 80 flits, with ``core_rst_n`` asserted in ring cycles
+12 to 21 after the core answered. On the RTL before the mend 20 of 20 trials left as kind 2 before the run stopped at
+40 errors; on the mended RTL 24 of 24 leave as kind 3 with zero data and ``BLOCK_BYTES`` reads 192 after the clear.
+
+The same run sweeps the reset towards the response's start. The response leaves as accepted with the reset up to
+2.84 ring cycles before its first flit, and as not accepted from 3.12 (seed 1; 2.85 and 3.13 at seed 2). With
+core-ready falling one core cycle late and its synchronizer resolving one edge late it stays accepted up to 4.22
+ring cycles, so the interface states 5 ring cycles, and the bench allows an accepted response only when the reset
+came less than 5 ring cycles before it.
+
+Reset of one domain into the other's logic
+------------------------------------------
+
+The other domain's reset came straight from a ``reset_sync``, which asserts asynchronously, and reached the request
+FIFO's read side, the register master and the ring controller's response read through logic of uneven depth. It now
+passes one flop of the receiving clock first. Zero-delay simulation cannot show the fault, so the check is a formal
+model (``formal/crossing_reset.sby``): at the first edge after the other domain's reset falls, every flop that the
+other synchronizer reaches through logic loads, bit by bit, either its input from before the fall or its input now,
+with both clocks free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - before the mend
+     - after
+   * - request side, ring reset in the pop cycle
+     - a slice receives a write that arrives as a read (step 31)
+     - no failure to depth 36
+   * - response side, core reset in the response read cycle
+     - accepted response with torn data, 0x0500000005000100 for 0x0100000000000100 (step 34)
+     - no failure to depth 40
+
+The checks are bounded, start from resets of 4 core cycles and 3 ring edges (shorter than the interface's minimum),
+model the far side of each crossing abstractly, and do not model the pointer synchronizers' metastability. The
+register master proofs (``reg_master_proof8``, ``reg_master_proof6``) pass unchanged.
+
+Function checks on the mended RTL
+---------------------------------
+
+``signoff run signoff/dalton_pol.toml --only lock,design,bench,coverage,mutants``: lines 100%, branches 99.31%, mutants
+29 of 30 and control 20 of 20, the one survivor being the known discard-flag mutant (numbered 18 in this draw). On the
+slice (``signoff/pol_slice.toml``, same checks) the control draw changed with the arbiter's new register, and two new
+control survivors appeared, 90 and 110.
+
+Mutant 90 holds ``e_hit`` at 0 in the choice of ``e_accept``, so a descriptor one cycle behind another operation on its
+service decides its acceptance from the state without the write-back forward. The ``policer`` run now gives an idle
+service of zero rate the tokens of exactly one descriptor by a ``BUCKET`` write, against a full FIFO of 8-byte
+descriptors for it on every slice. The write takes the free cycle between two descriptors, and the bench checks that
+the one green descriptor came two cycles after a red one, so that the write was one cycle ahead. On the mutant that
+descriptor never sets the backlog flag, and the drain check reports 8 bytes never granted on every slice (seeds 1 to
+4); the sign-off draw now lists it as caught by ``test=policer``.
+
+Mutant 110 resets the descriptor FIFO's ``desc_ready`` to 1. It differs from the released register only during the
+slice's own reset and in the cycle after it, where ``desc_ready`` is read only together with ``desc_valid``. The slice's
+reset follows the core reset by three cycles, ``core_ready`` rises only after every slice's ``reg_ready``, and a
+descriptor then needs three more cycles to reach a slice. ``make formal`` settles both parts: the released and the
+mutated FIFO are equal outside that window when no descriptor arrives in it (k-induction, smtbmc z3), and the top
+sends none in it after a reset of any length, for 8 and 6 slices (abc pdr on ``pol_reset``, the input stages, the
+crossbar, the register master and one slice). ``make formal-bad`` refutes a descriptor in the cycle after reset (step
+2) and a window one cycle longer (step 7). The step between the two proofs, that the crossbar reads the slice's ready
+only as ``!output_valid || slice_ready``, is argued from the RTL, and ``test_mode`` is held low. The mutant stays
+listed as equivalent at the top's pins. Slice function checks after both: mutants 29 of 30 and control 19 of 20.
+
+The bench runs take 44 to 47 s together, over the 40 s that sign-off's note asks for, because the workload now runs
+58,162 cycles and ``policer`` 27,216.

@@ -17,22 +17,22 @@ Limits are the specification's. The goals of release 1.2 stand beside them, for 
 figure names its run; the run records in `runs/` give them. The memories have only a typical Liberty view, so every
 slack through them is an estimate.
 
-| target | limit | 1.0, installed kit (S15, T12) | 1.0, updated kit (K1d, K4) | eight-slice, 1.1 (E1, F2) | 1.2 goal | 1.2 so far |
+| target | limit | 1.0, installed kit (S15, T12) | 1.0, updated kit (K1d, K4) | eight-slice, 1.1 (E1, F2) | eight-slice, mended RTL (E5, F5) | 1.2 goal |
 |---|---|---|---|---|---|---|
-| descriptor rate, bandwidth per slice | 450 M/s, 200 Gb/s | 450, 230.4 | as 1.0 | 450, 230.4 | | 450, 230.4 (E4) |
-| descriptor to color, uncontended | 11 cycles | 9 | as 1.0 | 9 | | 9 (E4) |
-| coverage, lines and branches | 90% | 100% slice, 99.8% and 99.1% top | as 1.0 | as 1.0 | | as 1.0 |
-| mutants caught | 26 of 30, 14 of 20 control | slice 29, top 29 of 30; control 20 of 20 | as 1.0 | 29 of 30 both levels | | 29 of 30, 20 of 20 control (E4); both survivors proved harmless under stated bounds (`make formal`) |
-| sign-off setup at SS, slice and top | 0 | +22.9, +22.2 ps | +18.6, +2.3 ps | +23.5, +27.1 ps | +20 ps | slice +14.9 ps (E4); top -0.6 ps (F3a) |
-| sign-off hold at FF, slice and top | 0 | +4.3, +11.2 ps | +5.0, +11.8 ps | +11.0, +8.6 ps | | slice +9.3 ps (E4) |
-| flat setup at SS, hold at FF | 0 | +22.2, +2.0 ps | +2.3, +3.3 ps | +18.8, +7.3 ps | +15, +5 ps | not yet run |
-| clock slew at TT, slice and top | 60 ps | 38.3 ps top | 49.1, 40.3 ps | 50.4, 58.2 ps | 50 ps | slice 38.8 ps (E4); top 38.1 ps (F3a) |
-| slice's own skew | 100 ps | 59.3 ps | 54.9 ps | 76.5 ps | 65 ps | 44.7 ps (E2), 38.3 ps (E4) |
-| flat insertion and skew | 600, 100 ps | 453.7, 71.7 ps | 474.6, 70.3 ps | 560.7, 95.6 ps | skew 85 ps | 500.9, 94.4 ps (F3a on E2) |
-| insertion at the block's clock pin, views, derated | 600 ps | 476.4 ps | 499.3 ps | 591.4 ps | 570 ps | views not yet written |
-| static IR drop, top | 2.0% | 1.36% | 1.36% | 1.59% | 1.6% | not measured: the workload fails on F3a's netlist |
-| DRC, LVS, equivalence | clean | pass | pass | pass | | slice pass (E2, E4); top DRC and LVS pass, equivalence failed (F3a, cause fixed) |
-| `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | 6 h, one part | not yet run |
+| descriptor rate, bandwidth per slice | 450 M/s, 200 Gb/s | 450, 230.4 | as 1.0 | 450, 230.4 (pulses every 6 cycles only) | 450 at pulses every 6, 7, 9 and 6 or 7 cycles; 230.4 | |
+| descriptor to color, uncontended | 11 cycles | 9 | as 1.0 | 9 | 9 | |
+| coverage, lines and branches | 90% | 100% slice, 99.8% and 99.1% top | as 1.0 | as 1.0 | 100% slice; 100% and 99.3% top | |
+| mutants caught | 26 of 30, 14 of 20 control | slice 29, top 29 of 30; control 20 of 20 | as 1.0 | 29 of 30 both levels | slice 29 of 30, control 19 of 20; top 29 of 30, control 20 of 20 | |
+| sign-off setup at SS, slice and top | 0 | +22.9, +22.2 ps | +18.6, +2.3 ps | +23.5, +27.1 ps | slice +3.8 ps; top running | +20 ps |
+| sign-off hold at FF, slice and top | 0 | +4.3, +11.2 ps | +5.0, +11.8 ps | +11.0, +8.6 ps | slice +9.9 ps; top running | |
+| flat setup at SS, hold at FF | 0 | +22.2, +2.0 ps | +2.3, +3.3 ps | +18.8, +7.3 ps | not yet run | +15, +5 ps |
+| clock slew at TT, slice and top | 60 ps | 38.3 ps top | 49.1, 40.3 ps | 50.4, 58.2 ps | slice 38.6 ps | 50 ps |
+| slice's own skew | 100 ps | 59.3 ps | 54.9 ps | 76.5 ps | 46.8 ps | 65 ps |
+| flat insertion and skew | 600, 100 ps | 453.7, 71.7 ps | 474.6, 70.3 ps | 560.7, 95.6 ps | not yet run | skew 85 ps |
+| insertion at the block's clock pin, views, derated | 600 ps | 476.4 ps | 499.3 ps | 591.4 ps | not yet written | 570 ps |
+| static IR drop, slice and top | 1.0%, 2.0% | 0.32%, 1.36% | as 1.0 | 0.26%, 1.59% | slice 0.32% | top 1.6% |
+| DRC, LVS, equivalence | clean | pass | pass | pass | slice pass | |
+| `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | not run | 6 h, one part |
 
 SLVT stays at 6.6 to 9.9% of the cells (limit 35%), slice utilization at 55.1 to 55.4% (target 54%), and the
 channels between slices at 10.01 um (limit 12 um) in every released build.
@@ -44,24 +44,20 @@ channels between slices at 10.01 um (limit 12 um) in every released build.
 commit reproduced it (run C1). Release 1.0 (commit f30237c) is the six-slice block at both kits. The run record
 Releases gives their clean-checkout runs, their stage times and how to build release 1.1 from its commit.
 
-Release 1.2 is not made yet. Main holds its flow, `flow/derivative`, which builds both eight-slice levels without a
-stage that edits the routed database (specification, section Closure by construction; run record Eight-slice block
-closed by construction). Its development runs so far: the slices E2 and E4, both SIGNOFF PASS with 29 checks and
-each routed in one attempt with no pin without an access point; the top F3a on E2's views, routed in one attempt,
-whose sign-off run failed equivalence because its tree stage had moved leaf buffers onto other gates' trees (fixed
-since), so that its gate-level runs, power and IR drop failed with it, and missed setup by 0.6 ps on two grant
-registers, while its DRC, LVS, routing and clock checks passed with 38.1 ps of clock slew at TT; and the top F4 on
-E4's views with the current scripts, whose tree stage puts the top's registers at 405.5 to 431.2 ps inside the
-slices' sink window of 386.3 to 456.7 ps. Open for release 1.2: a clean `make signoff8` in one part, the top's
-sign-off on the current scripts, the slice's setup goal (+14.9 ps against +20), flat timing, the views and the
-hand-off.
+Three RTL faults were mended after release 1.1 (run record RTL mends after release 1.1): a slice lost descriptor
+slots to grant debits at odd slot-pulse spacings (385.8 M/s at pulses every 7 cycles, now 450), a response held
+behind forwarded ring traffic left as accepted after a core reset, and a reset of one domain reached the other
+domain's logic asynchronously. Only the eight-slice block is laid out again with them, by a new run of its flow
+(`flow/derivative`, specification, section Closure by construction): slice run E5 is SIGNOFF PASS (28 checks, setup
++3.8 ps at SS, short of the +20 ps goal), and the top run F5 on E5's views is being routed. Until F5 signs off,
+release 1.1, which carries the RTL before the mends, stays the hand-off. The six-slice levels of release 1.0 and
+their kit ECOs keep their databases, built from the RTL before the mends; their sign-off configurations still judge
+the function checks (and CI) on the current RTL.
 
 Still open from earlier releases, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's
-setup at SS 2.3 ps. Top mutant 17 and slice mutant 15 survive sign-off's draw; `make formal` proves slice mutant 15
-equal to the released clear unit in every output and in the contents it leaves, and the mutated address harmless in
-one cycle of the whole slice (a calendar read during the clear is argued, not proved), and top mutant 17 harmless to
-a depth of 100 cycles with the interface's minimum resets, a ring clock of at most 112.5 MHz and slices answering
-within 14 cycles, which a proof of its own puts at 11 (run record Proofs for the surviving mutants 15 and 17).
+setup at SS 2.3 ps. Release 1.2's own goals are not all met (goal column). Survivors of
+sign-off's mutant draw are argued and proved under stated bounds (`make formal`; run records Proofs for the surviving
+mutants 15 and 17, and RTL mends after release 1.1 for slice mutant 110).
 
 ## Tools
 
