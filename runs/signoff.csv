@@ -17,22 +17,22 @@ dalton_pol,synth_cells,11276
 dalton_pol,timed_endpoints,15060
 dalton_pol,wire_length_um,350701
 dalton_pol8,bench_color_latency_cycles,9
-dalton_pol8,bench_cycles,17200
+dalton_pol8,bench_cycles,59597
 dalton_pol8,bench_desc_rate_mps,450
 dalton_pol8,bench_grant_gbps,230.4
-dalton_pol8,cell_area_um2,2951.63
-dalton_pol8,core_area_um2,155878
-dalton_pol8,die_area_um2,157695
-dalton_pol8,excepted_endpoints,3518
+dalton_pol8,cell_area_um2,2893.53
+dalton_pol8,core_area_um2,155068
+dalton_pol8,die_area_um2,156889
+dalton_pol8,excepted_endpoints,3526
 dalton_pol8,exceptions,10
-dalton_pol8,hold_slack_ns,0.008579
+dalton_pol8,hold_slack_ns,0.010893
 dalton_pol8,max_delays_ns,1.111
 dalton_pol8,period_ns,1.111
-dalton_pol8,power_mw,328.619
-dalton_pol8,setup_slack_ns,0.027148
-dalton_pol8,synth_cells,12486
-dalton_pol8,timed_endpoints,17068
-dalton_pol8,wire_length_um,502405
+dalton_pol8,power_mw,354.254
+dalton_pol8,setup_slack_ns,0.004267
+dalton_pol8,synth_cells,12631
+dalton_pol8,timed_endpoints,17074
+dalton_pol8,wire_length_um,492041
 dalton_pol_eco,bench_color_latency_cycles,9
 dalton_pol_eco,bench_cycles,15891
 dalton_pol_eco,bench_desc_rate_mps,450
