@@ -939,10 +939,20 @@ own skew at most 65 ps, flat skew at most 85 ps, insertion at the block's clock 
 views, and clock slew at most 50 ps at TT at both levels.
 
 Hold reference. The port budgets count from the register nearest the mean clock arrival. Sign-off of the top picks
-it among the top's registers and flat timing among the slices' registers as well. The top's hold stage measures both
-means, the slices' taken as their clock pin's arrival plus the middle of their own latency, and the flow's 15 ps of
-input hold margin must cover the difference at FF with 5 ps to spare. Where it does not, the hold margin of the
-stage grows by the rest.
+it among the top's registers, one corner a session, and flat timing among the slices' registers as well, with both
+corners loaded. The top's repair stage measures both means, the slices' taken as their clock pin's arrival plus the
+middle of their own latency, and the flow's 15 ps of input hold margin must cover the difference at FF with 5 ps to
+spare. Where it does not, the hold margin of the stage grows by the rest. The repair stage loads both corners too,
+so its own reference register lies off both: on the detailed route of run F5 its late arrival at SS came 22 ps
+before sign-off's and 35 ps before flat timing's. Before its hold repair, the stage therefore removes each hold
+buffer that an earlier stage put on a path with less than 60 ps of setup in the session, where the buffer's output
+keeps more hold than the stage's margin and 20 ps for the buffer itself, one buffer of a chain at a time. The ring
+inputs' hold is repaired against the earliest ring register at FF (43.9 ps before the mean on the detailed route of run F5), because the
+ring budgets' reference moves with the corners loaded and the mode, and those inputs have most of the ring cycle of
+setup to spare. Last, on the filled database's extraction, a stage times the top at SS alone in the functional mode
+and moves every cell but a hold buffer on an input path with less than 55 ps of setup to its SLVT twin, which keeps
+the footprint, the pins and the routing. The 55 ps are the 20 ps goal and 35 ps for the reference register, which
+on run F6 launched the inputs at 416.8 ps in that session, 439.0 ps in sign-off and 451.9 ps in flat timing.
 
 Test-mode reset. With ``test_mode`` at 1 the core reset comes from its pin to every clock-gate enable and reset of
 the top, under the constraints' bound of one core period. The flow's mode leaves ``test_mode`` free, so repair after

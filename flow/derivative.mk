@@ -107,6 +107,10 @@ build/$(1)/$(2).spef: build/$(1)/$(2).odb $(KIT_STAMP)
 endef
 $(eval $(call extract8,$(SLICE8),5_2_detail_route))
 $(eval $(call extract8,$(TOP8),5_2_detail_route))
+$(eval $(call extract8,$(TOP8),5_5_fill))
+
+# the top's input paths by threshold voltage on the filled database's extraction
+$(eval $(call stage8,$(TOP8),5_6_input_vt,top_input_vt,build/$(TOP8)/5_5_fill.odb,build/$(TOP8)/5_5_fill.spef))
 
 # database, netlists and parasitics at the updated rules, written before extraction drops the router's patches
 # $(1) level, $(2) last stage
@@ -132,7 +136,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/klayout.lyt $(CELL_GDS
 	  || { tail -20 build/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
 endef
 $(eval $(call finish8,$(SLICE8),5_5_fill))
-$(eval $(call finish8,$(TOP8),5_5_fill))
+$(eval $(call finish8,$(TOP8),5_6_input_vt))
 
 # slice views for the top from the routed slice, one corner a session
 VIEW8_FILES := flow/derivative/view.tcl flow/view.tcl constraints/$(SLICE).sdc $(DERIVATIVE_SHARED)

@@ -92,10 +92,6 @@ foreach net [[block] getNets] {
 }
 puts "repair: $spaced clock nets take the tree's spacing"
 
-# setup by sizing and buffering; pin swaps and buffer removal would change the nets of cells that stay in place
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
-
 # Input hold against both references
 # The port budgets count from the register nearest the mean clock arrival (at_mean_arrival in the constraints).
 # Sign-off finds it among the top's own registers, flat timing among the slices' registers as well, and the
@@ -134,6 +130,121 @@ foreach corner $::loaded_corners {
   }
 }
 puts [format "repair: hold margin %.1f ps" $hold_margin]
+
+# the constraints' own reference registers, since a new pick can land elsewhere once the clock nets' wires change
+proc constraint_reference {clock} {
+  set names [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $names] != 1} {
+    error "repair: [llength $names] reference registers for $clock in the constraints"
+  }
+  return [list -clock $clock -reference_pin $::clock_arrival::chosen([lindex $names 0])]
+}
+
+# Ring inputs against the earliest ring register
+# The ring clock's registers spread over about 40 ps at FF, and the register that at_mean_arrival picks for the
+# ring budgets moves with the corners loaded and the mode: flat timing in shift mode took one 44 ps earlier than
+# sign-off's (run F5, scan_in[35] at -4.9 ps of hold). The ring inputs have most of a 10 ns cycle of setup to
+# spare, so their hold is repaired against the earliest ring register at FF.
+lassign [::clock_arrival::measure ring_clk] name ring_pins ring_means
+set ring_spread 0.0
+dict for {pin corners} $ring_pins {
+  if {[dict exists $corners FF]} {
+    set ring_spread [expr {max($ring_spread, [sta::time_sta_ui [dict get $ring_means FF]] - [sta::time_sta_ui [dict get $corners FF]])}]
+  }
+}
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[35]}]
+set_input_delay {*}[constraint_reference ring_clk] -min [expr {$::input_min - $ring_spread}] $ring_inputs
+puts [format "repair: %d ring inputs held %.1f ps earlier, the spread of %d ring registers at FF" \
+  [llength $ring_inputs] $ring_spread [dict size $ring_pins]]
+
+# setup by sizing and buffering; pin swaps and buffer removal would change the nets of cells that stay in place
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+
+# Hold buffers on short setup paths
+# The tree stage repairs hold on placement estimates. On run F5 that left six hold buffers behind grant_ready[3],
+# whose registers kept 50 to 84 ps of hold at FF while their setup at SS read +4.3 ps at sign-off and -8.6 ps flat,
+# against +26.4 ps in this session on the detailed route's extraction. The input budgets' reference register of
+# this session, with both corners loaded, came 22 ps before sign-off's and 35 ps before flat timing's at SS. So a
+# hold buffer on a path under setup_target here, whose output keeps more hold than the margin and its own delay,
+# is removed, one of each chain of buffers a round, and the hold repair below adds what each load needs, at the
+# load.
+proc buffer_chain_nets {inst} {
+  set nets {}
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    lappend nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+  return $nets
+}
+
+set setup_target 60.0
+set hold_buffer_delay 20.0
+set removed 0
+for {set round 1} {$round <= 8} {incr round} {
+  set picked {}
+  set loads {}
+  set touched [dict create]
+  foreach inst [[block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} continue
+    set pin [get_pins [$inst getName]/Y]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} continue
+    if {$setup >= $setup_target || $hold < $hold_margin + $hold_buffer_delay} continue
+    set chain [buffer_chain_nets $inst]
+    if {[llength [lmap name $chain {expr {[dict exists $touched $name] ? $name : [continue]}}]]} continue
+    set load ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set load $iterm
+        break
+      }
+    }
+    if {$load eq ""} continue
+    lappend picked [$inst getName]
+    lappend loads [list [[$load getInst] getName] [[$load getMTerm] getName]]
+    foreach name $chain {
+      dict set touched $name 1
+    }
+  }
+  if {![llength $picked]} break
+  remove_buffers {*}$picked
+  foreach name $picked {
+    if {[[block] findInst $name] ne "NULL"} {
+      error "repair: hold buffer $name was not removed"
+    }
+  }
+  foreach load $loads {
+    set net [[[[block] findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr removed [llength $picked]
+  puts [format "repair: round %d, %d hold buffers removed below %.1f ps of setup" $round [llength $picked] $setup_target]
+}
+puts "repair: $removed hold buffers removed"
+report_corners
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal -verbose
 
 finish_repair $cells
