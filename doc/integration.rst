@@ -405,13 +405,14 @@ The eight-slice block ``dalton_pol8`` holds eight placements of the slice ``pol_
 129.33 x 115.56 um), slices 0 to 3 in the north row and 4 to 7 in the south row, west to east, and is built on the
 updated kit only. Its die is 563.76 x 279.72 um (157,695 um2, 2.02 to 1). ``make handoff8`` writes its views under
 ``build/handoff8``, with the same files and manifest as the six-slice block. The slice keeps the released pin order on
-its spine edge, over its narrower width. The figures below are release 1.1's (runs E1 and F2).
+its spine edge, over its narrower width. The hand-off is the build with the RTL mended after release 1.1, and the
+figures below are its runs E5 (slice) and F6 (top).
 
-In release 1.1, the hand-off, the ports stand as in the six-slice block's table in Outline and pins, spread over
-the longer edges: the west and east pins from 4 um below the north corner to 4 um above the south corner, and the
-north groups at a quarter of the width, the centre, and 2 um east of the centre to three quarters of the width.
-Release 1.2, which is not made yet, moves the test ports beside the logic they serve, so its pin plan differs on
-the north edge and adds pins on the south edge:
+The test ports stand beside the logic they serve, so the pin plan differs from the six-slice block's on the north
+edge and adds pins on the south edge. In release 1.1, the previous hand-off, the ports stood as in the six-slice
+block's table in Outline and pins, spread over the longer edges, with the north groups at a quarter of the width,
+the centre, and 2 um east of the centre to three quarters of the width. The plan of the hand-off is:
+
 
 .. list-table::
    :header-rows: 1
@@ -452,24 +453,23 @@ the north edge and adds pins on the south edge:
      - as over slices 0 to 3; 8 pins
      - centred on the slice, 0.96 um apart
 
-Pins by edge, from its hand-off views (``make handoff8``, run F2): 584 on the west edge (descriptors and colors), 280
-on the east edge (grants and slot pulses), 144 on the north edge (ring, time base, test and clocks), none on the
-south edge; the order and layer of each pin are in ``dalton_pol_pins.txt`` of the hand-off, in the order of the
-table in Outline and pins. Insertion at the block's clock pin, read from its views with the 5% late derate, is
-591.4 ps at SS (412.8 to 519.2 ps rise, up to 563.3 ps fall), 466.6 ps at TT (324.8 to 416.8 ps) and 403.8 ps at FF
-(274.0 to 362.3 ps), against 600. Flat insertion at SS is 560.7 ps and flat skew 95.6 ps: the clock stage delays
-each slice's clock pin to 251.4 to 265.5 ps so that the slices' registers fall inside the top's range. The block
-draws 328.6 mW at the sign-off workload and its static IR drop is 1.59% at worst, with the slices' own power (limit 2.0% on
-each rail). The scan chain file lists 36 chains, 32 through the slices and 4 of the top's own, each with its scan
-port pair. A slice ``pol_slice8`` alone draws 40.3 mW at the sign-off workload, with 0.26% of IR drop on each rail,
-and its clock reaches its sinks 213.6 to 290.1 ps after its pin at SS (76.5 ps of skew, run E1).
+Pins by edge, from its hand-off views (``make handoff8``, run F6): 584 on the west edge (descriptors and colors), 280
+on the east edge (grants and slot pulses), 112 on the north edge and 32 on the south edge; the order and layer of
+each pin are in ``dalton_pol_pins.txt`` of the hand-off. Insertion at the block's clock pin, read from its views with
+the 5% late derate, is 534.9 ps at SS (360.7 to 459.9 ps rise, up to 509.5 ps fall), 426.9 ps at TT (287.7 to 369.4
+ps) and 380.2 ps at FF (247.1 to 330.6 ps), against 600. Flat insertion at SS is 498.5 ps and flat skew 94.4 ps. The
+block draws 354.3 mW at the sign-off workload and its static IR drop is 1.73% at worst, with the slices' own power
+(limit 2.0% on each rail). The scan chain file lists 36 chains, 32 through the slices and 4 of the top's own, each
+with its scan port pair. A slice ``pol_slice8`` alone draws 43.5 mW at the sign-off workload, with 0.32% of IR drop,
+and its clock reaches its sinks 185.6 to 246.7 ps after its pin at SS (run E5).
 
-Flat timing across both levels, with each slice copy's extraction, passes in both modes at SS and FF (run F2:
-``func`` setup +18.8 ps at SS and hold +7.3 ps at FF, ``shift`` setup +88.4 ps and hold +9.1 ps). The input ports'
-hold is taken against the register at the mean clock arrival, which flat timing picks among the slices' registers
-and sign-off among the top's own; the block's inputs carry delay buffers at their first registers so that both
-readings pass (a flat ECO stage, 403 buffers behind 354 inputs). An integrator who times the block flat has 7.3 ps
-of hold to spare at FF on those inputs.
+Flat timing across both levels, with each slice copy's extraction, passes in both modes at SS and FF (run F6:
+``func`` setup +8.4 ps at SS, on a slice's calendar path, and hold +6.5 ps at FF; ``shift`` setup +87.3 ps and hold
++8.2 ps). The port budgets count from the register at the mean clock arrival, which flat timing picks among the
+slices' registers and sign-off among the top's own, so an input path reads up to 13 ps less setup flat than in the
+block's sign-off. The block's input paths keep at least +22.2 ps of setup at sign-off, and their last cells are
+SLVT where they had less than 55 ps in the flow. The ring inputs' hold is repaired against the earliest ring
+register, about 44 ps before the mean at FF.
 
 It differs from the six-slice block in these points:
 
@@ -497,19 +497,19 @@ It differs from the six-slice block in these points:
      - 36 (32 in the slices, 4 at the top)
    * - top scan outputs
      - buffer at each chain's last flop
-     - buffer at each scan output port, the long net inside the block repaired
+     - each top chain ends at the unit nearest its scan output port, with the port's buffer beside its last flop
    * - slice clock pins
      - balanced by the clock tree stage
-     - about 40 ps later than the tree gave them, by two delay buffers a slice tap (clock ECO stage)
+     - aimed by the clock tree stage so that the middle of the slice's sink window meets the middle of the top's
+       own registers
    * - supply grid
      - the release's
-     - the release's, carried to the wider outline, with the spine's two easternmost M5 straps carried across it
-   * - long spine wires
-     - as routed
-     - 67 runs of 52 nets on failing paths moved from M2 to M5 up to M6 and M7 (ECO stage)
-   * - input hold
-     - repaired against sign-off's reference register, with 15 ps to spare
-     - also against flat timing's: delay buffers on 354 input paths (flat ECO stage)
+     - straps stretched to a whole count over the wider outline, ending near every die edge and both ends of the
+       spine
+   * - input paths
+     - repaired against sign-off's reference register, with 15 ps of hold to spare
+     - also against flat timing's: hold buffers that leave less setup than the goal are removed where the hold
+       keeps its margin, and the last short input paths take SLVT cells (input Vt stage)
 
 Open items
 ----------
@@ -534,6 +534,7 @@ Open items
      - the step that writes the slices' trees into the top's view has run on runs T7, T8, T10, T11 and T12. The views' other
        figures (the scan chain file and pin order of the top) were written but not read against the netlist.
    * - eight-slice build
-     - the slice ``pol_slice8`` signs off (run E1, ``--release`` too); the top ``dalton_pol8`` signs off (run F2:
-       SIGNOFF PASS, 29 checks; ``--release`` passed, 30 checks, record 19 of 19). Flat timing passes (hold +7.3 ps at FF); the top's clock
-       slew at TT keeps 1.8 ps to its limit of 60 ps.
+     - the hand-off, with the mended RTL: the slice ``pol_slice8`` signs off (run E5, 28 checks, ``--release`` 29) and
+       the top ``dalton_pol8`` signs off (run F6, 29 checks, ``--release`` 30, setup +22.2 ps at SS). Flat timing passes (setup +8.4 ps
+       at SS, hold +6.5 ps at FF), flat skew is 94.4 ps against 100, and the top's IR drop 1.73% against 2.0%.
+       Release 1.1 (runs E1 and F2, ``--release`` too) carries the RTL before the mends.

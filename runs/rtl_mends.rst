@@ -119,3 +119,65 @@ listed as equivalent at the top's pins. Slice function checks after both: mutant
 
 The bench runs take 44 to 47 s together, over the 40 s that sign-off's note asks for, because the workload now runs
 58,162 cycles and ``policer`` 27,216.
+
+Layout of the mended RTL
+------------------------
+
+The eight-slice flow ran again on the mended RTL at commit c470e1b: slice run E5 and top run F5 on E5's views. Both
+signed off, with setup at SS short of the 20 ps goal, and the own checks stopped at flat timing on F5. Top run F6
+started again from F5's repair stage, on F5's detailed route, with the two changes below.
+
+On E5's extraction a parameter macro into the calendar's search base missed setup by 31.1 ps, the macro being
+clocked 43 ps behind its register while its inputs kept 118 ps. The slice's repair stage now takes the levelling
+delay cells off a memory whose outputs miss setup when its inputs have room, and gives one delay cell ahead of the
+clock pin to a register that still misses while the paths it launches keep 20 ps more. E5 then signed off at +3.8 ps.
+
+On F5, flat timing missed setup at SS on ``grant_ready[3]`` into the grant skid registers by 8.6 ps, through six hold
+buffers, while those registers kept 50 to 84 ps of hold at FF. The port budgets count from the register that
+``at_mean_arrival`` picks, and the pick differs between sessions: the repair stage, with both corners loaded,
+launched the inputs at 416.8 ps at SS, sign-off at 439.0 ps and flat timing, which counts the slices' registers, at
+451.9 ps. So the repair stage saw about 22 ps more setup on input paths than sign-off did and 35 ps more than flat
+timing. The ring inputs' reference moved the same way: flat timing in shift mode took a ring register 44 ps
+earlier than sign-off's, and ``scan_in[35]`` missed hold at FF by 4.9 ps. F6's repair stage removes hold buffers
+on input paths under 60 ps of setup whose output keeps the hold margin and 20 ps more (two removed), and repairs
+the ring inputs against the earliest ring register at FF (43.9 ps before the mean). A new stage, 5_6_input_vt,
+times the filled top at SS alone, as sign-off does, and moves each cell on an input path under 55 ps to its SLVT
+twin, which keeps the routing (76 cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - F5
+     - F6
+   * - sign-off setup at SS, hold at FF
+     - +4.3, +10.9 ps
+     - +22.2, +10.9 ps
+   * - flat ``func`` setup at SS, hold at FF
+     - -8.6 ps (``grant_ready[3]``), +6.5 ps
+     - +8.4 ps (a slice's calendar search base), +6.5 ps
+   * - flat ``shift`` setup at SS, hold at FF
+     - +87.3 ps, -4.9 ps (``scan_in[35]``)
+     - +87.3, +8.2 ps
+   * - clock slew at TT, IR drop
+     - 43.0 ps, 1.73%
+     - 43.5 ps, 1.73%
+   * - hold buffers added by the repair stage
+     - 452
+     - 386, two removed
+   * - stages from the repair stage, 7 threads
+     - repair 2 min, route 60 min
+     - repair 1 min, route 59 min, input Vt stage 0.5 min
+
+``make derivative-own-checks`` on E5 and F6 passes: no banned cell, SLVT 7.4% of the slice's cells and 7.3% of the
+block's (limit 35%), slice utilization 55.4%, widest channel 10.04 um, slice insertion 259.1 ps and own skew 58.7 ps,
+flat insertion 498.5 ps and flat skew 94.4 ps (goal 85 ps missed, limit 100 ps), flat timing as in the table with no
+pin over its slew limit, the scan flush of 4 of 4 slice chains and 36 of 36 block chains (39,658 flops), and the
+reset check (0 unknown control bits over 2,000 cycles). The scan flush had first stopped on E5, since the SLVT
+clock gates had no simulation model. Insertion at the block's clock pin from the hand-off views (``make handoff8``)
+is 534.9 ps at SS with the late derate, against the goal of 570 ps.
+
+Sign-off: E5 SIGNOFF PASS, 28 checks, and with ``--release``, 29 checks. F6 SIGNOFF PASS, 29 checks, and with ``--release``, 30 checks with the record 19 of 19 (lines 100%,
+branches 99.5%, mutants 29 of 30 and control 20 of 20, DRC and LVS clean, 354.3 mW). The flat setup goal of 15 ps is
+missed by the slice's own paths, which keep +3.8 ps at sign-off, and the top's IR drop of 1.73% misses the 1.6% goal.

@@ -20,7 +20,7 @@ dalton_pol8,bench_color_latency_cycles,9
 dalton_pol8,bench_cycles,59597
 dalton_pol8,bench_desc_rate_mps,450
 dalton_pol8,bench_grant_gbps,230.4
-dalton_pol8,cell_area_um2,2893.53
+dalton_pol8,cell_area_um2,2897.54
 dalton_pol8,core_area_um2,155068
 dalton_pol8,die_area_um2,156889
 dalton_pol8,excepted_endpoints,3526
@@ -28,11 +28,11 @@ dalton_pol8,exceptions,10
 dalton_pol8,hold_slack_ns,0.010893
 dalton_pol8,max_delays_ns,1.111
 dalton_pol8,period_ns,1.111
-dalton_pol8,power_mw,354.254
-dalton_pol8,setup_slack_ns,0.004267
+dalton_pol8,power_mw,354.26
+dalton_pol8,setup_slack_ns,0.022182
 dalton_pol8,synth_cells,12631
 dalton_pol8,timed_endpoints,17074
-dalton_pol8,wire_length_um,492041
+dalton_pol8,wire_length_um,492066
 dalton_pol_eco,bench_color_latency_cycles,9
 dalton_pol_eco,bench_cycles,15891
 dalton_pol_eco,bench_desc_rate_mps,450

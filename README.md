@@ -9,7 +9,7 @@ the register-ring controller. The eight-slice block, `pol_slice8` placed eight t
 279.72 um), is built on the updated kit from synthesis on. The six-slice levels of release 1.0 and their kit ECOs
 keep their scripts, databases and figures.
 
-![dalton_pol8 after detailed routing, its ECO stages and fill, run F2](runs/dalton_pol8_routed.png)
+![dalton_pol8 with the mended RTL after routing and fill, run F6](runs/dalton_pol8_mended_routed.png)
 
 ## Targets and results
 
@@ -17,19 +17,19 @@ Limits are the specification's. The goals of release 1.2 stand beside them, for 
 figure names its run; the run records in `runs/` give them. The memories have only a typical Liberty view, so every
 slack through them is an estimate.
 
-| target | limit | 1.0, installed kit (S15, T12) | 1.0, updated kit (K1d, K4) | eight-slice, 1.1 (E1, F2) | eight-slice, mended RTL (E5, F5) | 1.2 goal |
+| target | limit | 1.0, installed kit (S15, T12) | 1.0, updated kit (K1d, K4) | eight-slice, 1.1 (E1, F2) | eight-slice, mended RTL (E5, F6) | 1.2 goal |
 |---|---|---|---|---|---|---|
 | descriptor rate, bandwidth per slice | 450 M/s, 200 Gb/s | 450, 230.4 | as 1.0 | 450, 230.4 (pulses every 6 cycles only) | 450 at pulses every 6, 7, 9 and 6 or 7 cycles; 230.4 | |
 | descriptor to color, uncontended | 11 cycles | 9 | as 1.0 | 9 | 9 | |
 | coverage, lines and branches | 90% | 100% slice, 99.8% and 99.1% top | as 1.0 | as 1.0 | 100% slice; 100% and 99.5% top | |
 | mutants caught | 26 of 30, 14 of 20 control | slice 29, top 29 of 30; control 20 of 20 | as 1.0 | 29 of 30 both levels | slice 29 of 30, control 19 of 20; top 29 of 30, control 20 of 20 | |
-| sign-off setup at SS, slice and top | 0 | +22.9, +22.2 ps | +18.6, +2.3 ps | +23.5, +27.1 ps | +3.8, +4.3 ps | +20 ps |
+| sign-off setup at SS, slice and top | 0 | +22.9, +22.2 ps | +18.6, +2.3 ps | +23.5, +27.1 ps | +3.8, +22.2 ps | +20 ps |
 | sign-off hold at FF, slice and top | 0 | +4.3, +11.2 ps | +5.0, +11.8 ps | +11.0, +8.6 ps | +9.9, +10.9 ps | |
-| flat setup at SS, hold at FF | 0 | +22.2, +2.0 ps | +2.3, +3.3 ps | +18.8, +7.3 ps | **func setup -8.6 ps (FAIL)**, hold +6.5 ps; shift setup +87.3, **hold -4.9 ps (FAIL)** | +15, +5 ps |
-| clock slew at TT, slice and top | 60 ps | 38.3 ps top | 49.1, 40.3 ps | 50.4, 58.2 ps | 38.6, 43.0 ps | 50 ps |
+| flat setup at SS, hold at FF | 0 | +22.2, +2.0 ps | +2.3, +3.3 ps | +18.8, +7.3 ps | func +8.4, +6.5 ps; shift +87.3, +8.2 ps | +15, +5 ps |
+| clock slew at TT, slice and top | 60 ps | 38.3 ps top | 49.1, 40.3 ps | 50.4, 58.2 ps | 38.6, 43.5 ps | 50 ps |
 | slice's own skew | 100 ps | 59.3 ps | 54.9 ps | 76.5 ps | 46.8 ps (sign-off), 58.7 ps (own check) | 65 ps |
-| flat insertion and skew | 600, 100 ps | 453.7, 71.7 ps | 474.6, 70.3 ps | 560.7, 95.6 ps | not run (own checks stopped at flat timing) | skew 85 ps |
-| insertion at the block's clock pin, views, derated | 600 ps | 476.4 ps | 499.3 ps | 591.4 ps | not yet written | 570 ps |
+| flat insertion and skew | 600, 100 ps | 453.7, 71.7 ps | 474.6, 70.3 ps | 560.7, 95.6 ps | 498.5, 94.4 ps | skew 85 ps |
+| insertion at the block's clock pin, views, derated | 600 ps | 476.4 ps | 499.3 ps | 591.4 ps | 534.9 ps | 570 ps |
 | static IR drop, slice and top | 1.0%, 2.0% | 0.32%, 1.36% | as 1.0 | 0.26%, 1.59% | 0.32%, 1.73% | top 1.6% |
 | DRC, LVS, equivalence | clean | pass | pass | pass | pass both levels | |
 | `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | not run | 6 h, one part |
@@ -39,25 +39,23 @@ channels between slices at 10.01 um (limit 12 um) in every released build.
 
 ## State
 
-**Release 1.1 (commit 77fb64a) is the hand-off of the eight-slice block**: both levels SIGNOFF PASS, plain and
-`--release`, with the own checks passing on the same databases, and `make signoff8` from a clean clone of that
-commit reproduced it (run C1). Release 1.0 (commit f30237c) is the six-slice block at both kits. The run record
-Releases gives their clean-checkout runs, their stage times and how to build release 1.1 from its commit.
+**The eight-slice block with the mended RTL is the hand-off**: slice run E5 and top run F6 (on E5's views) are both
+SIGNOFF PASS, plain and `--release`, with the own checks passing on the same databases, and `make handoff8` has
+written their views. Three RTL faults were mended after release 1.1 (run record RTL mends after release 1.1): a
+slice lost descriptor slots to grant debits at odd slot-pulse spacings (385.8 M/s at pulses every 7 cycles, now
+450), a response held behind forwarded ring traffic left as accepted after a core reset, and a reset of one domain
+reached the other domain's logic asynchronously. The block was laid out again by its flow (`flow/derivative`,
+specification, section Closure by construction). F6 repeats F5 from the repair stage on with two changes to the
+top's last stages (input hold buffers and reference registers, an input Vt stage), which took flat timing from a
+setup miss of 8.6 ps to +8.4 ps. `make signoff8` has not been run from a clean checkout of this state, so its time
+against the 6 h goal is not measured; F6's stages after the detailed route took 61 min at 7 threads.
 
-Three RTL faults were mended after release 1.1 (run record RTL mends after release 1.1): a slice lost descriptor
-slots to grant debits at odd slot-pulse spacings (385.8 M/s at pulses every 7 cycles, now 450), a response held
-behind forwarded ring traffic left as accepted after a core reset, and a reset of one domain reached the other
-domain's logic asynchronously. Only the eight-slice block is laid out again with them, by a new run of its flow
-(`flow/derivative`, specification, section Closure by construction), at commit c470e1b: slice run E5 and top run F5
-on E5's views are both SIGNOFF PASS (28 and 29 checks; setup +3.8 and +4.3 ps at SS, short of the +20 ps goal; top IR
-drop 1.73%, over the 1.6% goal). The own checks do not pass on them: flat timing misses func setup at SS by 8.6 ps
-(`grant_ready[3]` into a grant skid register, through six hold buffers that the top's repair placed against its own
-reference register, while flat timing references the slices' later registers) and shift hold at FF by 4.9 ps, and the
-scan and reset checks after it did not run. So F5 is not released, and release 1.1, which carries the RTL before the
-mends, stays the hand-off. The six-slice levels of release 1.0 and their kit ECOs keep their databases, built from
-the RTL before the mends; their sign-off configurations still judge the function checks (and CI) on the current RTL.
-
-![dalton_pol8 with the mended RTL, run F5](runs/dalton_pol8_mended_routed.png)
+Release 1.1 (commit 77fb64a) is the previous hand-off of the eight-slice block, with the RTL before the mends, and
+`make signoff8` from a clean clone of that commit reproduced it (run C1). Release 1.0 (commit f30237c) is the
+six-slice block at both kits. The run record Releases gives their clean-checkout runs, their stage times and how
+to build them from their commits. The six-slice levels of release 1.0 and their kit ECOs keep their databases,
+built from the RTL before the mends; their sign-off configurations still judge the function checks (and CI) on the
+current RTL.
 
 Still open from earlier releases, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's
 setup at SS 2.3 ps. Release 1.2's own goals are not all met (goal column). Survivors of
