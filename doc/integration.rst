@@ -402,11 +402,12 @@ Eight-slice block
 -----------------
 
 The eight-slice block ``dalton_pol8`` holds eight placements of the slice ``pol_slice8`` (module ``pol_slice``,
-129.33 x 115.56 um), slices 0 to 3 in the north row and 4 to 7 in the south row, west to east, and is built on the
-updated kit only. Its die is 563.76 x 279.72 um (157,695 um2, 2.02 to 1). ``make handoff8`` writes its views under
-``build/handoff8``, with the same files and manifest as the six-slice block. The slice keeps the released pin order on
-its spine edge, over its narrower width. The hand-off is the build with the RTL mended after release 1.1, and the
-figures below are its runs E5 (slice) and F6 (top).
+128.682 x 115.56 um), slices 0 to 3 in the north row and 4 to 7 in the south row, west to east, and is built on the
+updated kit only. Its die is 560.88 x 279.72 um (156,889 um2, 2.01 to 1). Both outlines are those of the hand-off
+views, runs E5 and F6, and the specification derives them (section Outline). ``make handoff8`` writes its views
+under ``build/handoff8``, with the same files and manifest as the six-slice block. The slice keeps the released pin
+order on its spine edge, over its narrower width. The hand-off is the build with the RTL mended after release 1.1,
+and the figures below are its runs E5 (slice) and F6 (top).
 
 The test ports stand beside the logic they serve, so the pin plan differs from the six-slice block's on the north
 edge and adds pins on the south edge. In release 1.1, the previous hand-off, the ports stood as in the six-slice
@@ -485,10 +486,10 @@ It differs from the six-slice block in these points:
      - 0 to 7, every port in use
    * - die
      - 479.1 x 245.2 um
-     - 563.76 x 279.72 um
+     - 560.88 x 279.72 um
    * - slice
      - 149.1 x 98.3 um
-     - 129.33 x 115.56 um
+     - 128.682 x 115.56 um
    * - kit
      - installed, or updated by ECO
      - updated, from synthesis on

@@ -362,8 +362,8 @@ colored in the order in which the slice accepted them. A descriptor that meets n
 after it was sampled at the pin: its ``color_valid`` pulse is in the ninth cycle after the cycle in which
 ``desc_valid`` and ``desc_ready`` were high.
 
-A color port carries at most one decision every two cycles, except after a grant debit that delays a descriptor:
-the descriptor behind it may then be colored in the next cycle. Two decisions in consecutive cycles therefore
+The color port of a built slice carries at most one decision every two cycles, except after a grant debit that
+delays a descriptor: the descriptor behind it may then be colored in the next cycle. Two decisions in consecutive cycles therefore
 occur only when the second is in the 13th cycle after a cycle in which that slice's ``slot_pulse`` was sampled.
 
 ``desc_ready`` of a port falls when its two-entry input buffer is full. It is low throughout a core reset and until

@@ -871,15 +871,19 @@ below 116 um, and its width follows from 54% placed utilization at that height.
    * - item
      - figure
      - derivation
-   * - slice cells at first synthesis
-     - 34,084 cells, 7,208 um2
+   * - slice cells at synthesis
+     - 33,726 cells, 7,165 um2 (run E5)
      - the updated kit without its banned cells (released slice 32,044 cells, 7,056 um2)
    * - slice outline
-     - 129.33 x 115.56 um (14,945 um2)
-     - 420 rows of 0.27 um with 1.08 um margins; 127.17 um of core width at 54%
+     - 128.682 x 115.56 um (14,870 um2), as the slice's view gives it (run E5)
+     - 420 rows of 0.27 um with 1.08 um margins; 126.52 um of core width: the cells of 3,942 um2 left once the
+       synthesis buffers are removed and 330 um2 more for the scan flops, grown by 9%, with the memories' 3,090
+       um2, at 54% over 113.40 um, on the 0.054 um site
    * - die
-     - four slices and three channels across, two rows and the spine down
-     - at most 160,000 um2 with both channels at their 12 um limit
+     - 560.88 x 279.72 um (156,889 um2), as the top's view gives it (run F6): four slices and three channels
+       across, two rows and the spine down
+     - the formula above, with the core's width rounded up to 0.576 um and its height to the rows and the M4
+       track grid; at most 160,000 um2 with both channels at their 12 um limit
    * - IR drop
      - 2.0% top, 1.0% slice
      - as released

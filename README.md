@@ -5,9 +5,10 @@ Descriptors from the packet switch cross an 8x8 crossbar on a central spine to t
 Each slice colors the descriptor with a color-aware two-rate three-color policer, returns the color, and grants OSU
 payload blocks to the mapper from a 1,024-slot calendar wheel. The block has two levels: the slice partition
 `pol_slice`, hardened once and placed several times, and the top `dalton_pol` with the crossbar, the time base and
-the register-ring controller. The eight-slice block, `pol_slice8` placed eight times in `dalton_pol8` (563.76 x
-279.72 um), is built on the updated kit from synthesis on. The six-slice levels of release 1.0 and their kit ECOs
-keep their scripts, databases and figures.
+the register-ring controller. The eight-slice block, `pol_slice8` (128.682 x 115.56 um) placed eight times in
+`dalton_pol8` (560.88 x 279.72 um), as the hand-off views give them (specification, section Outline), is built on
+the updated kit from synthesis on. The six-slice levels of release 1.0 and their kit ECOs keep their scripts,
+databases and figures.
 
 ![dalton_pol8 with the mended RTL after routing and fill, run F6](runs/dalton_pol8_mended_routed.png)
 
@@ -35,7 +36,7 @@ slack through them is an estimate.
 | `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | not run | 6 h, one part |
 
 SLVT stays at 6.6 to 9.9% of the cells (limit 35%), slice utilization at 55.1 to 55.4% (target 54%), and the
-channels between slices at 10.01 um (limit 12 um) in every released build.
+widest channel between slices at 10.01 um in releases 1.0 and 1.1 and 10.04 um in F6 (limit 12 um).
 
 ## State
 
