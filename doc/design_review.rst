@@ -242,7 +242,7 @@ the flow run that covers it, and the run records give the results.
      - The whole target is budgeted: slice stages about 1 h 40 min, top stages 2 h 30 min, the top's sign-off run
        and own checks 1 h 15 min, with the slice's sign-off run beside the top's stages, in one session of 6 hours
        at the pinned threads.
-     - ``make signoff8`` from a clean checkout, timed, in one part (not yet run)
+     - ``make signoff8`` from a clean checkout, timed, in one part (run C2: 4 h 36 min)
    * - W4
      - The slice signs off at 50.4 ps of clock slew at TT (run E1), so a goal of 50 ps for both levels fails if
        only the top's leaf nets are limited.

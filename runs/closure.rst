@@ -226,7 +226,8 @@ Development runs
 Open
 ----
 
-- ``make signoff8`` from a clean checkout in one part, timed, has not run on the release 1.2 scripts.
+- ``make signoff8`` from a clean checkout in one part, timed, had not run on the release 1.2 scripts; run C2 later
+  did (run record RTL mends after release 1.1).
 - The slice's setup at SS is +14.9 ps (run E4) against the goal of +20 ps, on the calendar's occupancy loop.
 - The top has not been built and signed off on the current tree stage; flat timing, the views and the hand-off of
   release 1.2 are not written.

@@ -65,6 +65,13 @@ reports equals that of runs E1 and F2, and the own checks printed the recorded r
 DEF and netlist are equal byte for byte to run F2's, and its GDS differs only in date stamps (run record
 Eight-slice derivative, section Sign-off target from a clean checkout).
 
+The mended eight-slice block (run C2): ``make signoff8`` from a clean clone of commit 1009703 with the locked limits
+beside it, 7 threads a stage and 6 jobs a sign-off run, ended with exit status 0 after 4 h 35 min 56 s in one part,
+with no other layout run on the machine. Both levels ended SIGNOFF PASS (28 and 29 checks) with the items of runs
+E5 and F6 and left ``runs/signoff.csv`` unchanged; the final DEF and netlists of both levels and the slice's views
+equal E5's and F6's byte for byte, and the own checks printed the recorded results (run record RTL mends after
+release 1.1, section Sign-off target from a clean checkout).
+
 Stage times
 -----------
 
@@ -106,6 +113,17 @@ Stage times vary with the machine's load. Each level pins its thread count, so t
        stages 44 min, route of the flat ECO stage 40 min; 413 min of stages; sign-off run 50 min at 6 jobs, own
        checks 24 min
      - C1, shared with other runs
+   * - ``pol_slice8``, mended RTL
+     - 7
+     - synthesis to placement 3 min, tree 3 min, global route 5 min, detailed route 42 min, repair 1 min, route 22
+       min (one attempt); 77 min of stages; sign-off run about 22 min at 6 jobs
+     - C2
+   * - ``dalton_pol8``, mended RTL
+     - 7
+     - synthesis to placement 4 min, tree 5 min, global route 3 min, detailed route 56 min, repair 1 min, route 52
+       min (one attempt), fill and input Vt stage 1 min; 123 min of stages; sign-off run 52 min at 6 jobs, own
+       checks 22 min
+     - C2
 
 A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
 machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute

@@ -181,3 +181,52 @@ is 534.9 ps at SS with the late derate, against the goal of 570 ps.
 Sign-off: E5 SIGNOFF PASS, 28 checks, and with ``--release``, 29 checks. F6 SIGNOFF PASS, 29 checks, and with ``--release``, 30 checks with the record 19 of 19 (lines 100%,
 branches 99.5%, mutants 29 of 30 and control 20 of 20, DRC and LVS clean, 354.3 mW). The flat setup goal of 15 ps is
 missed by the slice's own paths, which keep +3.8 ps at sign-off, and the top's IR drop of 1.73% misses the 1.6% goal.
+
+Sign-off target from a clean checkout (run C2)
+----------------------------------------------
+
+Run C2 is ``make kit-update`` and then ``make -j2 signoff8`` in a clean clone of commit 1009703, outside the
+repository, with the locked limits beside it, an empty build folder and the pinned thread counts (7 threads a
+stage, 6 jobs a sign-off run). No other layout or sign-off run shared the machine. It started at 21:04:14 UTC on
+2026-12-28 and ended with exit status 0 at 01:40:10, in one part: 4 h 35 min 56 s, of which the kit update took 7 s.
+Stage times are those of the stage logs (``logs/*.seconds``), the rest from the files' times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - slice stages, synthesis to final database, GDS and views
+     - 1 h 18 min 33 s (stages 77 min 23 s: synthesis 27 s, floorplan to placement 2 min 53 s, tree 3 min 4 s,
+       global route 4 min 39 s, detailed route 42 min 22 s, repair 1 min 13 s, route 22 min 16 s in one attempt,
+       fill and final database 28 s)
+   * - slice sign-off run, beside the top's stages
+     - about 22 min, SIGNOFF PASS, 28 checks
+   * - top stages, synthesis to final database and GDS
+     - 2 h 2 min 53 s (stages 122 min 34 s: floorplan to placement 4 min 5 s, tree 4 min 59 s, global route 3 min
+       27 s, detailed route 56 min 13 s, repair 1 min 13 s, route 51 min 35 s in one attempt, fill, input Vt stage
+       and final database 54 s)
+   * - top sign-off run
+     - 52 min 11 s, SIGNOFF PASS, 29 checks
+   * - ``make derivative-own-checks``
+     - 22 min 10 s, pass
+
+Compared with runs E5 and F6 in the working build folder:
+
+- Both levels: the synthesis netlists, every database up to the clock tree, the final DEF and the final netlists
+  are equal byte for byte. The later databases differ in content at the same length (the slice's global route 12
+  bytes longer), and the logs of every stage from global route on give the same lines once times, memory figures
+  and folder names are taken out. The final extractions are equal after their header, and the GDS files differ only
+  in the time stamps of their library and structure records.
+- The slice's LEF and its Liberty views at SS, TT and FF, which the top reads, are equal byte for byte.
+- No route stopped on a pin without an access point (DRT-1231), at either level.
+- Both sign-off reports hold the same items with the same texts as those of E5 and F6 but for the folder names in
+  them, and ``--record`` left ``runs/signoff.csv`` unchanged.
+- The own checks printed the recorded figures: SLVT 7.4, 6.4 and 7.3%, utilization 55.4%, widest channel 10.04
+  um, slice insertion 259.1 ps and own skew 58.7 ps, flat insertion 498.5 ps and skew 94.4 ps, flat ``func`` setup
+  +8.4 ps at SS and hold +6.5 ps at FF, ``shift`` setup +87.3 ps and hold +8.2 ps, 4 of 4 and 36 of 36 chains
+  flushed, the reset check clean.
+
+``--release`` and ``make handoff8`` were not run on C2's folder; the hand-off views are those written from E5 and F6,
+whose source files C2 repeats. The commits after 1009703 that this record comes with change documents and run
+records only.

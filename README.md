@@ -33,7 +33,7 @@ slack through them is an estimate.
 | insertion at the block's clock pin, views, derated | 600 ps | 476.4 ps | 499.3 ps | 591.4 ps | 534.9 ps | 570 ps |
 | static IR drop, slice and top | 1.0%, 2.0% | 0.32%, 1.36% | as 1.0 | 0.26%, 1.59% | 0.32%, 1.73% | top 1.6% |
 | DRC, LVS, equivalence | clean | pass | pass | pass | pass both levels | |
-| `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | not run | 6 h, one part |
+| `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | 4 h 36 min in one part (C2) | 6 h, one part |
 
 SLVT stays at 6.6 to 9.9% of the cells (limit 35%), slice utilization at 55.1 to 55.4% (target 54%), and the
 widest channel between slices at 10.01 um in releases 1.0 and 1.1 and 10.04 um in F6 (limit 12 um).
@@ -48,8 +48,10 @@ slice lost descriptor slots to grant debits at odd slot-pulse spacings (385.8 M/
 reached the other domain's logic asynchronously. The block was laid out again by its flow (`flow/derivative`,
 specification, section Closure by construction). F6 repeats F5 from the repair stage on with two changes to the
 top's last stages (input hold buffers and reference registers, an input Vt stage), which took flat timing from a
-setup miss of 8.6 ps to +8.4 ps. `make signoff8` has not been run from a clean checkout of this state, so its time
-against the 6 h goal is not measured; F6's stages after the detailed route took 61 min at 7 threads.
+setup miss of 8.6 ps to +8.4 ps. `make signoff8` from a clean clone of commit 1009703 (run C2) rebuilt both levels
+in one part in 4 h 36 min at the pinned threads: final DEF, netlists, extractions (after their header) and slice
+views equal E5's and F6's, both sign-off runs passed with the same items, and the own checks printed the same
+figures.
 
 Release 1.1 (commit 77fb64a) is the previous hand-off of the eight-slice block, with the RTL before the mends, and
 `make signoff8` from a clean clone of that commit reproduced it (run C1). Release 1.0 (commit f30237c) is the
