@@ -180,6 +180,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 build/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir build/$* \
 	  --lef-files $(abspath $(TECH_LEFS)) $(if $(filter $(TOP),$*),$(abspath $(SLICE_DIR)/$(SLICE).lef))
 
@@ -368,19 +369,64 @@ scan-sim: $(CHECKS_DIR)/scan_sim.done
 reset-xcheck: $(CHECKS_DIR)/reset_xcheck.done
 own-checks: level-targets clock-insertion flat-timing scan-sim reset-xcheck
 
-# both levels to GDS, then the sign-off command and the own checks; the slice's run needs only the
-# slice, so under make -j2 it goes on while the top is built, and the top's run follows it, since its
-# levels check reads the slice's verdict
-.PHONY: signoff signoff-slice signoff-top
+# Sign-off of every level that runs/signoff.csv records, each built to GDS first: release 1.0 at the installed
+# kit (pol_slice, dalton_pol, make signoff10), its ECO onto the updated kit (pol_slice_eco, dalton_pol_eco, make
+# signoff-eco) and the eight-slice block (pol_slice8, dalton_pol8, make signoff8); make signoff takes all three.
+# A slice's run needs only the slice, so under make -j2 it goes on while its top is built; each top's run follows
+# its slice's, since its levels check reads the slice's verdict. A run that fails does not stop the others: each
+# run's exit status goes to build/signoff/NAME.exit, and each own-check set's to build/checks/SET.exit. The
+# three own-check sets write the same files in build/checks, so they run one after another. The target prints
+# every status at its end, and fails if any is not 0.
+.PHONY: signoff signoff10 signoff-slice signoff-top signoff-own-checks10 signoff-own-checks-eco signoff-own-checks8
 SIGNOFF_JOBS ?= 6
-# more flags for the sign-off runs, such as --release
+# the sign-off runs' flags: with none, each run compares its figures with runs/signoff.csv; --record writes them
+# there instead, and --release applies the release bars
 SIGNOFF_FLAGS ?=
+
+# $(1) configuration's name: one sign-off run, with its exit status kept
+define signoff_run
+	@mkdir -p build/signoff && rm -f build/signoff/$(1).exit
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).exit
+endef
+
+# $(1) own-check target: its make, with its exit status kept
+define own_checks_run
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/$(1).exit
+	$(MAKE) --no-print-directory $(1); echo $$? > $(CHECKS_DIR)/$(1).exit
+endef
+
+# $(1) configurations' names, $(2) own-check targets: every exit status, and a failure if any is not 0
+define signoff_statuses
+	@failed=0; \
+	for name in $(1); do \
+	  status=$$(cat build/signoff/$$name.exit 2>/dev/null || echo "missing, the run did not end"); \
+	  echo "sign-off run of $$name: exit status $$status"; [ "$$status" = 0 ] || failed=1; \
+	done; \
+	for set in $(2); do \
+	  status=$$(cat $(CHECKS_DIR)/$$set.exit 2>/dev/null || echo "missing, the make did not end"); \
+	  echo "make $$set: exit status $$status"; [ "$$status" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+endef
+
 signoff-slice: slice
-	signoff run signoff/pol_slice.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(SLICE))
 signoff-top: top signoff-slice
-	signoff run signoff/dalton_pol.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
-signoff: signoff-top
-	$(MAKE) --no-print-directory own-checks
+	$(call signoff_run,$(TOP))
+signoff10: signoff-top
+	$(call own_checks_run,own-checks)
+	$(call signoff_statuses,$(SLICE) $(TOP),own-checks)
+
+# make signoff: the chain through both ECOs first, as it is the longest (the slice, its ECO, the top's ECO), then
+# release 1.0's own runs and the eight-slice block; the own-check sets in a chain of their own
+signoff-own-checks10: signoff-top
+	$(call own_checks_run,own-checks)
+signoff-own-checks-eco: signoff-top-eco signoff-own-checks10
+	$(call own_checks_run,eco-own-checks)
+signoff-own-checks8: signoff-top8 signoff-own-checks-eco
+	$(call own_checks_run,derivative-own-checks)
+signoff: signoff-top-eco signoff-top signoff-top8 signoff-own-checks8
+	$(call signoff_statuses,$(SLICE8) $(TOP8) $(SLICE) $(TOP) $(SLICE)_eco $(TOP)_eco,own-checks eco-own-checks derivative-own-checks)
 
 # updated kit and its ECO, and the hand-off views
 -include flow/kit.mk

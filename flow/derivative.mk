@@ -125,6 +125,7 @@ build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/
 	@test -f $$@
 
 build/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $$(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ --reference-dir build/$(1) \
 	  --lef-files $(abspath $(TECH_LEFS)) $(if $(filter $(TOP8),$(1)),$(abspath $(SLICE8_DIR)/$(SLICE).lef))
 
@@ -307,11 +308,12 @@ top8-signoff-design: $(TOP8_SIGNOFF_DESIGN)
 
 .PHONY: signoff-slice8 signoff-top8 signoff8
 signoff-slice8: slice8
-	signoff run signoff/$(SLICE8).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SLICE8) --record $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(SLICE8))
 signoff-top8: top8 signoff-slice8 $(TOP8_SIGNOFF_DESIGN)
-	signoff run signoff/$(TOP8).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP8) --record $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(TOP8))
 signoff8: signoff-top8
-	$(MAKE) --no-print-directory derivative-own-checks
+	$(call own_checks_run,derivative-own-checks)
+	$(call signoff_statuses,$(SLICE8) $(TOP8),derivative-own-checks)
 
 # slack of the slice's memory-facing paths at global route (the updated estimates) and on the final extraction
 LOOPS8_FILES := flow/derivative/loops.tcl $(DERIVATIVE_SHARED) constraints/$(SLICE).sdc

@@ -131,6 +131,7 @@ build/$(1)_eco/6_final.def build/$(1)_eco/6_final.v build/$(1)_eco/6_final.spef:
 	@test -f $$@
 
 build/$(1)_eco/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $$(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ --reference-dir build/$(1)_eco \
 	  --lef-files $(abspath $(TECH_LEFS)) $(if $(filter $(TOP),$(1)),$(abspath $(SLICE_ECO)/$(SLICE).lef))
 
@@ -210,6 +211,23 @@ $(foreach corner,SS FF TT,$(eval $(call eco_view_rule,$(corner))))
 
 eco-slice: $(KIT_BANNED_STAMP) $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_ECO)/$(SLICE)_$(corner).lib) $(SLICE_ECO)/reports/final.done
 eco-top: $(KIT_BANNED_STAMP) $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/final.done
+
+# The ECO's sign-off runs (make signoff-eco, and part of make signoff). The frozen levels come from make slice and
+# make top, which these targets finish first; the ECO's rules read a frozen database and never make one, so each
+# ECO is made by a make of its own once its frozen level is there. The top's ECO needs the slice's ECO'd views,
+# and only its sign-off run waits for the slice's, whose verdict its levels check reads.
+.PHONY: eco-slice-on-frozen eco-top-on-frozen signoff-slice-eco signoff-top-eco signoff-eco
+eco-slice-on-frozen: slice $(KIT_STAMP)
+	$(MAKE) --no-print-directory eco-slice
+eco-top-on-frozen: eco-slice-on-frozen top
+	$(MAKE) --no-print-directory eco-top
+signoff-slice-eco: eco-slice-on-frozen
+	$(call signoff_run,$(SLICE)_eco)
+signoff-top-eco: eco-top-on-frozen signoff-slice-eco
+	$(call signoff_run,$(TOP)_eco)
+signoff-eco: signoff-top-eco
+	$(call own_checks_run,eco-own-checks)
+	$(call signoff_statuses,$(SLICE)_eco $(TOP)_eco,eco-own-checks)
 
 # the frozen levels before any change, extracted with the installed and with the updated rules
 build/%_eco/before/installed.spef: build/%_eco/frozen.inputs
