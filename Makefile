@@ -98,12 +98,20 @@ stage_script = $(firstword $(wildcard flow/$(1)_$(call stage_name,$(2)).tcl) flo
 
 FLOW_SHARED := flow/common.tcl flow/slice_geometry.tcl flow/netlist_trace.tcl flow/clock_levelling.tcl flow/scan_order.tcl
 
+# The routing stages of every level (detailed route, reroute, and the routes of the hold, setup and ECO stages) take
+# one lock while their router runs, so that under make -j2 no two of them run at once, whichever levels they belong
+# to: each holds most of a machine's memory. A stage that waits for the lock keeps its job slot. flock is
+# util-linux's.
+ROUTE_LOCK := build/route.lock
+ROUTE_STAGES := 5_2_detail_route 5_4_reroute 5_4_route 5_6_hold_route 5_8_setup_route
+route_lock = $(if $(filter $(ROUTE_STAGES),$(1)),flock $(ROUTE_LOCK))
+
 # $(1) level, $(2) stage, $(3) previous checkpoint, $(4) other inputs
 define stage_rules
 $$(eval $$(call content_rule,build/$(1)/$(2).odb,build/$(1)/$(2).inputs,$(call stage_script,$(1),$(2)) $(FLOW_SHARED) constraints/$(1).sdc,$(call level_settings,$(1))))
 build/$(1)/$(2).odb: $(3) $(4)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	$(call level_env,$(1)) INPUT=$(3) OUTPUT=$$@ \
+	$(call level_env,$(1)) INPUT=$(3) OUTPUT=$$@ $(call route_lock,$(2)) \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/$(2).log \
 	  $(call stage_script,$(1),$(2)) > /dev/null
 	$$(call content_record,$$@)
@@ -372,8 +380,9 @@ own-checks: level-targets clock-insertion flat-timing scan-sim reset-xcheck
 # Sign-off of every level that runs/signoff.csv records, each built to GDS first: release 1.0 at the installed
 # kit (pol_slice, dalton_pol, make signoff10), its ECO onto the updated kit (pol_slice_eco, dalton_pol_eco, make
 # signoff-eco) and the eight-slice block (pol_slice8, dalton_pol8, make signoff8); make signoff takes all three.
-# A slice's run needs only the slice, so under make -j2 it goes on while its top is built; each top's run follows
-# its slice's, since its levels check reads the slice's verdict. A run that fails does not stop the others: each
+# Under make -j2 the three chains' stages run side by side, but their routing stages take one lock (ROUTE_LOCK), so
+# that no two routers run at once. A slice's run needs only the slice, so it goes on while its top is built; each
+# top's run follows its slice's, since its levels check reads the slice's verdict. A run that fails does not stop the others: each
 # run's exit status goes to build/signoff/NAME.exit, and each own-check set's to build/checks/SET.exit. The
 # three own-check sets write the same files in build/checks, so they run one after another. The target prints
 # every status at its end, and fails if any is not 0.

@@ -40,9 +40,12 @@ main with the flow of release 1.2, so release 1.1 builds from its own commit::
     make -j2 signoff8     # both levels to GDS, both sign-off runs, the own checks
     make handoff8         # its hand-off views
 
-The six-slice levels and their ECOs build from main as from their own commits: their scripts, settings and
-databases are unchanged, and ``make -n slice top eco-slice eco-top handoff handoff-updated own-checks
-eco-own-checks`` reports nothing to do on a build folder of theirs.
+At these commits the KLayout technology rule of a level does not make the level's folder, so under ``make -j2`` on an
+empty build folder it can run first and stop on a missing folder: make the folders first (``mkdir -p
+build/pol_slice8 build/dalton_pol8``, and ``build/pol_slice build/dalton_pol`` for release 1.0).
+
+Main builds the six-slice levels and their ECOs from the current RTL; as released, they build from their release
+commit.
 
 Clean-checkout runs
 -------------------

@@ -74,15 +74,29 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, SBY with Z3, and the ASAP7 platfor
 ## Use
 
 ```
-make kit-update                        # the updated kit, from the installed one by script
-make -j2 signoff8                      # the eight-slice block to GDS, both sign-off runs and the own checks
+make -j2 signoff                       # every level that runs/signoff.csv records: sign-off runs, exit statuses, own checks
+make -j2 signoff10                     # release 1.0 at the installed kit: both levels, sign-off and own checks
+make -j2 signoff-eco                   # release 1.0 taken to the updated kit by ECO, with its sign-off runs and own checks
+make -j2 signoff8                      # the eight-slice block (the hand-off): both levels, sign-off and own checks
 make signoff8 SIGNOFF_FLAGS=--release  # the same with the release bars
+make signoff SIGNOFF_FLAGS=--record    # as make signoff, writing the figures to runs/signoff.csv
 make handoff8                          # hand-off views of both eight-slice levels with their manifest
-make -j2 signoff                       # release 1.0 at the installed kit: both levels, sign-off and own checks
-make eco-slice eco-top eco-own-checks  # release 1.0 taken to the updated kit by ECO
 make formal formal-bad                 # the mutant proofs, and the wrong variants that each must refute
 bash .ci/run                           # the landing checks
 ```
+
+`make signoff` builds the six levels whose figures `runs/signoff.csv` records, each from synthesis to GDS: release
+1.0's `pol_slice` and `dalton_pol` at the installed kit, their ECOs `pol_slice_eco` and `dalton_pol_eco` onto the
+updated kit (which it makes first, as `make kit-update` does), and the eight-slice `pol_slice8` and `dalton_pol8`.
+It then runs the sign-off command on each level, into `build/signoff/NAME/`, and the three sets of own checks. A
+sign-off run compares its figures with `runs/signoff.csv`, unless `SIGNOFF_FLAGS=--record` has it write them
+there. A failed run or own-check set does not stop the others: each exit status is kept in
+`build/signoff/NAME.exit` or `build/checks/SET.exit`, the target prints them all at its end, and it fails if any is
+not 0. Only a sign-off run's last line, SIGNOFF PASS, signs a level off.
+
+Under `make -j2` the stages of two levels run side by side, but the routing stages of every level (detailed route,
+reroute, and the routes of the hold, setup and ECO stages) take one lock, `build/route.lock`, so that no two
+routers run at once; a stage that waits for it keeps its job slot. The lock needs `flock`, from util-linux.
 
 `make` keeps a checkpoint for each stage under `build/` and starts again from the stage whose scripts, constraints,
 settings or input checkpoint changed. `doc/` holds the specification, the interface, the integration notes and the
