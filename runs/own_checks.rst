@@ -410,3 +410,13 @@ its route), every step in one run, exit status 0.
 
 Flat hold at FF keeps 7.3 ps in ``func``: the flat ECO stage aimed at 8 ps against the figures of the route before
 it (run record Eight-slice derivative).
+
+Exit statuses of the sign-off target
+------------------------------------
+
+``make signoff`` ends by printing the exit status of each sign-off run (``build/signoff/NAME.exit``) and of each
+own-check set (``build/checks/SET.exit``), and fails if any is not 0 or missing (the Makefile's
+``signoff_statuses``). It was run through a scratch target on status files written by hand in a clone of commit
+c2e4232: with all nine at 0 it exited with status 0; with ``dalton_pol_eco.exit`` at 1 it printed that status and
+make exited with status 2; with ``eco-own-checks.exit`` removed it printed ``exit status missing, the make did not
+end`` and make exited with status 2.
