@@ -98,20 +98,21 @@ stage_script = $(firstword $(wildcard flow/$(1)_$(call stage_name,$(2)).tcl) flo
 
 FLOW_SHARED := flow/common.tcl flow/slice_geometry.tcl flow/netlist_trace.tcl flow/clock_levelling.tcl flow/scan_order.tcl
 
-# The routing stages of every level (detailed route, reroute, and the routes of the hold, setup and ECO stages) take
-# one lock while their router runs, so that under make -j2 no two of them run at once, whichever levels they belong
-# to: each holds most of a machine's memory. A stage that waits for the lock keeps its job slot. flock is
-# util-linux's.
-ROUTE_LOCK := build/route.lock
+# Under make -j2 two jobs run side by side. A router (detailed route, reroute, and the routes of the hold, setup and
+# ECO stages), a sign-off run and an own-check set each take much of a machine's memory: in run C4 (run record
+# Releases) a slice's detailed route peaked at 14.3 GB, and a slice's ECO route beside a slice's sign-off run went
+# past 22 GiB. These jobs take one lock, so that only one of them runs at a time, whichever levels they belong to;
+# the other stages go beside them. A job that waits for the lock keeps its job slot. flock is util-linux's.
+MEMORY_LOCK := build/memory.lock
 ROUTE_STAGES := 5_2_detail_route 5_4_reroute 5_4_route 5_6_hold_route 5_8_setup_route
-route_lock = $(if $(filter $(ROUTE_STAGES),$(1)),flock $(ROUTE_LOCK))
+memory_lock = $(if $(filter $(ROUTE_STAGES),$(1)),flock $(MEMORY_LOCK))
 
 # $(1) level, $(2) stage, $(3) previous checkpoint, $(4) other inputs
 define stage_rules
 $$(eval $$(call content_rule,build/$(1)/$(2).odb,build/$(1)/$(2).inputs,$(call stage_script,$(1),$(2)) $(FLOW_SHARED) constraints/$(1).sdc,$(call level_settings,$(1))))
 build/$(1)/$(2).odb: $(3) $(4)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	$(call level_env,$(1)) INPUT=$(3) OUTPUT=$$@ $(call route_lock,$(2)) \
+	$(call level_env,$(1)) INPUT=$(3) OUTPUT=$$@ $(call memory_lock,$(2)) \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log build/$(1)/logs/$(2).log \
 	  $(call stage_script,$(1),$(2)) > /dev/null
 	$$(call content_record,$$@)
@@ -380,9 +381,10 @@ own-checks: level-targets clock-insertion flat-timing scan-sim reset-xcheck
 # Sign-off of every level that runs/signoff.csv records, each built to GDS first: release 1.0 at the installed
 # kit (pol_slice, dalton_pol, make signoff10), its ECO onto the updated kit (pol_slice_eco, dalton_pol_eco, make
 # signoff-eco) and the eight-slice block (pol_slice8, dalton_pol8, make signoff8); make signoff takes all three.
-# Under make -j2 the three chains' stages run side by side, but their routing stages take one lock (ROUTE_LOCK), so
-# that no two routers run at once. A slice's run needs only the slice, so it goes on while its top is built; each
-# top's run follows its slice's, since its levels check reads the slice's verdict. A run that fails does not stop the others: each
+# Under make -j2 the three chains' stages run side by side, but the routers, the sign-off runs and the own-check sets
+# take one lock (MEMORY_LOCK), so that only one of them runs at a time. A slice's run needs only the slice, so it
+# may go on while its top's other stages are built; each top's run follows its slice's, since its levels check reads
+# the slice's verdict. A run that fails does not stop the others: each
 # run's exit status goes to build/signoff/NAME.exit, and each own-check set's to build/checks/SET.exit. The
 # three own-check sets write the same files in build/checks, so they run one after another. The target prints
 # every status at its end, and fails if any is not 0.
@@ -395,13 +397,14 @@ SIGNOFF_FLAGS ?=
 # $(1) configuration's name: one sign-off run, with its exit status kept
 define signoff_run
 	@mkdir -p build/signoff && rm -f build/signoff/$(1).exit
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).exit
+	flock $(MEMORY_LOCK) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_FLAGS); \
+	  echo $$? > build/signoff/$(1).exit
 endef
 
 # $(1) own-check target: its make, with its exit status kept
 define own_checks_run
 	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/$(1).exit
-	$(MAKE) --no-print-directory $(1); echo $$? > $(CHECKS_DIR)/$(1).exit
+	flock $(MEMORY_LOCK) $(MAKE) --no-print-directory $(1); echo $$? > $(CHECKS_DIR)/$(1).exit
 endef
 
 # $(1) configurations' names, $(2) own-check targets: every exit status, and a failure if any is not 0

@@ -68,7 +68,7 @@ $$(eval $$(call content_rule,build/$(1)/$(2).odb,build/$(1)/$(2).inputs,flow/der
   constraints/$(call module8,$(1)).sdc,$(call level8_settings,$(1))))
 build/$(1)/$(2).odb: $(4) $(5) $(KIT_STAMP)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	$(call level8_env,$(1)) INPUT=$(4) OUTPUT=$$@ $(call route_lock,$(2)) /usr/bin/time -f %e -o build/$(1)/logs/$(2).seconds \
+	$(call level8_env,$(1)) INPUT=$(4) OUTPUT=$$@ $(call memory_lock,$(2)) /usr/bin/time -f %e -o build/$(1)/logs/$(2).seconds \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS8) -log build/$(1)/logs/$(2).log flow/derivative/$(3).tcl > /dev/null
 	$$(call content_record,$$@)
 endef

@@ -76,7 +76,7 @@ define eco_stage
 $$(eval $$(call content_rule,build/$(1)_eco/$(2).odb,build/$(1)_eco/$(2).inputs,$(3) $(ECO_SHARED) $(call eco_sources,$(5)),$(6)))
 build/$(1)_eco/$(2).odb: $(if $(5),$(call eco_results,$(5)),$(4)) $(KIT_STAMP)
 	@mkdir -p build/$(1)_eco/logs build/$(1)_eco/reports
-	$(call eco_env,$(1)) $(6) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) $(call route_lock,$(2)) \
+	$(call eco_env,$(1)) $(6) INPUT=$(4) OUTPUT=$$@ STAGE=$(2) $(call memory_lock,$(2)) \
 	/usr/bin/time -f %e -o build/$(1)_eco/logs/$(2).seconds \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log build/$(1)_eco/logs/$(2).log $(3) > /dev/null
 	$$(call content_record,$$@)
@@ -92,7 +92,7 @@ build/$(1)_eco/$(2).odb: $(3) $(KIT_STAMP)
 	@rm -f build/$(1)_eco/logs/$(2).seconds
 	@for attempt in 1 2 3; do \
 	  log=build/$(1)_eco/logs/$(2)_$$$$attempt.log; \
-	  $(call eco_env,$(1)) INPUT=$(3) OUTPUT=$$@ STAGE=$(2) flock $(ROUTE_LOCK) /usr/bin/time -f %e -a -o build/$(1)_eco/logs/$(2).seconds \
+	  $(call eco_env,$(1)) INPUT=$(3) OUTPUT=$$@ STAGE=$(2) flock $(MEMORY_LOCK) /usr/bin/time -f %e -a -o build/$(1)_eco/logs/$(2).seconds \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) -log $$$$log flow/eco_route.tcl > /dev/null && exit 0; \
 	  grep -o "Pin [^ ]* does not have access point" $$$$log | cut -d' ' -f2 > build/$(1)_eco/$(2)_new.txt; \
 	  test -s build/$(1)_eco/$(2)_new.txt || { tail -5 $$$$log; exit 1; }; \

@@ -94,9 +94,10 @@ there. A failed run or own-check set does not stop the others: each exit status 
 `build/signoff/NAME.exit` or `build/checks/SET.exit`, the target prints them all at its end, and it fails if any is
 not 0. Only a sign-off run's last line, SIGNOFF PASS, signs a level off.
 
-Under `make -j2` the stages of two levels run side by side, but the routing stages of every level (detailed route,
-reroute, and the routes of the hold, setup and ECO stages) take one lock, `build/route.lock`, so that no two
-routers run at once; a stage that waits for it keeps its job slot. The lock needs `flock`, from util-linux.
+Under `make -j2` the stages of two levels run side by side, but the jobs that take much of a machine's memory (each
+router, that is the detailed route, reroute and the routes of the hold, setup and ECO stages, each sign-off run and
+each own-check set) take one lock, `build/memory.lock`, so that only one of them runs at a time; a job that waits for
+it keeps its job slot. The lock needs `flock`, from util-linux.
 
 `make` keeps a checkpoint for each stage under `build/` and starts again from the stage whose scripts, constraints,
 settings or input checkpoint changed. `doc/` holds the specification, the interface, the integration notes and the
