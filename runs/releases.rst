@@ -75,6 +75,26 @@ E5 and F6 and left ``runs/signoff.csv`` unchanged; the final DEF and netlists of
 equal E5's and F6's byte for byte, and the own checks printed the recorded results (run record RTL mends after
 release 1.1, section Sign-off target from a clean checkout).
 
+Every level that ``runs/signoff.csv`` records (run C4): ``make -j2 signoff`` from a clean clone of commit c2e4232,
+with the locked limits beside it, in a memory control group of 22 GiB without swap on 8 of the machine's 15 cores,
+as a machine of 8 cores and 23 GB has them, with an empty home folder. At that commit only the routers took the
+lock. They ran one at a time: ``pol_slice8``'s detailed route waited for ``pol_slice``'s, whose log gives a peak of
+14,303 MB (``pol_slice8``'s detailed route and route: 13,899 and 14,252 MB). After 3 h 59 min the slice ECO's
+detailed route (4 threads, 12.1 GB resident) ran beside ``pol_slice8``'s sign-off run (about 10 GB: the command's
+Python and its own openroad), the group reached its limit, and the kernel's out-of-memory killer ended the router.
+make finished the running sign-off run and exited with status 2 after 4 h 28 min. Two sign-off runs had ended:
+
+- ``pol_slice8``: SIGNOFF PASS, 29 checks, wire length 234,643 um as recorded for run E5.
+- ``pol_slice`` on the mended RTL: SIGNOFF FAIL on the record check alone (28 checks passed). Its figures
+  against release 1.0's record: bench cycles 58,162 against 15,891 (the current bench), power 43.09 mW against
+  40.24 mW (bound 0.80), wire length 252,255 um against 262,638 um (bound 5,250). Its setup slack, +18.9 ps
+  against +22.9 ps, and its hold slack, +7.3 ps against +4.3 ps, lie within their bounds, and so do the cells,
+  31,801 against 32,036.
+
+``dalton_pol``, both ECO levels and ``dalton_pol8`` were not reached. The mend that followed (commit c761cf3) has the
+sign-off runs and own-check sets take the lock too. A run of ``make -j2 signoff`` from a clean clone of c761cf3 in
+the same conditions (run C5) was started, and its record follows once it ends.
+
 Stage times
 -----------
 
@@ -127,6 +147,16 @@ Stage times vary with the machine's load. Each level pins its thread count, so t
        min (one attempt), fill and input Vt stage 1 min; 123 min of stages; sign-off run 52 min at 6 jobs, own
        checks 22 min
      - C2
+   * - ``pol_slice``, mended RTL
+     - 8
+     - detailed route 48 min (its log), reroute 49 min, on 8 cores; sign-off run 29 min at 6 jobs, beside the
+       slice ECO's detailed route
+     - C4
+   * - ``pol_slice8``, mended RTL
+     - 7
+     - detailed route 46 min, route 29 min, on 8 cores; sign-off run 41 min at 6 jobs, beside the slice ECO's
+       detailed route until the kernel ended that
+     - C4
 
 A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
 machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute
