@@ -92,8 +92,12 @@ make finished the running sign-off run and exited with status 2 after 4 h 28 min
   31,801 against 32,036.
 
 ``dalton_pol``, both ECO levels and ``dalton_pol8`` were not reached. The mend that followed (commit c761cf3) has the
-sign-off runs and own-check sets take the lock too. A run of ``make -j2 signoff`` from a clean clone of c761cf3 in
-the same conditions (run C5) was started, and its record follows once it ends.
+sign-off runs and own-check sets take the lock too. Run C5 is ``make -j2 signoff`` from a clean clone of c761cf3 in
+the same conditions. Its first part ran 1 h 4 min and was stopped by a TERM signal to make at a working session's
+end, during ``pol_slice8``'s detailed route, with ``pol_slice``'s reroute waiting for the lock; make goes on from the
+last finished stage. ``pol_slice``'s databases up to its repair stage equal C4's byte for byte. The group's
+resident memory, sampled every 30 s, peaked at 13.1 GB, during ``pol_slice``'s detailed route (13,539 MB in its
+log), with no other job beside it.
 
 Stage times
 -----------

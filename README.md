@@ -60,14 +60,14 @@ to build them from their commits. The six-slice levels of release 1.0 and their 
 built from the RTL before the mends; their sign-off configurations still judge the function checks (and CI) on the
 current RTL.
 
-`make -j2 signoff`, which builds and signs off every level that `runs/signoff.csv` records, has not yet ended
-from a clean checkout. Its run C4 (commit c2e4232) on a machine of 8 cores and 22 GiB without swap ran out of memory
-after 3 h 59 min, when the slice ECO's router met a sign-off run; since commit c761cf3 routers, sign-off runs and
-own-check sets run one at a time, and its run C5 has not ended (run record Releases). In C4, `pol_slice8` ended
-SIGNOFF PASS, and `pol_slice`, built from the mended RTL, failed only its record check: the current bench and the
-mended RTL moved its bench cycles (58,162 against 15,891), power (43.09 against 40.24 mW) and wire length (252,255
-against 262,638 um) beyond their bounds from release 1.0's figures, which `runs/signoff.csv` still holds for the
-six-slice levels.
+`make -j2 signoff`, which builds and signs off every level that `runs/signoff.csv` records, has not yet ended from a
+clean checkout. Its run C4 (commit c2e4232) on a machine of 8 cores and 22 GiB without swap ran out of memory after
+3 h 59 min, when the slice ECO's router met a sign-off run; since commit c761cf3 routers, sign-off runs and
+own-check sets run one at a time, and its run C5 was stopped at a working session's end after 1 h 4 min, unfinished
+(run record Releases). In C4, `pol_slice8` ended SIGNOFF PASS, and `pol_slice`, built from the mended RTL, failed
+only its record check: the current bench and the mended RTL moved its bench cycles (58,162 against 15,891), power
+(43.09 against 40.24 mW) and wire length (252,255 against 262,638 um) beyond their bounds from release 1.0's
+figures, which `runs/signoff.csv` still holds for the six-slice levels.
 
 Still open from earlier releases, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's
 setup at SS 2.3 ps. Release 1.2's own goals are not all met (goal column). Survivors of
