@@ -92,12 +92,22 @@ make finished the running sign-off run and exited with status 2 after 4 h 28 min
   31,801 against 32,036.
 
 ``dalton_pol``, both ECO levels and ``dalton_pol8`` were not reached. The mend that followed (commit c761cf3) has the
-sign-off runs and own-check sets take the lock too. Run C5 is ``make -j2 signoff`` from a clean clone of c761cf3 in
-the same conditions. Its first part ran 1 h 4 min and was stopped by a TERM signal to make at a working session's
-end, during ``pol_slice8``'s detailed route, with ``pol_slice``'s reroute waiting for the lock; make goes on from the
-last finished stage. ``pol_slice``'s databases up to its repair stage equal C4's byte for byte. The group's
-resident memory, sampled every 30 s, peaked at 13.1 GB, during ``pol_slice``'s detailed route (13,539 MB in its
-log), with no other job beside it.
+sign-off runs and own-check sets take the lock too. Run C5 was ``make -j2 signoff`` from a clean clone of c761cf3
+in the same conditions. Its first part ran 1 h 4 min and was stopped by a TERM signal to make at a working session's
+end, during ``pol_slice8``'s detailed route. A second part was started in the next working session; that session's
+machine was stopped while it ran, and the build folder went with it, so C5 ended unfinished and none of its
+databases or logs remain.
+
+Run C6 is ``make -j2 signoff`` from a clean clone of c761cf3 on a new machine, in the same conditions (a memory
+control group of 22 GiB without swap, 8 of the machine's 15 cores, an empty home folder). Its first part ran 5 h
+2 min and was stopped by a TERM signal to make at a working session's end, during the slice ECO's detailed route
+(4 threads, 100 min in by then and in its final passes), with ``pol_slice``'s sign-off run waiting for the lock and
+``dalton_pol``'s floorplan and scan swap stages done; make goes on from the last finished stage. Finished by then: ``pol_slice`` to its
+GDS, ``pol_slice8`` to its routed database, and the slice ECO to its global route. No sign-off run had started, so
+no level has a verdict from C6 yet. The jobs that take the lock ran one at a time, and the kernel's out-of-memory
+killer ended nothing. The group's memory, sampled every 30 s, peaked at 17.4 GB (15.7 GB resident), 3 h 3 min in,
+while ``pol_slice8``'s route (13.5 GB) ran beside stages that do not take the lock (the slice ECO's global route);
+``pol_slice``'s detailed route log gives a peak of 14,098 MB, and the slice ECO's 12,050 MB.
 
 Stage times
 -----------
@@ -161,6 +171,14 @@ Stage times vary with the machine's load. Each level pins its thread count, so t
      - detailed route 46 min, route 29 min, on 8 cores; sign-off run 41 min at 6 jobs, beside the slice ECO's
        detailed route until the kernel ended that
      - C4
+   * - ``pol_slice8``, mended RTL
+     - 7
+     - detailed route 53 min, repair 3 min, route 28 min (one attempt), on 8 cores, one locked job at a time
+     - C6
+   * - ``pol_slice_eco``
+     - 4
+     - global route 7 min; detailed route unfinished after 100 min, on 8 cores
+     - C6
 
 A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
 machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute

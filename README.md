@@ -63,8 +63,9 @@ current RTL.
 `make -j2 signoff`, which builds and signs off every level that `runs/signoff.csv` records, has not yet ended from a
 clean checkout. Its run C4 (commit c2e4232) on a machine of 8 cores and 22 GiB without swap ran out of memory after
 3 h 59 min, when the slice ECO's router met a sign-off run; since commit c761cf3 routers, sign-off runs and
-own-check sets run one at a time, and its run C5 was stopped at a working session's end after 1 h 4 min, unfinished
-(run record Releases). In C4, `pol_slice8` ended SIGNOFF PASS, and `pol_slice`, built from the mended RTL, failed
+own-check sets run one at a time. Its run C5 of that commit was lost with its machine, unfinished, and run C6 was
+stopped at a working session's end after 5 h 2 min, before any sign-off run, with no job ended for memory (run record
+Releases). In C4, `pol_slice8` ended SIGNOFF PASS, and `pol_slice`, built from the mended RTL, failed
 only its record check: the current bench and the mended RTL moved its bench cycles (58,162 against 15,891), power
 (43.09 against 40.24 mW) and wire length (252,255 against 262,638 um) beyond their bounds from release 1.0's
 figures, which `runs/signoff.csv` still holds for the six-slice levels.
