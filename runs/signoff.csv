@@ -51,21 +51,21 @@ dalton_pol_eco,synth_cells,11276
 dalton_pol_eco,timed_endpoints,15060
 dalton_pol_eco,wire_length_um,348629
 pol_slice,bench_color_latency_cycles,9
-pol_slice,bench_cycles,15891
+pol_slice,bench_cycles,58162
 pol_slice,bench_desc_rate_mps,450
 pol_slice,bench_grant_gbps,230.4
-pol_slice,cell_area_um2,4648.63
-pol_slice,core_area_um2,14133.7
-pol_slice,die_area_um2,14663.6
+pol_slice,cell_area_um2,4601.38
+pol_slice,core_area_um2,14071.4
+pol_slice,die_area_um2,14599.9
 pol_slice,excepted_endpoints,0
 pol_slice,exceptions,4
-pol_slice,hold_slack_ns,0.004259
+pol_slice,hold_slack_ns,0.007319
 pol_slice,period_ns,1.111
-pol_slice,power_mw,40.2372
-pol_slice,setup_slack_ns,0.022871
-pol_slice,synth_cells,32036
-pol_slice,timed_endpoints,19994
-pol_slice,wire_length_um,262638
+pol_slice,power_mw,43.0918
+pol_slice,setup_slack_ns,0.018863
+pol_slice,synth_cells,31801
+pol_slice,timed_endpoints,19998
+pol_slice,wire_length_um,252255
 pol_slice8,bench_color_latency_cycles,9
 pol_slice8,bench_cycles,58162
 pol_slice8,bench_desc_rate_mps,450
