@@ -1,21 +1,21 @@
 name,figure,value
 dalton_pol,bench_color_latency_cycles,9
-dalton_pol,bench_cycles,15891
+dalton_pol,bench_cycles,58162
 dalton_pol,bench_desc_rate_mps,450
 dalton_pol,bench_grant_gbps,230.4
-dalton_pol,cell_area_um2,2430.21
-dalton_pol,core_area_um2,117009
-dalton_pol,die_area_um2,118583
-dalton_pol,excepted_endpoints,3178
+dalton_pol,cell_area_um2,2441.74
+dalton_pol,core_area_um2,116589
+dalton_pol,die_area_um2,118159
+dalton_pol,excepted_endpoints,3186
 dalton_pol,exceptions,10
-dalton_pol,hold_slack_ns,0.011214
+dalton_pol,hold_slack_ns,0.009875
 dalton_pol,max_delays_ns,1.111
 dalton_pol,period_ns,1.111
-dalton_pol,power_mw,245.962
-dalton_pol,setup_slack_ns,0.022166
-dalton_pol,synth_cells,11276
-dalton_pol,timed_endpoints,15060
-dalton_pol,wire_length_um,350701
+dalton_pol,power_mw,263.531
+dalton_pol,setup_slack_ns,0.021147
+dalton_pol,synth_cells,11253
+dalton_pol,timed_endpoints,15068
+dalton_pol,wire_length_um,345324
 dalton_pol8,bench_color_latency_cycles,9
 dalton_pol8,bench_cycles,59597
 dalton_pol8,bench_desc_rate_mps,450
