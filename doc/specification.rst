@@ -841,15 +841,15 @@ a formal model of the resets found.
        without reset) before it forms ``core_ring_reset``, ``core_cross_reset`` and ``ring_cross_reset``; in
        ``test_mode`` the ``reset_sync`` output is taken as before
 
-The testbench runs of both builds, the coverage, mutant and formal runs were repeated on the changed RTL. Only the
-eight-slice block is laid out again with it; the six-slice levels of release 1.0 keep their databases, built from the
-RTL before these changes.
+The testbench runs of both builds, the coverage, mutant and formal runs were repeated on the changed RTL. The
+eight-slice block is laid out again with it, and so are the six-slice levels and their kit ECOs, by release 1.0's
+scripts; release 1.0's own databases, built from the RTL before these changes, build from its commit.
 
 Eight-slice derivative
 ----------------------
 
 The derivative builds the planned block of eight slices from the frozen RTL, directly on the updated kit, beside the
-released six-slice levels, which keep their scripts, settings and figures. Its partition is ``pol_slice8`` (module
+six-slice levels, which keep release 1.0's scripts and settings. Its partition is ``pol_slice8`` (module
 ``pol_slice``, placed eight times) and its top ``dalton_pol8`` (module ``dalton_pol`` with ``NUM_SLICES`` = 8 from the
 eight-slice design file, slices ``u_slice0`` to ``u_slice7``). Clocks, modes, corners, ports, port budgets and
 uncertainties are the released ones. The banned cells are on the don't-use list from synthesis on, and every RC

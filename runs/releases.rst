@@ -109,6 +109,42 @@ killer ended nothing. The group's memory, sampled every 30 s, peaked at 17.4 GB 
 while ``pol_slice8``'s route (13.5 GB) ran beside stages that do not take the lock (the slice ECO's global route);
 ``pol_slice``'s detailed route log gives a peak of 14,098 MB, and the slice ECO's 12,050 MB.
 
+Records of the six-slice levels on main's RTL (run M1). Main builds the six-slice levels and their kit ECOs from the
+mended RTL and the current bench, but ``runs/signoff.csv`` held release 1.0's figures for them, written from the RTL
+and bench before the mends, so their sign-off runs could not pass the record check (``pol_slice`` failed it alone in
+C4). Run M1 built them from a clean clone of commit e964bd9 at the pinned threads, on the whole machine (15 cores,
+48 GiB, without the control group of runs C4 to C6, and with up to three jobs side by side), and ran each level's
+sign-off run at 6 jobs with ``--record``, so that it wrote the level's row instead of comparing it. The commands
+were ``make signoff-slice SIGNOFF_FLAGS=--record``, then ``make top`` and ``make eco-slice`` side by side, then
+``signoff run signoff/NAME.toml -j 6 --record`` for each, and ``make own-checks``:
+
+- ``pol_slice`` (run S16): SIGNOFF PASS, 27 checks passed, record not compared; its lock check was not applicable,
+  since the locked limits were not yet beside the clone. Its figures equal C4's (setup +18.9 ps, hold +7.3 ps,
+  power 43.09 mW, wire length 252,255 um, bench cycles 58,162). A second run, with the locked limits beside the
+  clone and comparing with the row just written: SIGNOFF PASS, 29 checks passed, record (18 of 18 items) and lock
+  among them.
+- ``dalton_pol`` (run T13, on S16's views): SIGNOFF PASS, 29 checks passed, levels and lock among them, record
+  written: setup +21.1 ps at SS, hold +9.9 ps at FF, clock slew 34.9 ps at TT, static drop 1.46%, power 263.5 mW,
+  wire length 345,324 um.
+- ``make own-checks`` on S16 and T13 exited 0 in 21 min: flat setup +17.8 ps at SS and hold +7.1 ps at FF in func
+  mode (+91.1 and +10.4 ps in shift mode), flat insertion 468.9 ps and skew 95.8 ps, the slice's own skew 63.5 ps,
+  SLVT 6.3% of all cells, slice utilization 55.0%, widest channel 10.04 um, all 32 scan chains flushed, and the reset
+  check passed.
+- ``pol_slice_eco`` (run K5, the ECO of S16 onto the updated kit): SIGNOFF PASS, 29 checks passed, frozen and lock
+  among them, record written: setup +12.4 ps at SS, hold +8.4 ps at FF, clock slew 51.5 ps at TT, power 43.31 mW,
+  wire length 253,726 um. Its ECO report gives 3,800 cells added, 1,836 removed, 2,716 resized and 1,052 moved
+  against S16, and 31,078 nets routed again.
+- ``dalton_pol_eco`` was not reached: its ECO needs T13 and K5's views, and its stages take about three hours more
+  (rebuild R1). ``make eco-top`` was started on T13 and K5 beside K5's sign-off run: its replace and global route
+  stages ended (5 s and 1.5 min), and its detailed route was stopped by a TERM signal after 18 min, at the working
+  session's end, so that no run was left going.
+  Its row still holds release 1.0's figures (run K4), from the RTL and bench before the mends, so its sign-off run
+  from main is expected to fail the record check, and the eco own-check set was not run on the mended levels.
+
+Each row was committed after its run. The routed pictures are
+``runs/pol_slice_m1_routed.png`` and ``runs/dalton_pol_m1_routed.png``, made by the flow's picture rule from S16's
+and T13's final databases.
+
 Stage times
 -----------
 
@@ -179,6 +215,22 @@ Stage times vary with the machine's load. Each level pins its thread count, so t
      - 4
      - global route 7 min; detailed route unfinished after 100 min, on 8 cores
      - C6
+   * - ``pol_slice``, mended RTL
+     - 8
+     - synthesis to placement 3 min, tree 3 min, global route 5 min, detailed route 42 min, repair 1 min, reroute
+       48 min (three attempts, two stopped on DRT-1231); 105 min of stages to its views; sign-off run 19 min at 6
+       jobs, beside the top's and the slice ECO's stages
+     - M1 (S16), whole machine
+   * - ``dalton_pol``, mended RTL
+     - 8
+     - floorplan to placement 6 min, tree 2 min, global route 2 min, detailed route 40 min, repair 1 min, reroute 31
+       min (one attempt), hold 1 min, hold route 53 min; 136 min of stages; sign-off run 42 min at 6 jobs
+     - M1 (T13), whole machine
+   * - ``pol_slice_eco``, mended RTL
+     - 4
+     - replace under 1 min, global route 6 min, detailed route 105 min, repair 1 min, reroute 52 min (two attempts,
+       the first stopped on DRT-1231 after 11 min); 168 min of stages to its report and views
+     - M1 (K5), whole machine
 
 A sign-off run of a slice takes about 25 min at six jobs and one of a top about 45 min, most of it DRC. On another
 machine, with eight threads each, the slice's detailed route took 81 min and the top's 88 min, and each reroute

@@ -2,8 +2,10 @@ RTL mends after release 1.1
 ===========================
 
 Three faults were found in the frozen RTL after release 1.1, and all three were mended in one set of changes
-(specification, section Changes after freeze), so that the eight-slice block is laid out once with them. The six-slice
-levels of release 1.0 keep their databases and figures, which come from the RTL before these mends.
+(specification, section Changes after freeze), so that the eight-slice block is laid out once with them. Release
+1.0's databases and figures of the six-slice levels come from the RTL before these mends and build from its commit;
+main lays the six-slice levels out from the mended RTL, and the run record Releases gives the sign-off runs that
+wrote their rows in ``runs/signoff.csv``.
 
 Descriptor rate at odd slot-pulse spacings
 ------------------------------------------

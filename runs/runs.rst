@@ -318,13 +318,34 @@ them is an estimate, and the top's figures rest on the slice's abstract as well.
      - 0 (DRC, routing and LVS passed)
      - 118,583 die, cells 2,430.2
      - :doc:`dalton_pol_route`, :doc:`own_checks`
+   * - S16
+     - ``pol_slice``
+     - S15's flow on the mended RTL, from a clean clone of commit e964bd9 (run M1); sign-off run with ``--record``
+     - +18.9
+     - 0.0
+     - +7.3 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 14,599.9 die, cells 4,601.4
+     - :doc:`releases`
+   * - T13
+     - ``dalton_pol``
+     - T12's flow on the mended RTL and S16's views (run M1); sign-off run with ``--record``
+     - +21.1
+     - 0.0
+     - +9.9 at FF
+     - 0
+     - 0 (DRC, routing and LVS passed)
+     - 118,159 die, cells 2,441.7
+     - :doc:`releases`
 
 The kit-update runs K0 (the updated kit), K1 (the slice ECO, not yet routed), K1a (an ECO that routed twice,
 stopped), K1b (the slice ECO on run S14, routed, setup not met), K1c (the slice ECO with a fresh route, timing met,
 clock slew missed at TT), K2 (the top ECO on run T9), K1d (the slice ECO on run S15 with the frozen clock wires
-kept), K3 (the top ECO on run T11 with K1d's views) and K4 (the top ECO on run T12 with K1d's views) are recorded
-in :doc:`kit_eco`, and the hand-off views of runs S11, T7, S14 and T8 in :doc:`handoff`; those of S15 and T10, of
-S15 and T11, and of S15 and T12 were written by the same ``make handoff``.
+kept), K3 (the top ECO on run T11 with K1d's views) and K4 (the top ECO on run T12 with K1d's views) are recorded in
+:doc:`kit_eco`, K5 (the slice ECO on run S16) in :doc:`releases`, and the hand-off views of runs S11, T7, S14 and T8
+in :doc:`handoff`; those of S15 and T10, of S15 and T11, and of S15 and T12 were written by the same ``make
+handoff``.
 
 The top's area counts its six slices as blocks of 120.744 x 122.04 um in runs T1 and T2, and of 147.636 x 98.28 um
 in run T3.

@@ -83,18 +83,18 @@ pol_slice8,synth_cells,33718
 pol_slice8,timed_endpoints,19998
 pol_slice8,wire_length_um,234643
 pol_slice_eco,bench_color_latency_cycles,9
-pol_slice_eco,bench_cycles,15891
+pol_slice_eco,bench_cycles,58162
 pol_slice_eco,bench_desc_rate_mps,450
 pol_slice_eco,bench_grant_gbps,230.4
-pol_slice_eco,cell_area_um2,4778.93
-pol_slice_eco,core_area_um2,14133.7
-pol_slice_eco,die_area_um2,14663.6
+pol_slice_eco,cell_area_um2,4736.5
+pol_slice_eco,core_area_um2,14071.4
+pol_slice_eco,die_area_um2,14599.9
 pol_slice_eco,excepted_endpoints,0
 pol_slice_eco,exceptions,4
-pol_slice_eco,hold_slack_ns,0.005007
+pol_slice_eco,hold_slack_ns,0.008352
 pol_slice_eco,period_ns,1.111
-pol_slice_eco,power_mw,40.399
-pol_slice_eco,setup_slack_ns,0.018647
-pol_slice_eco,synth_cells,32036
-pol_slice_eco,timed_endpoints,19994
-pol_slice_eco,wire_length_um,263764
+pol_slice_eco,power_mw,43.3069
+pol_slice_eco,setup_slack_ns,0.012439
+pol_slice_eco,synth_cells,31801
+pol_slice_eco,timed_endpoints,19998
+pol_slice_eco,wire_length_um,253726

@@ -7,8 +7,8 @@ payload blocks to the mapper from a 1,024-slot calendar wheel. The block has two
 `pol_slice`, hardened once and placed several times, and the top `dalton_pol` with the crossbar, the time base and
 the register-ring controller. The eight-slice block, `pol_slice8` (128.682 x 115.56 um) placed eight times in
 `dalton_pol8` (560.88 x 279.72 um), as the hand-off views give them (specification, section Outline), is built on
-the updated kit from synthesis on. The six-slice levels of release 1.0 and their kit ECOs keep their scripts,
-databases and figures.
+the updated kit from synthesis on. The six-slice levels and their kit ECOs are built from the same RTL with release
+1.0's scripts; release 1.0's own databases build from its commit.
 
 ![dalton_pol8 with the mended RTL after routing and fill, run F6](runs/dalton_pol8_mended_routed.png)
 
@@ -18,25 +18,27 @@ Limits are the specification's. The goals of release 1.2 stand beside them, for 
 figure names its run; the run records in `runs/` give them. The memories have only a typical Liberty view, so every
 slack through them is an estimate.
 
-| target | limit | 1.0, installed kit (S15, T12) | 1.0, updated kit (K1d, K4) | eight-slice, 1.1 (E1, F2) | eight-slice, mended RTL (E5, F6) | 1.2 goal |
-|---|---|---|---|---|---|---|
-| descriptor rate, bandwidth per slice | 450 M/s, 200 Gb/s | 450, 230.4 | as 1.0 | 450, 230.4 (pulses every 6 cycles only) | 450 at pulses every 6, 7, 9 and 6 or 7 cycles; 230.4 | |
-| descriptor to color, uncontended | 11 cycles | 9 | as 1.0 | 9 | 9 | |
-| coverage, lines and branches | 90% | 100% slice, 99.8% and 99.1% top | as 1.0 | as 1.0 | 100% slice; 100% and 99.5% top | |
-| mutants caught | 26 of 30, 14 of 20 control | slice 29, top 29 of 30; control 20 of 20 | as 1.0 | 29 of 30 both levels | slice 29 of 30, control 19 of 20; top 29 of 30, control 20 of 20 | |
-| sign-off setup at SS, slice and top | 0 | +22.9, +22.2 ps | +18.6, +2.3 ps | +23.5, +27.1 ps | +3.8, +22.2 ps | +20 ps |
-| sign-off hold at FF, slice and top | 0 | +4.3, +11.2 ps | +5.0, +11.8 ps | +11.0, +8.6 ps | +9.9, +10.9 ps | |
-| flat setup at SS, hold at FF | 0 | +22.2, +2.0 ps | +2.3, +3.3 ps | +18.8, +7.3 ps | func +8.4, +6.5 ps; shift +87.3, +8.2 ps | +15, +5 ps |
-| clock slew at TT, slice and top | 60 ps | 38.3 ps top | 49.1, 40.3 ps | 50.4, 58.2 ps | 38.6, 43.5 ps | 50 ps |
-| slice's own skew | 100 ps | 59.3 ps | 54.9 ps | 76.5 ps | 46.8 ps (sign-off), 58.7 ps (own check) | 65 ps |
-| flat insertion and skew | 600, 100 ps | 453.7, 71.7 ps | 474.6, 70.3 ps | 560.7, 95.6 ps | 498.5, 94.4 ps | skew 85 ps |
-| insertion at the block's clock pin, views, derated | 600 ps | 476.4 ps | 499.3 ps | 591.4 ps | 534.9 ps | 570 ps |
-| static IR drop, slice and top | 1.0%, 2.0% | 0.32%, 1.36% | as 1.0 | 0.26%, 1.59% | 0.32%, 1.73% | top 1.6% |
-| DRC, LVS, equivalence | clean | pass | pass | pass | pass both levels | |
-| `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | 4 h 36 min in one part (C2) | 6 h, one part |
+| target | limit | 1.0, installed kit (S15, T12) | 1.0, updated kit (K1d, K4) | eight-slice, 1.1 (E1, F2) | eight-slice, mended RTL (E5, F6) | six-slice, mended RTL (S16, T13) | 1.2 goal |
+|---|---|---|---|---|---|---|---|
+| descriptor rate, bandwidth per slice | 450 M/s, 200 Gb/s | 450, 230.4 | as 1.0 | 450, 230.4 (pulses every 6 cycles only) | 450 at pulses every 6, 7, 9 and 6 or 7 cycles; 230.4 | 450 at pulses every 6, 7, 9 and 6 or 7 cycles; 230.4 | |
+| descriptor to color, uncontended | 11 cycles | 9 | as 1.0 | 9 | 9 | 9 | |
+| coverage, lines and branches | 90% | 100% slice, 99.8% and 99.1% top | as 1.0 | as 1.0 | 100% slice; 100% and 99.5% top | 100% slice; 100% and 99.3% top | |
+| mutants caught | 26 of 30, 14 of 20 control | slice 29, top 29 of 30; control 20 of 20 | as 1.0 | 29 of 30 both levels | slice 29 of 30, control 19 of 20; top 29 of 30, control 20 of 20 | slice 29 of 30, control 19 of 20; top 29 of 30, control 20 of 20 | |
+| sign-off setup at SS, slice and top | 0 | +22.9, +22.2 ps | +18.6, +2.3 ps | +23.5, +27.1 ps | +3.8, +22.2 ps | +18.9, +21.1 ps | +20 ps |
+| sign-off hold at FF, slice and top | 0 | +4.3, +11.2 ps | +5.0, +11.8 ps | +11.0, +8.6 ps | +9.9, +10.9 ps | +7.3, +9.9 ps | |
+| flat setup at SS, hold at FF | 0 | +22.2, +2.0 ps | +2.3, +3.3 ps | +18.8, +7.3 ps | func +8.4, +6.5 ps; shift +87.3, +8.2 ps | func +17.8, +7.1 ps; shift +91.1, +10.4 ps | +15, +5 ps |
+| clock slew at TT, slice and top | 60 ps | 38.3 ps top | 49.1, 40.3 ps | 50.4, 58.2 ps | 38.6, 43.5 ps | 49.1, 34.9 ps | 50 ps |
+| slice's own skew | 100 ps | 59.3 ps | 54.9 ps | 76.5 ps | 46.8 ps (sign-off), 58.7 ps (own check) | 60.1 ps (sign-off), 63.5 ps (own check) | 65 ps |
+| flat insertion and skew | 600, 100 ps | 453.7, 71.7 ps | 474.6, 70.3 ps | 560.7, 95.6 ps | 498.5, 94.4 ps | 468.9, 95.8 ps | skew 85 ps |
+| insertion at the block's clock pin, views, derated | 600 ps | 476.4 ps | 499.3 ps | 591.4 ps | 534.9 ps | not measured | 570 ps |
+| static IR drop, slice and top | 1.0%, 2.0% | 0.32%, 1.36% | as 1.0 | 0.26%, 1.59% | 0.32%, 1.73% | 0.31%, 1.46% | top 1.6% |
+| DRC, LVS, equivalence | clean | pass | pass | pass | pass both levels | pass both levels | |
+| `make signoff8` from a clean checkout | | | | 11 h 20 min in three parts (C1) | 4 h 36 min in one part (C2) | | 6 h, one part |
 
-SLVT stays at 6.6 to 9.9% of the cells (limit 35%), slice utilization at 55.1 to 55.4% (target 54%), and the
-widest channel between slices at 10.01 um in releases 1.0 and 1.1 and 10.04 um in F6 (limit 12 um).
+SLVT stays at 6.3 to 9.9% of the cells (limit 35%), slice utilization at 55.0 to 55.4% (target 54%), and the
+widest channel between slices at 10.01 um in releases 1.0 and 1.1 and 10.04 um in F6 and T13 (limit 12 um). S16
+and T13 are the six-slice levels that main builds (run record Releases, run M1); the insertion at the block's clock
+pin comes from the hand-off views, which run M1 did not write.
 
 ## State
 
@@ -56,19 +58,25 @@ figures.
 Release 1.1 (commit 77fb64a) is the previous hand-off of the eight-slice block, with the RTL before the mends, and
 `make signoff8` from a clean clone of that commit reproduced it (run C1). Release 1.0 (commit f30237c) is the
 six-slice block at both kits. The run record Releases gives their clean-checkout runs, their stage times and how
-to build them from their commits. The six-slice levels of release 1.0 and their kit ECOs keep their databases,
-built from the RTL before the mends; their sign-off configurations still judge the function checks (and CI) on the
-current RTL.
+to build them from their commits.
 
-`make -j2 signoff`, which builds and signs off every level that `runs/signoff.csv` records, has not yet ended from a
-clean checkout. Its run C4 (commit c2e4232) on a machine of 8 cores and 22 GiB without swap ran out of memory after
-3 h 59 min, when the slice ECO's router met a sign-off run; since commit c761cf3 routers, sign-off runs and
-own-check sets run one at a time. Its run C5 of that commit was lost with its machine, unfinished, and run C6 was
-stopped at a working session's end after 5 h 2 min, before any sign-off run, with no job ended for memory (run record
-Releases). In C4, `pol_slice8` ended SIGNOFF PASS, and `pol_slice`, built from the mended RTL, failed
-only its record check: the current bench and the mended RTL moved its bench cycles (58,162 against 15,891), power
-(43.09 against 40.24 mW) and wire length (252,255 against 262,638 um) beyond their bounds from release 1.0's
-figures, which `runs/signoff.csv` still holds for the six-slice levels.
+Main builds the six-slice levels and their kit ECOs from the mended RTL, and `runs/signoff.csv` holds the figures
+that each level's own sign-off run wrote, except `dalton_pol_eco`'s (run record Releases, run M1):
+
+| level | last finished layout and sign-off run | commit built | verdict | row in `runs/signoff.csv` |
+|---|---|---|---|---|
+| `pol_slice` | S16 (run M1) | e964bd9 | SIGNOFF PASS, record and lock among 29 checks | written by S16 |
+| `dalton_pol` | T13 (run M1) | e964bd9 | SIGNOFF PASS, 29 checks | written by T13 |
+| `pol_slice_eco` | K5 (run M1, ECO of S16) | e964bd9 | SIGNOFF PASS, 29 checks | written by K5 |
+| `dalton_pol_eco` | K4 (release 1.0 at the updated kit) | f30237c | SIGNOFF PASS at release 1.0 | release 1.0's, from the RTL before the mends |
+| `pol_slice8` | run C4 | c2e4232 | SIGNOFF PASS, 29 checks | written by E5 |
+| `dalton_pol8` | run C2 | 1009703 | SIGNOFF PASS, 28 checks | written by F6 |
+
+**Miss:** `make -j2 signoff` from a clean checkout, which builds and signs off all six levels, has not ended at any
+commit, so no exit status or wall time of it is recorded. The top's ECO has not been laid out from the mended RTL,
+so its sign-off run from main is expected to fail the record check until a finished run writes its row, and the
+ECO's own-check set has not run on the mended levels. K5 passed with a clock slew of 51.5 ps at TT, within the 60 ps
+limit and over the 50 ps goal of release 1.2.
 
 Still open from earlier releases, as the run records give: flat hold at FF keeps 2.0 ps on T12 and the top ECO's
 setup at SS 2.3 ps. Release 1.2's own goals are not all met (goal column). Survivors of
